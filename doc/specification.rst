@@ -1,0 +1,197 @@
+Specification
+=============
+
+Shikoku-TPS takes one 2x2 quad of texture coordinates per cycle, samples it with up to 16 bilinear probes per pixel along the major axis of the pixel footprint, and returns one filtered RGBA colour per pixel.
+It holds one sequencer partition (``tps_seq``), four bank partitions (``tps_bank``, instances ``u_bank0`` to ``u_bank3``) and the top level's own logic.
+Ports, registers and resets are in :doc:`interface`. This document gives the function exactly enough for a bit-exact reference model, and the pipeline that implements it.
+
+All arithmetic below is on integers. ``>>`` is an arithmetic shift (floor) on signed values and a logical shift on unsigned ones. ``asr(x, n)`` is ``floor(x / 2^n)``.
+
+Texture layout
+--------------
+
+A texture is a mip chain of RGBA8 texels. Level 0 is ``2^wlog`` by ``2^hlog`` texels, and level L is ``2^(wlog-L)`` by ``2^(hlog-L)``.
+Texels are stored in lines of 64 bytes, each a tile of 4 x 4 texels.
+Tiles are grouped in blocks of 2 x 2 tiles. Blocks are in row-major order within a level, and the four tiles of a block are in row-major order within it.
+Each level starts on a multiple of four lines, so bits 1:0 of a line address are ``{ty[0], tx[0]}``, the low bits of the tile's row and column.
+These two bits select the bank. The four tiles around any tile corner therefore sit in four different banks, at every level and for every texture width.
+
+With ``a = wlog - 3`` and ``b = hlog - 3`` (each at least 0), level L has ``2^(a-L)`` by ``2^(b-L)`` blocks. The offset of level L in blocks is the sum of the sizes of the levels below it. Every term is a distinct power of two, so the sum is an OR:
+
+.. code-block:: text
+
+   level_offset(L) = OR over j < L of (1 << (a + b - 2j))
+
+Levels smaller than 8 texels on either side are not used.
+The line address of the tile (tx, ty) of level L is
+
+.. code-block:: text
+
+   block = ((ty >> 1) << (a - L)) | (tx >> 1)
+   line  = (base << 2) + ((level_offset(L) + block) << 2) + 2 * (ty & 1) + (tx & 1)     (mod 2^36)
+
+A texel (x, y) of level L is in the tile (x >> 2, y >> 2), at column ``x & 3`` and row ``y & 3``.
+
+Footprint and anisotropy (per quad)
+-----------------------------------
+
+Each FP16 derivative d is turned into a sign and an unsigned magnitude ``|d|`` in 1/256 texel (24 bits).
+With exponent e and mantissa m: ``|d| = 0`` for e = 0; ``2^24 - 1`` for e = 31; ``(1024 + m) << (e - 17)`` for e >= 17; otherwise ``(1024 + m) >> (17 - e)``.
+The signed value is ``-|d|`` where the sign bit is set.
+
+.. code-block:: text
+
+   len(p, q) = max(p, q) + (min(p, q) >> 2) + (min(p, q) >> 3)
+   lx = len(|dudx|, |dvdx|)           ly = len(|dudy|, |dvdy|)
+   if lx >= ly: major = lx, minor = ly, (au, av) = (dudx, dvdx)      (signed)
+   else:        major = ly, minor = lx, (au, av) = (dudy, dvdy)
+   nmax = clamp(max_aniso, 1, 16)
+   N    = smallest k in 1..nmax with k * minor >= major, else nmax
+   L0   = smallest l in 0..15 with (N << (l + 8)) >= major, else 15
+   lmax = min(max_lod, min(a, b))
+   L    = min(L0, lmax)
+   r    = floor(65536 / N)
+   su   = asr(au * r, 16)             sv = asr(av * r, 16)
+   p    = floor(256 / N)              (256 for N = 1)
+
+``len`` approximates the Euclidean length within 7%.
+L is the finest level at which the probe spacing is at most one texel, so that four successive probes of a pixel cover at most two tiles in each direction.
+
+Probes (per pixel)
+------------------
+
+Pixel q has N probes, i = 0 to N - 1, spaced along the major axis and centred on the pixel:
+
+.. code-block:: text
+
+   k  = 2i + 1 - N
+   pu = (u_q + asr(k * su, 1)) mod 2^24        pv = (v_q + asr(k * sv, 1)) mod 2^24
+   cu = ((pu >> L) - 128) mod 2^24             cv = ((pv >> L) - 128) mod 2^24
+   x0 = (cu >> 8) & (2^(wlog-L) - 1)           y0 = (cv >> 8) & (2^(hlog-L) - 1)
+   x1 = (x0 + 1) & (2^(wlog-L) - 1)            y1 = (y0 + 1) & (2^(hlog-L) - 1)
+   fx = cu & 255                               fy = cv & 255
+
+Addressing wraps (repeat) in both directions.
+The four texels (x0, y0), (x1, y0), (x0, y1) and (x1, y1) lie in one, two or four tiles. Each tile is a piece of the probe, and the pieces of one probe always sit in different banks.
+A piece in tile (tx, ty) is described by a row pair and a lane:
+
+.. code-block:: text
+
+   col = (x0 & 3) if tx == x0 >> 2 else -1
+   if ty == y0 >> 2 and (y0 & 3) == 3: rowpair = 2, row = 1
+   if ty == y0 >> 2 and (y0 & 3) < 3:  rowpair = y0 & 3, row = 0
+   if ty != y0 >> 2:                   rowpair = 0, row = -1
+
+Texel (dx, dy) of the footprint (dx, dy in 0, 1) is in the piece when ``0 <= col + dx <= 3`` and ``0 <= row + dy <= 1``. It is then at column ``col + dx`` and at row ``rowpair + row + dy`` of the tile.
+
+Issue groups
+------------
+
+The probes of a quad are taken in order: pixel 0 to 3, skipping pixels whose mask bit is 0, and probe 0 to N - 1 within a pixel.
+An issue group is the longest run of up to ``PROBES`` next probes of the quad whose pieces need at most one request per bank, where two pieces share a request when they have the same line and row pair.
+Probe j of the group (j = 0 to ``PROBES`` - 1) puts its piece for bank k in lane j of request k.
+A group never holds probes of two quads. The group that holds the quad's last probe carries ``last``.
+A quad whose mask is 0 gives one group with no requests and ``last`` set.
+
+Every request of a quad carries the quad's ``p`` and its descriptor's ``attr``.
+
+Bank
+----
+
+Cache
+~~~~~
+
+A bank holds 128 lines of 64 bytes in 64 sets of two ways. The set is bits 7:2 of the line address and the tag bits 35:8.
+A request hits when its line is present, valid or waiting for its fill.
+On a miss the bank chooses a victim way that no request in flight still needs, preferring the least recently used way; with both ways needed it stalls until one is free.
+It writes the new tag, marks the line as waiting for its fill, and sends one miss request with a free miss slot and the request's attribute.
+Every later request for that line, from any group, joins it and sends no miss.
+Requests of a bank are looked up in their order of arrival, each seeing the outcome of every earlier one.
+
+A request whose lookup lands on a line that an earlier request has just chosen as a victim misses, even when the tag macro still held the old tag when it was read.
+
+Blend
+~~~~~
+
+Each request reads its row pair once, after its line has been filled.
+For every valid lane, with the lane's pixel q, and for every texel (dx, dy) in the piece:
+
+.. code-block:: text
+
+   bx = (256 - fx) if dx == 0 else fx          by = (256 - fy) if dy == 0 else fy
+   wx = (bx * p) >> 8
+   t  = (wx * by) >> 8                          (0 to 256)
+   sum[q][ch] += t * texel[ch]                  for each channel ch of the RGBA8 texel
+
+The bank returns ``min(sum[q][ch], 65535)`` for each pixel and channel, in order of its requests. Pixels without a lane return 0.
+
+Accumulator
+-----------
+
+The top takes returns in issue order and sums them per pixel and channel over all groups of a quad, saturating at 2^18 - 1.
+When the group marked ``last`` has been summed, each channel of the result is
+
+.. code-block:: text
+
+   out = min(65535, (S * 257) >> 8)
+
+so that a texel value of 255 with a total weight of 256 gives 65535.
+The result carries the quad's tag, and pixels without probes are 0.
+
+Pipeline
+--------
+
+Data enters at the south edge, goes up into the sequencer, across the request crossbar into the banks, and back through the receive buffers to the accumulator and the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - where
+   * - quad port register and skid buffer
+     - 1
+     - top
+   * - descriptor select and the register into the sequencer
+     - 1
+     - top
+   * - sequencer input register, magnitudes, lengths
+     - 2
+     - sequencer
+   * - ratio, level and step
+     - 2
+     - sequencer
+   * - quad queue, probe positions, texel coordinates
+     - 2
+     - sequencer
+   * - line addresses, pieces, group choice, output register
+     - 2
+     - sequencer
+   * - top input register, crossbar queue, bank input register
+     - 3
+     - top and bank
+   * - tag read and compare, decision, FIFO bypass
+     - 3
+     - bank
+   * - data read, texel select, weights, blend, return register
+     - 5
+     - bank
+   * - receive buffer, accumulator, result register
+     - 3
+     - top
+   * - total for an all-hit 1:1 quad of one group
+     - 24
+     -
+
+A 1:1 quad needs one to four groups, so an all-hit 1:1 quad completes within 28 cycles of acceptance.
+The bench measures this as ``hit_latency_cycles``.
+
+Throughput
+----------
+
+With the major axis along u, the four successive probes of a pixel in one group lie on one texel row and span at most 5 texel columns, so their pieces need at most two tile columns and two tile rows, at most one line and row pair per bank.
+Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``64 / PROBES`` cycles at full hit rate (16 at 4).
+At 45 degrees successive probes step to new rows, so a line needs a second row pair every two probes or so, and a group holds two to three probes.
+Along v each probe needs its own row pair in most lines, so a group holds one or two probes.
+The bench measures ``aniso16_cycles``, ``aniso16d_cycles`` and ``aniso16v_cycles`` at 0, 45 and 90 degrees.
+A 1:1 quad gives one group when its four footprints share lines and row pairs per bank, and up to four otherwise.

@@ -1,0 +1,62 @@
+// Shared sizes and field widths of the texture probe sequencer and cache banks.
+package tps_pkg;
+
+  // SIZING
+  parameter int PROBES = 4;                // probes built and issued per cycle
+  parameter int BANKS  = 4;
+
+  // ADDRESSES
+  parameter int LINE_W = 36;               // line address, byte address bits 41:6
+  parameter int LINE_HI_W = LINE_W - 2;    // line address without the bank bits
+  parameter int SET_W  = 6;
+  parameter int TAG_W  = 28;
+  parameter int WAYS   = 2;
+  parameter int LINE_INDEX_W = 7;          // {set, way} inside a bank
+
+  // DESCRIPTORS
+  parameter int DESCS  = 16;
+  parameter int DESC_W = 64;
+  parameter int ATTR_W = 5;
+
+  // QUAD PORT FIELDS
+  parameter int COORD_W = 24;              // unsigned 16.8 texels
+  parameter int QUAD_W  = 272;
+  parameter int RES_W   = 264;
+  parameter int L2REQ_W = 48;
+  parameter int FILL_W  = 264;
+
+  // PROBE PIECE LANE: valid, pixel, fx, fy, col, row
+  parameter int LANE_W  = 24;
+  parameter int PWEIGHT_W = 9;
+  parameter int ROWPAIR_W = 2;
+
+  // BANK REQUEST: line[35:2], row pair, probe weight, attribute, lanes
+  parameter int BREQ_W = LINE_HI_W + ROWPAIR_W + PWEIGHT_W + ATTR_W + PROBES * LANE_W;
+
+  // BANK RETURN: four pixels of four 16-bit channels
+  parameter int CHAN_W = 16;
+  parameter int BRET_W = 4 * 4 * CHAN_W;
+
+  // SEQUENCER INPUT: coordinates, derivatives, pixel mask, descriptor
+  parameter int SEQ_IN_W = 4 * 2 * COORD_W + 64 + 4 + DESC_W;
+
+  // MISS SLOTS AND FILLS
+  parameter int SLOT_W = 5;
+  parameter int SLOTS  = 32;
+  parameter int MISS_W = LINE_HI_W + SLOT_W + ATTR_W;
+
+  // QUEUES AND CREDITS
+  parameter int SEQ_QUAD_CREDITS  = 4;     // quads the sequencer can hold past its input register
+  parameter int XBAR_DEPTH        = 4;     // request crossbar queue per bank
+  parameter int ORDER_DEPTH       = 32;    // issue-order FIFO
+  parameter int TAGQ_DEPTH        = 64;    // quad-tag FIFO
+  parameter int BANK_IN_DEPTH     = 4;     // bank input queue
+  parameter int RECV_DEPTH        = 8;     // receive buffer per bank at the top
+  parameter int MISSQ_DEPTH       = 2;     // miss queue per bank at the top
+  parameter int FIFO_DEPTH        = 32;    // tag-ahead FIFO
+  parameter int WINDOW            = 8;     // fold window entries
+
+  // L2
+  parameter int L2_MAX_RESPONSE   = 256;   // cycles of clk
+
+endpackage
