@@ -278,7 +278,7 @@ Descriptor
      - log2 of the level-0 width in texels, 3 to 15 (smaller values read as 3)
    * - ``41:38``
      - ``hlog``
-     - log2 of the level-0 height, 3 to 15
+     - log2 of the level-0 height, 3 to 15 (smaller values read as 3)
    * - ``45:42``
      - ``max_lod``
      - highest mip level used

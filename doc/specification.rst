@@ -16,7 +16,7 @@ Tiles are grouped in blocks of 2 x 2 tiles. Blocks are in row-major order within
 Each level starts on a multiple of four lines, so bits 1:0 of a line address are ``{ty[0], tx[0]}``, the low bits of the tile's row and column.
 These two bits select the bank. The four tiles around any tile corner therefore sit in four different banks, at every level and for every texture width.
 
-With ``a = wlog - 3`` and ``b = hlog - 3`` (each at least 0), level L has ``2^(a-L)`` by ``2^(b-L)`` blocks. The offset of level L in blocks is the sum of the sizes of the levels below it. Every term is a distinct power of two, so the sum is an OR:
+With ``a = wlog - 3`` and ``b = hlog - 3`` (``wlog`` and ``hlog`` below 3 read as 3), level L has ``2^(a-L)`` by ``2^(b-L)`` blocks. The offset of level L in blocks is the sum of the sizes of the levels below it. Every term is a distinct power of two, so the sum is an OR:
 
 .. code-block:: text
 
@@ -89,7 +89,7 @@ Issue groups
 
 The probes of a quad are taken in order: pixel 0 to 3, skipping pixels whose mask bit is 0, and probe 0 to N - 1 within a pixel.
 An issue group is the longest run of up to ``PROBES`` next probes of the quad whose pieces need at most one request per bank, where two pieces share a request when they have the same line and row pair.
-Probe j of the group (j = 0 to ``PROBES`` - 1) puts its piece for bank k in lane j of request k.
+Probe j of the group (j = 0 to ``PROBES`` - 1) puts its piece for bank k in lane j of request k. Lanes without a piece are all zeros.
 A group never holds probes of two quads. The group that holds the quad's last probe carries ``last``.
 A quad whose mask is 0 gives one group with no requests and ``last`` set.
 
@@ -107,6 +107,7 @@ On a miss the bank chooses a victim way that no request in flight still needs, p
 It writes the new tag, marks the line as waiting for its fill, and sends one miss request with a free miss slot and the request's attribute.
 Every later request for that line, from any group, joins it and sends no miss.
 Requests of a bank are looked up in their order of arrival, each seeing the outcome of every earlier one.
+Each set has one LRU bit, reset to way 0, which points at the other way after every hit, join or allocation.
 
 A request whose lookup lands on a line that an earlier request has just chosen as a victim misses, even when the tag macro still held the old tag when it was read.
 
@@ -190,8 +191,74 @@ Throughput
 ----------
 
 With the major axis along u, the four successive probes of a pixel in one group lie on one texel row and span at most 5 texel columns, so their pieces need at most two tile columns and two tile rows, at most one line and row pair per bank.
-Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``64 / PROBES`` cycles at full hit rate (16 at 4).
+Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``ceil(64 / PROBES)`` cycles at full hit rate (16 at 4, 32 at 2). Groups may span pixels, so at 3 it takes 22.
 At 45 degrees successive probes step to new rows, so a line needs a second row pair every two probes or so, and a group holds two to three probes.
 Along v each probe needs its own row pair in most lines, so a group holds one or two probes.
 The bench measures ``aniso16_cycles``, ``aniso16d_cycles`` and ``aniso16v_cycles`` at 0, 45 and 90 degrees.
 A 1:1 quad gives one group when its four footprints share lines and row pairs per bank, and up to four otherwise.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - everything but the AHB-Lite slave
+   * - ``hclk``
+     - 2.000 ns
+     - 10.0 ns
+     - AHB-Lite slave and descriptor registers
+
+The two clocks are asynchronous. Exactly two signals cross between them, the command request (``hclk`` to ``clk``) and its acknowledge (``clk`` to ``hclk``), each through a two-flop synchronizer.
+The descriptor registers and the command code are held stable by the ``hclk`` side while the request is high, so the ``clk`` side reads them as static data.
+
+``rst_n`` is asserted asynchronously and released through a two-flop reset synchronizer, the only flops with an asynchronous reset.
+Every other flop of the ``clk`` domain has a synchronous reset, because the ASAP7 scan flops have none.
+Each partition takes the synchronized reset from a register of the top and registers it once more.
+The minimum length of 8 ``clk`` cycles covers the synchronizer (2), the partition registers (2) and the deepest control pipeline that must be cleared in one go.
+
+``ahb_hresetn`` is released synchronously to ``hclk`` as AHB-Lite defines it, and is used directly as a synchronous reset.
+Its minimum length of 4 ``hclk`` cycles clears the slave's address phase and command state. The acknowledge synchronizer keeps its state through it, so a command cut short still finishes its handshake on the ``clk`` side before a new one can start.
+
+Scan and clock gating
+---------------------
+
+Every flop except the reset synchronizer's is a mux-D scan flop (SDFH). Clock gates are ICG cells whose test enable is ``scan_en``.
+Chains never mix clocks. Each partition has four chains on ``clk``; the top has two on ``clk`` and one on ``hclk``.
+``scan_en`` is a buffered tree to every scan enable and clock-gate test pin, never registered.
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis. In ``func`` it is 0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - per bank
+     - wrapper
+     - use
+   * - ``fakeram7_64x28``
+     - 2
+     - ``tps_tag_ram``
+     - tags, one macro per way
+   * - ``fakeregfile_32x46``
+     - 1
+     - ``tps_fifo_ram``
+     - tag-ahead FIFO, both ports on ``clk``
+   * - ``fakeram_256x128``
+     - 2
+     - ``tps_data_ram``
+     - line data, even and odd tile rows
+
+The macros have typical Liberty only, so every SRAM timing figure is an estimate, derated by 10%.
+They need 50 ps of hold on every input.
+The single-port tag and data macros take one access per cycle: a tag write for an allocation and a fill write each take a cycle from lookups and reads.
+The kit's simulation models are replaced by our own (``tb/models``), with the LEF pin names and a write that replaces the word.
