@@ -199,7 +199,7 @@ Results leave in the order in which their quads were accepted.
 A texel is RGBA8 with red in bits 7:0, green in 15:8, blue in 23:16 and alpha in 31:24.
 Every miss request is answered by exactly two fills with its bank and slot, beat 0 before beat 1.
 Fills of different lines may interleave and may come in any order between lines.
-The L2 answers every request within ``L2_MAX_RESPONSE`` = 256 ``clk`` cycles of its acceptance on ``l2req``, counted to the acceptance of its beat 1.
+The L2 answers every request within ``L2_MAX_RESPONSE`` = 256 ``clk`` cycles of its acceptance on ``l2req``, counted to the acceptance of its beat 1. Only cycles in which ``fill_ready`` is 1 count.
 
 Resets
 ------
@@ -207,7 +207,7 @@ Resets
 ``rst_n`` resets the ``clk`` domain.
 It must stay low for at least 8 ``clk`` cycles.
 It is synchronized by two flops at the top; the partitions take the synchronized reset through one more register.
-While the synchronized reset is active, ``quad_ready`` and ``fill_ready`` are 0, and ``res_valid`` and ``l2req_valid`` are 0.
+From the first ``clk`` edge after ``rst_n`` falls until the synchronized reset is released, ``quad_ready`` and ``fill_ready`` are 0, and ``res_valid`` and ``l2req_valid`` are 0. A transfer at that first edge is dropped with the rest of the traffic.
 A reset drops every quad in flight: no result is returned for a quad accepted before the reset.
 For ``L2_MAX_RESPONSE`` cycles after the synchronized reset is released, the unit sends no miss request and accepts and discards every fill, so that a fill for a request made before the reset never reaches a reused miss slot.
 Quads may be accepted during that window; their misses wait until it ends.
@@ -219,7 +219,7 @@ It must stay low for at least 4 ``hclk`` cycles.
 It is used directly as a synchronous reset, so the master can start a transfer in the first ``hclk`` cycle after its release.
 While it is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
 It clears the command and busy state and does not change the descriptor registers, whose contents are undefined after power-up until written.
-A new command waits until the ``clk`` side has dropped its acknowledge from any command that the reset cut short.
+A command cut short by the reset is abandoned by the ``clk`` side as soon as it sees the request fall. A new command waits until the ``clk`` side has dropped its acknowledge, and the ``clk`` side takes the command code only when it sees the request rise.
 An ``hclk`` reset does not disturb quads in flight.
 
 The two resets may be asserted in any order and overlap in any way.
@@ -365,7 +365,7 @@ A credit pulse is a one-cycle high on the credit output for each entry freed.
    * - ``in_credit``
      - out
      - 1
-     - one quad slot freed; the top starts with ``SEQ_QUAD_CREDITS`` = 4
+     - one quad slot freed; the top starts with ``SEQ_QUAD_CREDITS`` = 6
    * - ``grp_valid``
      - out
      - 1
@@ -374,6 +374,10 @@ A credit pulse is a one-cycle high on the credit output for each entry freed.
      - out
      - 1
      - the group ends its quad
+   * - ``grp_nlog``
+     - out
+     - 3
+     - log2 of the quad's probe count
    * - ``grp_req_valid``
      - out
      - 4
@@ -385,13 +389,33 @@ A credit pulse is a one-cycle high on the credit output for each entry freed.
    * - ``bank_credit``
      - in
      - 4
-     - a crossbar queue entry of bank k freed; the sequencer starts with ``XBAR_DEPTH`` = 4 each
+     - an input queue entry of bank k freed (the bank's ``req_credit``, passed on through the top's registers); the sequencer starts with ``BANK_IN_DEPTH`` = 8 each
    * - ``order_credit``
      - in
      - 1
      - an issue-order FIFO entry freed; the sequencer starts with ``ORDER_DEPTH`` = 32
 
 A group is sent only when the sequencer holds a credit for every bank that it uses and an issue-order credit.
+The top registers each request of a group and passes it on to its bank, so the request crossbar is a fixed route and each bank's input queue is the only queue on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credit loop
+     - cycles
+     - credits
+   * - quad: top, sequencer queue, back
+     - 8
+     - ``SEQ_QUAD_CREDITS`` = 6
+   * - request: sequencer, top, bank input queue, back through the top
+     - 6
+     - ``BANK_IN_DEPTH`` = 8
+   * - issue order: sequencer, top FIFO, accumulator, back
+     - about 20
+     - ``ORDER_DEPTH`` = 32
+   * - return: bank, receive buffer, back
+     - 5
+     - ``RECV_DEPTH`` = 6
 
 ``tps_bank``
 ~~~~~~~~~~~~
@@ -422,19 +446,19 @@ A group is sent only when the sequencer holds a credit for every bank that it us
    * - ``req_credit``
      - out
      - 1
-     - one input queue entry freed; the top starts with ``BANK_IN_DEPTH`` = 4
+     - one input queue entry freed; the top passes it on to the sequencer as ``bank_credit``
    * - ``ret_valid``
      - out
      - 1
      - a return is sent; only when the bank holds a return credit
    * - ``ret_data``
      - out
-     - ``BRET_W`` = 256
-     - channel ch of pixel p in bits ``64p+16ch+15 : 64p+16ch`` (red, green, blue, alpha)
+     - ``BRET_W`` = 67 x ``PROBES``
+     - lane j in bits ``67j+66 : 67j``: valid (bit 0), pixel (2:1), and channel ch in ``16ch+18 : 16ch+3`` (red, green, blue, alpha)
    * - ``ret_credit``
      - in
      - 1
-     - one receive buffer entry freed; the bank starts with ``RECV_DEPTH`` = 8
+     - one receive buffer entry freed; the bank starts with ``RECV_DEPTH`` = 6
    * - ``miss_valid``
      - out
      - 1
@@ -476,11 +500,9 @@ Bank request
      - line address bits 35:2 (bits 1:0 are the bank number)
    * - ``35:34``
      - row pair: 0 reads tile rows 0 and 1, 1 reads rows 1 and 2, 2 reads rows 2 and 3
-   * - ``44:36``
-     - probe weight ``p``, 0 to 256
-   * - ``49:45``
+   * - ``40:36``
      - L2 attribute
-   * - ``50+24j+23 : 50+24j``
+   * - ``41+24j+23 : 41+24j``
      - lane j (j = 0 to ``PROBES``-1)
 
 A lane holds one probe's piece in this line:

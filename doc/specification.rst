@@ -41,20 +41,20 @@ The signed value is ``-|d|`` where the sign bit is set.
 
 .. code-block:: text
 
-   len(p, q) = max(p, q) + (min(p, q) >> 2) + (min(p, q) >> 3)
+   len(p, q) = max(p, q) + (min(p, q) >> 2) + (min(p, q) >> 3)          (25 bits)
    lx = len(|dudx|, |dvdx|)           ly = len(|dudy|, |dvdy|)
    if lx >= ly: major = lx, minor = ly, (au, av) = (dudx, dvdx)      (signed)
    else:        major = ly, minor = lx, (au, av) = (dudy, dvdy)
-   nmax = clamp(max_aniso, 1, 16)
-   N    = smallest k in 1..nmax with k * minor >= major, else nmax
-   L0   = smallest l in 0..15 with (N << (l + 8)) >= major, else 15
+   nlogmax = floor(log2(clamp(max_aniso, 1, 16)))
+   nlog = smallest n in 0..nlogmax with (minor << n) >= major, else nlogmax
+   N    = 1 << nlog
+   L0   = smallest l in 0..15 with (1 << (nlog + l + 8)) >= major, else 15
    lmax = min(max_lod, min(a, b))
    L    = min(L0, lmax)
-   r    = floor(65536 / N)
-   su   = asr(au * r, 16)             sv = asr(av * r, 16)
-   p    = floor(256 / N)              (256 for N = 1)
+   su   = asr(au, nlog)               sv = asr(av, nlog)
 
 ``len`` approximates the Euclidean length within 7%.
+The probe count N is the anisotropy ratio rounded up to a power of two. Each probe weighs exactly 1/N, and because this weight is common to every probe of a quad it is applied once, as a shift of the quad's sums. The weights of a pixel therefore always add up to one, and a constant texture returns a constant.
 L is the finest level at which the probe spacing is at most one texel, so that four successive probes of a pixel cover at most two tiles in each direction.
 
 Probes (per pixel)
@@ -93,7 +93,7 @@ Probe j of the group (j = 0 to ``PROBES`` - 1) puts its piece for bank k in lane
 A group never holds probes of two quads. The group that holds the quad's last probe carries ``last``.
 A quad whose mask is 0 gives one group with no requests and ``last`` set.
 
-Every request of a quad carries the quad's ``p`` and its descriptor's ``attr``.
+Every request of a quad carries its descriptor's ``attr``, and every group carries the quad's ``nlog``.
 
 Bank
 ----
@@ -111,32 +111,53 @@ Each set has one LRU bit, reset to way 0, which points at the other way after ev
 
 A request whose lookup lands on a line that an earlier request has just chosen as a victim misses, even when the tag macro still held the old tag when it was read.
 
+Bank pipeline
+~~~~~~~~~~~~~
+
+A request enters the bank's input queue and is looked up in three cycles.
+Both tag macros are read in the first. The two-way compare rides in the macro's read cycle, and in the same cycle the request's line address is compared with the line addresses of the eight youngest pending requests, held in flops (the fold window).
+The window covers the tag pipeline and the FIFO bypass as well as the FIFO, so a request behind another for the same line joins it even when the first never became a FIFO entry.
+In the second cycle the bank decides between hit, join and miss, chooses the victim, and updates the valid, fill-pending, LRU and lock state, which are flops. An allocation writes the tag macro in the next cycle, which takes that cycle from lookups.
+
+The request then waits in the tag-ahead FIFO until its line has been filled.
+The 32x46 register file holds the line index (7 bits), the row pair (2) and the lane valid bits (``PROBES``). The lanes themselves, 24 bits each, are kept in a flop queue of the same depth beside the macro, which costs ``32 x 24 x PROBES`` flops per bank.
+When the FIFO is empty and the line is ready, the request bypasses the macro.
+The head reads its row pair from both data macros, selects each lane's texels, forms the weights and the products, and pushes the lane sums into the return queue, which sends them to the top under credits.
+
 Blend
 ~~~~~
 
 Each request reads its row pair once, after its line has been filled.
-For every valid lane, with the lane's pixel q, and for every texel (dx, dy) in the piece:
+For every valid lane, with the lane's pixel q, the four bilinear weights of the probe are
 
 .. code-block:: text
 
-   bx = (256 - fx) if dx == 0 else fx          by = (256 - fy) if dy == 0 else fy
-   wx = (bx * p) >> 8
-   t  = (wx * by) >> 8                          (0 to 256)
-   sum[q][ch] += t * texel[ch]                  for each channel ch of the RGBA8 texel
+   w11 = (fx * fy) >> 8            texel (1, 1)
+   w10 = fx - w11                  texel (1, 0)
+   w01 = fy - w11                  texel (0, 1)
+   w00 = 256 - fx - fy + w11       texel (0, 0)
 
-The bank returns ``min(sum[q][ch], 65535)`` for each pixel and channel, in order of its requests. Pixels without a lane return 0.
+They lie between 0 and 256 and add up to exactly 256. For every texel (dx, dy) in the piece:
+
+.. code-block:: text
+
+   sum[j][ch] += w[dx][dy] * texel[ch]          for each channel ch of the RGBA8 texel
+
+A lane's sum is at most 256 x 255 = 65280 and fits 16 bits.
+The bank returns, for every lane j in order of its requests, the lane's valid bit, its pixel and its four channel sums. Invalid lanes return zeros.
 
 Accumulator
 -----------
 
-The top takes returns in issue order and sums them per pixel and channel over all groups of a quad, saturating at 2^18 - 1.
+The top takes returns in issue order and adds every valid lane into its pixel's sums, over all groups of a quad.
+A pixel has at most 16 probes of weight 256, so the sum S is at most 16 x 256 x 255 and fits 20 bits.
 When the group marked ``last`` has been summed, each channel of the result is
 
 .. code-block:: text
 
-   out = min(65535, (S * 257) >> 8)
+   out = ((S >> nlog) * 257) >> 8
 
-so that a texel value of 255 with a total weight of 256 gives 65535.
+so that a texel value of 255 at full weight gives 65535. The sums are exact up to this point, so the result does not depend on how probes were grouped.
 The result carries the quad's tag, and pixels without probes are 0.
 
 Pipeline

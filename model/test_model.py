@@ -2,7 +2,7 @@ import random
 
 import pytest
 
-from tps_model import (ACC_MAX, BankCache, Cache, Descriptor, Piece, Quad, Request, Unit, blend, fill_beats,
+from tps_model import (bilinear, BankCache, Cache, Descriptor, Piece, Quad, Request, Unit, blend, fill_beats,
                        finish, footprint, fp16_magnitude, fp16_signed, issue_groups, level_offset, quad_probes,
                        return_word, sample, texel, tile_line)
 from tps_model import quad_from_derivatives as make_quad
@@ -96,11 +96,11 @@ def test_words_round_trip():
 
 def test_ratio_level_and_step_16_to_1():
     shape = footprint(make_quad(0, 0, 16, 0, 0, 1), PLAIN)
-    assert (shape.n, shape.level, shape.su, shape.sv, shape.weight) == (16, 0, 256, 0, 16)
+    assert (shape.n, shape.level, shape.su, shape.sv, shape.nlog) == (16, 0, 256, 0, 4)
 
 
 def test_ratio_capped_by_descriptor():
-    for max_aniso, n in ((0, 1), (1, 1), (5, 5), (16, 16), (31, 16)):
+    for max_aniso, n in ((0, 1), (1, 1), (5, 4), (8, 8), (16, 16), (31, 16)):
         desc = Descriptor(wlog=8, hlog=8, max_lod=15, max_aniso=max_aniso)
         assert footprint(make_quad(0, 0, 16, 0, 0, 0.5), desc).n == n
 
@@ -115,7 +115,7 @@ def test_level_clamped_by_size_and_max_lod():
 
 def test_zero_derivatives_give_one_probe_at_level_0():
     shape = footprint(make_quad(0, 0, 0, 0, 0, 0), PLAIN)
-    assert (shape.n, shape.level, shape.weight) == (1, 0, 256)
+    assert (shape.n, shape.level, shape.nlog) == (1, 0, 0)
 
 
 def test_infinite_derivative_uses_coarsest_level():
@@ -151,27 +151,30 @@ def test_pieces_cover_footprint_once():
 
 # WEIGHTS
 
-def probe_weight_total(fx, fy, weight):
-    piece = Piece(bank=0, line=0, rowpair=0, pixel=0, fx=fx, fy=fy, col=0, row=0)
-    request = Request(bank=0, line=0, rowpair=0, weight=weight, attr=0, lanes=[piece])
-    total = 0
-    for dx, dy, _, _ in piece.texels():
-        bx = 256 - fx if dx == 0 else fx
-        by = 256 - fy if dy == 0 else fy
-        total += (((bx * weight) >> 8) * by) >> 8
-    return total, request
+def test_bilinear_weights_sum_to_256():
+    for fx in range(256):
+        for fy in range(256):
+            weights = bilinear(fx, fy)
+            assert sum(weights.values()) == 256
+            assert min(weights.values()) >= 0
 
 
-def test_one_to_one_weights_sum_to_256_on_a_texel_axis():
-    for fraction in range(256):
-        assert probe_weight_total(fraction, 0, 256)[0] == 256
-        assert probe_weight_total(0, fraction, 256)[0] == 256
-    assert probe_weight_total(128, 128, 256)[0] == 256
+def test_bilinear_weights_on_texel_axes():
+    assert bilinear(0, 0) == {(0, 0): 256, (1, 0): 0, (0, 1): 0, (1, 1): 0}
+    assert bilinear(128, 0) == {(0, 0): 128, (1, 0): 128, (0, 1): 0, (1, 1): 0}
+    assert bilinear(255, 255)[(0, 0)] == 0
 
 
-def test_one_to_one_weights_lose_at_most_three_to_truncation():
-    totals = {probe_weight_total(fx, fy, 256)[0] for fx in range(256) for fy in range(256)}
-    assert min(totals) >= 253 and max(totals) == 256
+def test_constant_texture_returns_constant(monkeypatch):
+    import tps_model
+    monkeypatch.setattr(tps_model, "texel", lambda line, row, col: 0xFFFFFFFF)
+    rng = random.Random(5)
+    for _ in range(100):
+        desc = Descriptor(wlog=rng.randrange(3, 11), hlog=rng.randrange(3, 11), max_lod=15, max_aniso=rng.randrange(1, 17))
+        quad = make_quad(rng.randrange(1 << 24), rng.randrange(1 << 24), rng.uniform(-20, 20),
+                         rng.uniform(-20, 20), rng.uniform(-3, 3), rng.uniform(-3, 3))
+        result = sample(quad, desc).result
+        assert all((result >> (16 * field)) & 0xFFFF == 65535 for field in range(16))
 
 
 def test_texel_centre_returns_texel_times_257():
@@ -203,33 +206,35 @@ def test_result_matches_direct_texel_sum():
                 for dy in (0, 1):
                     x = (probe.x0 + dx) & xmask
                     y = (probe.y0 + dy) & ymask
-                    bx = probe.fx if dx else 256 - probe.fx
-                    by = probe.fy if dy else 256 - probe.fy
-                    weight = (((bx * shape.weight) >> 8) * by) >> 8
+                    weight = bilinear(probe.fx, probe.fy)[(dx, dy)]
                     value = texel(tile_line(desc, shape.level, x >> 2, y >> 2), y & 3, x & 3)
                     for ch, component in enumerate(channels(value)):
                         sums[probe.pixel][ch] += weight * component
-        assert sample(quad, desc).result == finish(sums, quad.tag)
+        assert sample(quad, desc).result == finish(sums, quad.tag, shape.nlog)
 
 
-def test_blend_saturates_per_request():
+def test_blend_returns_one_sum_per_lane():
     piece = Piece(bank=0, line=0, rowpair=0, pixel=2, fx=0, fy=0, col=0, row=0)
-    request = Request(bank=0, line=0, rowpair=0, weight=256, attr=0, lanes=[piece] * 4)
+    request = Request(bank=0, line=0, rowpair=0, attr=0, lanes=[None, piece])
     returned = blend(request)
-    assert returned[2] == [min(65535, 4 * 256 * c) for c in channels(texel(0, 0, 0))]
-    assert returned[0] == [0] * 4
-    assert (return_word(returned) >> (64 * 2 + 16)) & 0xFFFF == returned[2][1]
+    assert returned[0] is None
+    assert returned[1] == (2, [256 * c for c in channels(texel(0, 0, 0))])
+    word = return_word(returned)
+    assert word & ((1 << 67) - 1) == 0
+    assert (word >> 67) & 7 == 1 | 2 << 1
+    assert (word >> (67 + 3 + 16)) & 0xFFFF == returned[1][1][1]
 
 
-def test_final_scaling_and_clamp():
+def test_final_scaling():
     sums = [[0] * 4 for _ in range(4)]
-    sums[0] = [256 * 255, 256 * 128, ACC_MAX, 1]
+    sums[0] = [256 * 255, 256 * 128, 0, 1]
     result = finish(sums, 0xC3)
-    assert [result_channel(result, 0, ch) for ch in range(4)] == [65535, 32896, 65535, 1]
+    assert [result_channel(result, 0, ch) for ch in range(4)] == [65535, 32896, 0, 1]
+    sums[0] = [16 * 256 * 255, 16 * 256 * 128, 0, 16]
+    result = finish(sums, 0xC3, 4)
+    assert [result_channel(result, 0, ch) for ch in range(4)] == [65535, 32896, 0, 1]
     assert result >> 256 == 0xC3
 
-
-# MASKS
 
 def test_masked_pixels_return_zero():
     rng = random.Random(5)
@@ -290,15 +295,14 @@ def test_result_independent_of_probes_per_cycle():
 
 def test_bank_request_fields():
     piece = Piece(bank=1, line=0x5, rowpair=2, pixel=3, fx=0x12, fy=0x34, col=-1, row=1)
-    request = Request(bank=1, line=0x5, rowpair=2, weight=256, attr=0x1F, lanes=[None, piece, None, None])
+    request = Request(bank=1, line=0x5, rowpair=2, attr=0x1F, lanes=[None, piece, None, None])
     word = request.word(4)
     assert word & ((1 << 34) - 1) == 1
     assert (word >> 34) & 3 == 2
-    assert (word >> 36) & 511 == 256
-    assert (word >> 45) & 31 == 0x1F
-    lane = (word >> 74) & 0xFFFFFF
+    assert (word >> 36) & 31 == 0x1F
+    lane = (word >> 65) & 0xFFFFFF
     assert lane == 1 | 3 << 1 | 0x12 << 3 | 0x34 << 11 | 7 << 19 | 1 << 22
-    assert (word >> 50) & 0xFFFFFF == 0
+    assert (word >> 41) & 0xFFFFFF == 0
 
 
 # CACHE

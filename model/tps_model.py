@@ -8,8 +8,6 @@ COORD_MASK = (1 << 24) - 1
 SETS = 64
 WAYS = 2
 BANKS = 4
-ACC_MAX = (1 << 18) - 1
-RET_MAX = 65535
 
 
 # PACKAGE PARAMETER
@@ -194,7 +192,7 @@ class Footprint:
     level: int
     su: int
     sv: int
-    weight: int
+    nlog: int
 
 
 def footprint(quad, desc):
@@ -209,24 +207,23 @@ def footprint(quad, desc):
     else:
         major, minor, au, av = ly, lx, dudy, dvdy
 
-    nmax = min(max(desc.max_aniso, 1), 16)
-    n = nmax
-    for k in range(1, nmax + 1):
-        if k * minor >= major:
-            n = k
+    nlog_max = min(max(desc.max_aniso, 1), 16).bit_length() - 1
+    nlog = nlog_max
+    for shift in range(nlog_max + 1):
+        if (minor << shift) >= major:
+            nlog = shift
             break
 
     level0 = 15
     for level in range(16):
-        if (n << (level + 8)) >= major:
+        if (1 << (nlog + level + 8)) >= major:
             level0 = level
             break
     lmax = min(desc.max_lod, desc.width_log - 3, desc.height_log - 3)
     level = min(level0, lmax)
 
-    ratio = 65536 // n
-    return Footprint(major=major, minor=minor, n=n, level=level,
-                     su=asr(au * ratio, 16), sv=asr(av * ratio, 16), weight=256 // n)
+    return Footprint(major=major, minor=minor, n=1 << nlog, level=level,
+                     su=asr(au, nlog), sv=asr(av, nlog), nlog=nlog)
 
 
 # PROBES AND PIECES
@@ -316,12 +313,11 @@ class Request:
     bank: int
     line: int
     rowpair: int
-    weight: int
     attr: int
     lanes: list
 
     def word(self, probes=PROBES):
-        value = (self.line >> 2) | self.rowpair << 34 | self.weight << 36 | self.attr << 45
+        value = (self.line >> 2) | self.rowpair << 34 | self.attr << 36
         for lane, piece in enumerate(self.lanes[:probes]):
             if piece is None:
                 continue
@@ -331,7 +327,7 @@ class Request:
                     | piece.fy << 11
                     | (piece.col & 7) << 19
                     | (piece.row & 3) << 22)
-            value |= bits << (50 + 24 * lane)
+            value |= bits << (41 + 24 * lane)
         return value
 
 
@@ -368,7 +364,7 @@ def issue_groups(quad, desc, probes=PROBES, shape=None):
             for piece in member.pieces:
                 if piece.bank not in requests:
                     requests[piece.bank] = Request(bank=piece.bank, line=piece.line, rowpair=piece.rowpair,
-                                                   weight=shape.weight, attr=desc.attr, lanes=[None] * probes)
+                                                   attr=desc.attr, lanes=[None] * probes)
                 requests[piece.bank].lanes[lane] = piece
         groups.append(Group(requests=requests, probes=members))
     if not groups:
@@ -379,35 +375,47 @@ def issue_groups(quad, desc, probes=PROBES, shape=None):
 
 # BLEND AND ACCUMULATE
 
+def bilinear(fx, fy):
+    corner = (fx * fy) >> 8
+    return {(0, 0): 256 - fx - fy + corner, (1, 0): fx - corner, (0, 1): fy - corner, (1, 1): corner}
+
+
 def blend(request):
-    sums = [[0] * 4 for _ in range(4)]
+    lanes = []
     for piece in request.lanes:
         if piece is None:
+            lanes.append(None)
             continue
+        weights = bilinear(piece.fx, piece.fy)
+        sums = [0] * 4
         for dx, dy, row, col in piece.texels():
-            bx = 256 - piece.fx if dx == 0 else piece.fx
-            by = 256 - piece.fy if dy == 0 else piece.fy
-            wx = (bx * request.weight) >> 8
-            weight = (wx * by) >> 8
             value = texel(request.line, row, col)
             for channel in range(4):
-                sums[piece.pixel][channel] += weight * ((value >> (8 * channel)) & 255)
-    return [[min(total, RET_MAX) for total in pixel] for pixel in sums]
+                sums[channel] += weights[(dx, dy)] * ((value >> (8 * channel)) & 255)
+        assert max(sums) <= 65280
+        lanes.append((piece.pixel, sums))
+    return lanes
 
 
 def return_word(returned):
     value = 0
-    for pixel in range(4):
+    for lane, entry in enumerate(returned):
+        if entry is None:
+            continue
+        pixel, sums = entry
+        bits = 1 | pixel << 1
         for channel in range(4):
-            value |= returned[pixel][channel] << (64 * pixel + 16 * channel)
+            bits |= sums[channel] << (3 + 16 * channel)
+        value |= bits << (67 * lane)
     return value
 
 
-def finish(sums, tag):
+def finish(sums, tag, nlog=0):
     value = tag << 256
     for pixel in range(4):
         for channel in range(4):
-            out = min(RET_MAX, (sums[pixel][channel] * 257) >> 8)
+            assert sums[pixel][channel] < 1 << 20
+            out = ((sums[pixel][channel] >> nlog) * 257) >> 8
             value |= out << (64 * pixel + 16 * channel)
     return value
 
@@ -434,11 +442,13 @@ def sample(quad, desc, probes=PROBES):
     sums = [[0] * 4 for _ in range(4)]
     for group in groups:
         for bank in sorted(group.requests):
-            returned = blend(group.requests[bank])
-            for pixel in range(4):
+            for entry in blend(group.requests[bank]):
+                if entry is None:
+                    continue
+                pixel, lane_sums = entry
                 for channel in range(4):
-                    sums[pixel][channel] = min(ACC_MAX, sums[pixel][channel] + returned[pixel][channel])
-    return QuadTrace(shape=shape, groups=groups, result=finish(sums, quad.tag))
+                    sums[pixel][channel] += lane_sums[channel]
+    return QuadTrace(shape=shape, groups=groups, result=finish(sums, quad.tag, shape.nlog))
 
 
 # CACHE

@@ -2,7 +2,7 @@
 package tps_pkg;
 
   // SIZING
-  parameter int PROBES = 4;                // probes built and issued per cycle
+  parameter int PROBES = 2;                // probes built and issued per cycle
   parameter int BANKS  = 4;
 
   // ADDRESSES
@@ -27,15 +27,17 @@ package tps_pkg;
 
   // PROBE PIECE LANE: valid, pixel, fx, fy, col, row
   parameter int LANE_W  = 24;
-  parameter int PWEIGHT_W = 9;
   parameter int ROWPAIR_W = 2;
+  parameter int NLOG_W  = 3;               // log2 of the probe count of a quad
 
-  // BANK REQUEST: line[35:2], row pair, probe weight, attribute, lanes
-  parameter int BREQ_W = LINE_HI_W + ROWPAIR_W + PWEIGHT_W + ATTR_W + PROBES * LANE_W;
+  // BANK REQUEST: line[35:2], row pair, attribute, lanes
+  parameter int BREQ_W = LINE_HI_W + ROWPAIR_W + ATTR_W + PROBES * LANE_W;
 
-  // BANK RETURN: four pixels of four 16-bit channels
+  // BANK RETURN: per lane valid, pixel and four 16-bit channel sums
   parameter int CHAN_W = 16;
-  parameter int BRET_W = 4 * 4 * CHAN_W;
+  parameter int RET_LANE_W = 3 + 4 * CHAN_W;
+  parameter int BRET_W = PROBES * RET_LANE_W;
+  parameter int SUM_W  = 20;               // quad sum of one channel at the top
 
   // SEQUENCER INPUT: coordinates, derivatives, pixel mask, descriptor
   parameter int SEQ_IN_W = 4 * 2 * COORD_W + 64 + 4 + DESC_W;
@@ -46,12 +48,11 @@ package tps_pkg;
   parameter int MISS_W = LINE_HI_W + SLOT_W + ATTR_W;
 
   // QUEUES AND CREDITS
-  parameter int SEQ_QUAD_CREDITS  = 4;     // quads the sequencer can hold past its input register
-  parameter int XBAR_DEPTH        = 4;     // request crossbar queue per bank
+  parameter int SEQ_QUAD_CREDITS  = 6;     // quads the sequencer can hold past its input register
   parameter int ORDER_DEPTH       = 32;    // issue-order FIFO
   parameter int TAGQ_DEPTH        = 64;    // quad-tag FIFO
-  parameter int BANK_IN_DEPTH     = 4;     // bank input queue
-  parameter int RECV_DEPTH        = 8;     // receive buffer per bank at the top
+  parameter int BANK_IN_DEPTH     = 8;     // bank input queue, credited to the sequencer
+  parameter int RECV_DEPTH        = 6;     // receive buffer per bank at the top
   parameter int MISSQ_DEPTH       = 2;     // miss queue per bank at the top
   parameter int FIFO_DEPTH        = 32;    // tag-ahead FIFO
   parameter int WINDOW            = 8;     // fold window entries
