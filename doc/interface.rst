@@ -217,7 +217,7 @@ A command under way on the AHB-Lite side (commit or invalidate) is carried out a
 ``ahb_hresetn`` resets the ``hclk`` domain.
 It must stay low for at least 4 ``hclk`` cycles.
 It is used directly as a synchronous reset, so the master can start a transfer in the first ``hclk`` cycle after its release.
-While it is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
+From the first ``hclk`` edge at which it is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
 It clears the command and busy state and does not change the descriptor registers, whose contents are undefined after power-up until written.
 A command cut short by the reset is abandoned by the ``clk`` side as soon as it sees the request fall. A new command waits until the ``clk`` side has dropped its acknowledge, and the ``clk`` side takes the command code only when it sees the request rise.
 An ``hclk`` reset does not disturb quads in flight.
@@ -228,8 +228,8 @@ AHB-Lite registers
 ------------------
 
 The slave decodes ``ahb_haddr[11:0]``.
-Only word transfers are supported: a transfer with another ``ahb_hsize`` completes with OKAY, reads as for a word, and writes nothing.
-Unmapped addresses read 0 and ignore writes. Every transfer responds OKAY.
+Only aligned word transfers are supported: a transfer with another ``ahb_hsize``, or with ``ahb_haddr[1:0]`` not 0, completes with OKAY, reads as for a word, and writes nothing.
+Unmapped addresses read 0 and ignore writes. ``COMMIT`` and ``INVALIDATE`` read 0. Every transfer responds OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Unmapped addresses read 0 and ignore writes. Every transfer responds OKAY.
      - R
      - bit 0: a command is in progress
 
-While a command is in progress, a write to a descriptor, ``COMMIT`` or ``INVALIDATE`` is held with wait states (``ahb_hreadyout`` low in its data phase) until the command completes. Reads never wait.
+While a command is in progress, a write to a descriptor, ``COMMIT`` or ``INVALIDATE`` is held with wait states (``ahb_hreadyout`` low in its data phase) until the command completes, whatever the value written. Reads never wait.
 
 Descriptor
 ~~~~~~~~~~
@@ -299,7 +299,7 @@ A commit copies all 16 descriptors into the shadow registers of the ``clk`` doma
 A quad reads its descriptor from the shadow registers in one cycle, so it sees either every descriptor from before the copy or every one from after it.
 A quad accepted before ``COMMIT`` is written uses the old descriptors; a quad accepted after ``STATUS`` reads 0 again uses the new ones; for a quad accepted between, the choice is free.
 
-An invalidate stops the acceptance of quads (``quad_ready`` low), waits until every accepted quad has returned its result, which implies that every fill for those quads has arrived, clears the valid bit of every line in every bank, and then completes.
+An invalidate stops the acceptance of quads (``quad_ready`` low), waits until every accepted quad has returned its result, which implies that every fill for those quads has arrived, clears the valid bit of every line in every bank, and then completes. Quads are accepted again from the cycle after the valid bits are cleared, which may be before ``STATUS`` reads 0.
 A quad accepted after ``STATUS`` reads 0 again fetches every line from L2 anew.
 
 Ordering at shared resources

@@ -120,7 +120,7 @@ The window covers the tag pipeline and the FIFO bypass as well as the FIFO, so a
 In the second cycle the bank decides between hit, join and miss, chooses the victim, and updates the valid, fill-pending, LRU and lock state, which are flops. An allocation writes the tag macro in the next cycle, which takes that cycle from lookups.
 
 The request then waits in the tag-ahead FIFO until its line has been filled.
-The 32x46 register file holds the line index (7 bits), the row pair (2) and the lane valid bits (``PROBES``). The lanes themselves, 24 bits each, are kept in a flop queue of the same depth beside the macro, which costs ``32 x 24 x PROBES`` flops per bank.
+The 32x46 register file holds the line index (7 bits), the row pair (2), the lane valid bits (2) and the first 35 bits of the lanes. The other 11 bits of each entry are kept in a flop queue of the same depth beside the macro, which costs 352 flops per bank at ``PROBES`` = 2.
 When the FIFO is empty and the line is ready, the request bypasses the macro.
 The head reads its row pair from both data macros, selects each lane's texels, forms the weights and the products, and pushes the lane sums into the return queue, which sends them to the top under credits.
 
@@ -163,7 +163,7 @@ The result carries the quad's tag, and pixels without probes are 0.
 Pipeline
 --------
 
-Data enters at the south edge, goes up into the sequencer, across the request crossbar into the banks, and back through the receive buffers to the accumulator and the south edge.
+Data enters at the south edge, goes up into the sequencer, along fixed routes into the banks, and back through the receive buffers to the accumulator and the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -171,41 +171,44 @@ Data enters at the south edge, goes up into the sequencer, across the request cr
    * - stage
      - cycles
      - where
-   * - quad port register and skid buffer
+   * - quad port register
      - 1
      - top
    * - descriptor select and the register into the sequencer
      - 1
      - top
-   * - sequencer input register, magnitudes, lengths
+   * - input register, magnitudes and lengths
      - 2
      - sequencer
-   * - ratio, level and step
+   * - probe count and major axis, level and step into the quad queue
      - 2
      - sequencer
-   * - quad queue, probe positions, texel coordinates
-     - 2
-     - sequencer
-   * - line addresses, pieces, group choice, output register
-     - 2
-     - sequencer
-   * - top input register, crossbar queue, bank input register
+   * - lanes, probe positions, texel coordinates into the probe ring
      - 3
-     - top and bank
+     - sequencer
+   * - group choice, line addresses and output register
+     - 2
+     - sequencer
+   * - top register of the request
+     - 1
+     - top
+   * - bank input register
+     - 1
+     - bank
    * - tag read and compare, decision, FIFO bypass
      - 3
      - bank
    * - data read, texel select, weights, blend, return register
      - 5
      - bank
-   * - receive buffer, accumulator, result register
-     - 3
+   * - receive buffer, lane sums, quad sums, result register
+     - 4
      - top
-   * - total for an all-hit 1:1 quad of one group
-     - 24
+   * - total for an all-hit quad of one group
+     - 25
      -
 
-A 1:1 quad needs one to four groups, so an all-hit 1:1 quad completes within 28 cycles of acceptance.
+A 1:1 quad has four probes, so it needs at least ``4 / PROBES`` groups and at most four. Each further group in one bank adds a cycle, so an all-hit 1:1 quad completes within 28 cycles of acceptance, which is the limit.
 The bench measures this as ``hit_latency_cycles``.
 
 Throughput

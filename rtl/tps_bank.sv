@@ -8,7 +8,7 @@ module tps_bank
   input  logic [3:0]         scan_in,
   output logic [3:0]         scan_out,
 
-  // REQUESTS FROM THE CROSSBAR
+  // REQUESTS FROM THE TOP
   input  logic               req_valid,
   input  logic [BREQ_W-1:0]  req_data,
   output logic               req_credit,
@@ -33,8 +33,7 @@ module tps_bank
 
   localparam int LINES = 1 << LINE_INDEX_W;
   localparam int ROWPAIR_LSB = LINE_HI_W;
-  localparam int WEIGHT_LSB = ROWPAIR_LSB + ROWPAIR_W;
-  localparam int ATTR_LSB = WEIGHT_LSB + PWEIGHT_W;
+  localparam int ATTR_LSB = ROWPAIR_LSB + ROWPAIR_W;
   localparam int LANES_LSB = ATTR_LSB + ATTR_W;
 
   // Chains are stitched after synthesis, and scan_in is only connected then.
@@ -163,7 +162,6 @@ module tps_bank
 
   // TAG-AHEAD FIFO
   logic [ROWPAIR_W-1:0]     head_rowpair;
-  logic [PWEIGHT_W-1:0]     head_weight;
   logic [PROBES*LANE_W-1:0] head_lanes;
   logic                     return_room;
 
@@ -174,7 +172,6 @@ module tps_bank
     .push         (retire),
     .push_index   (retire_index),
     .push_rowpair (retire_request[ROWPAIR_LSB +: ROWPAIR_W]),
-    .push_weight  (retire_request[WEIGHT_LSB +: PWEIGHT_W]),
     .push_lanes   (retire_request[LANES_LSB +: PROBES*LANE_W]),
     .full         (queue_full),
     .fill_pending (fill_pending),
@@ -183,7 +180,6 @@ module tps_bank
     .issue        (issue),
     .head_index   (head_index),
     .head_rowpair (head_rowpair),
-    .head_weight  (head_weight),
     .head_lanes   (head_lanes)
   );
 
@@ -225,7 +221,6 @@ module tps_bank
     .reset       (reset),
     .issue       (issue),
     .head_rowpair(head_rowpair),
-    .head_weight (head_weight),
     .head_lanes  (head_lanes),
     .even_row    (even_row),
     .odd_row     (odd_row),

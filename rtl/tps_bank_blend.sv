@@ -1,4 +1,4 @@
-// Bilinear weights, texel select and per-pixel weighted sums of one bank request.
+// Bilinear weights, texel select and lane sums of one bank request.
 module tps_bank_blend
   import tps_pkg::*;
 (
@@ -8,7 +8,6 @@ module tps_bank_blend
   // HEAD OF THE TAG-AHEAD FIFO
   input  logic                     issue,
   input  logic [ROWPAIR_W-1:0]     head_rowpair,
-  input  logic [PWEIGHT_W-1:0]     head_weight,
   input  logic [PROBES*LANE_W-1:0] head_lanes,
 
   // ROW PAIR FROM THE DATA MACROS
@@ -22,7 +21,6 @@ module tps_bank_blend
 
   localparam int TEXELS = 4;               // texel k of a lane is dx = k[0], dy = k[1]
   localparam int CHANNELS = 4;
-  localparam int PIXELS = 4;
 
   // LANE FIELDS
   logic [PROBES-1:0] lane_valid;
@@ -43,27 +41,23 @@ module tps_bank_blend
     end
   end
 
-  // HORIZONTAL WEIGHTS
-  // Only fx * p is multiplied. The left weight is p - ceil(fx * p / 256), which equals ((256 - fx) * p) >> 8.
-  logic [16:0] horizontal_product [PROBES];
-  logic [8:0]  right_weight [PROBES];
-  logic [8:0]  left_weight [PROBES];
+  // CORNER WEIGHT
+  logic [15:0] corner_product [PROBES];
 
   always_comb begin
     for (int lane = 0; lane < PROBES; lane++) begin
-      horizontal_product[lane] = 17'(lane_fx[lane]) * 17'(head_weight);
-      right_weight[lane] = horizontal_product[lane][16:8];
-      left_weight[lane] = head_weight - right_weight[lane] - 9'(horizontal_product[lane][7:0] != '0);
+      corner_product[lane] = 16'(lane_fx[lane]) * 16'(lane_fy[lane]);
     end
   end
 
   // D1 REGISTERS
   logic              d1_valid;
   logic              d1_swap;              // row pair 1 has its upper row in the odd macro
-  logic [8:0]        d1_weight [PROBES][2];
   logic [PROBES-1:0] d1_lane_valid;
   logic [1:0]        d1_pixel [PROBES];
+  logic [7:0]        d1_fx [PROBES];
   logic [7:0]        d1_fy [PROBES];
+  logic [7:0]        d1_corner [PROBES];
   logic [2:0]        d1_col [PROBES];
   logic [1:0]        d1_row [PROBES];
 
@@ -80,10 +74,10 @@ module tps_bank_blend
       d1_swap <= head_rowpair == 2'd1;
       d1_lane_valid <= lane_valid;
       for (int lane = 0; lane < PROBES; lane++) begin
-        d1_weight[lane][0] <= left_weight[lane];
-        d1_weight[lane][1] <= right_weight[lane];
-        d1_pixel[lane] <= lane_pixel[lane];
+        d1_pixel[lane] <= lane_valid[lane] ? lane_pixel[lane] : '0;
+        d1_fx[lane] <= lane_fx[lane];
         d1_fy[lane] <= lane_fy[lane];
+        d1_corner[lane] <= corner_product[lane][15:8];
         d1_col[lane] <= lane_col[lane];
         d1_row[lane] <= lane_row[lane];
       end
@@ -91,19 +85,16 @@ module tps_bank_blend
   end
 
   // TEXEL WEIGHTS
-  // The same split gives the upper texel's weight from the lower one's product.
   // A texel outside the piece, or in an invalid lane, gets weight 0.
-  logic [16:0] vertical_product [PROBES][2];
-  logic [8:0]  texel_weight [PROBES][TEXELS];
-  logic        in_piece [PROBES][TEXELS];
+  logic [8:0] texel_weight [PROBES][TEXELS];
+  logic       in_piece [PROBES][TEXELS];
 
   always_comb begin
     for (int lane = 0; lane < PROBES; lane++) begin
-      for (int dx = 0; dx < 2; dx++) begin
-        vertical_product[lane][dx] = 17'(d1_fy[lane]) * 17'(d1_weight[lane][dx]);
-        texel_weight[lane][dx+2] = vertical_product[lane][dx][16:8];
-        texel_weight[lane][dx] = d1_weight[lane][dx] - texel_weight[lane][dx+2] - 9'(vertical_product[lane][dx][7:0] != '0);
-      end
+      texel_weight[lane][3] = 9'(d1_corner[lane]);
+      texel_weight[lane][2] = 9'(d1_fy[lane]) - 9'(d1_corner[lane]);
+      texel_weight[lane][1] = 9'(d1_fx[lane]) - 9'(d1_corner[lane]);
+      texel_weight[lane][0] = 9'd256 - 9'(d1_fx[lane]) - 9'(d1_fy[lane]) + 9'(d1_corner[lane]);
       in_piece[lane][0] = d1_lane_valid[lane] && d1_col[lane] != 3'b111 && !d1_row[lane][1];
       in_piece[lane][1] = d1_lane_valid[lane] && d1_col[lane] != 3'b011 && !d1_row[lane][1];
       in_piece[lane][2] = d1_lane_valid[lane] && d1_col[lane] != 3'b111 && d1_row[lane] != 2'b01;
@@ -111,15 +102,35 @@ module tps_bank_blend
     end
   end
 
+  // TEXEL SELECT
+  // Inside a piece, column col + dx is taken mod 4 and row row + dy mod 2, which maps col -1 and row -1 to 0.
+  // The select runs straight off the macro outputs, because its controls are all flops of this stage.
+  logic [127:0] upper_row;
+  logic [127:0] lower_row;
+  logic [1:0]   texel_column [PROBES][TEXELS];
+  logic [31:0]  texel_value [PROBES][TEXELS];
+
+  assign upper_row = d1_swap ? odd_row : even_row;
+  assign lower_row = d1_swap ? even_row : odd_row;
+
+  always_comb begin
+    for (int lane = 0; lane < PROBES; lane++) begin
+      for (int texel = 0; texel < TEXELS; texel++) begin
+        texel_column[lane][texel] = d1_col[lane][1:0] + 2'(texel & 1);
+        if (d1_row[lane][0] ^ texel[1]) begin
+          texel_value[lane][texel] = lower_row[32*texel_column[lane][texel] +: 32];
+        end else begin
+          texel_value[lane][texel] = upper_row[32*texel_column[lane][texel] +: 32];
+        end
+      end
+    end
+  end
+
   // D2 REGISTERS
-  logic         d2_valid;
-  logic         d2_swap;
-  logic [127:0] d2_even_row;
-  logic [127:0] d2_odd_row;
-  logic [8:0]   d2_weight [PROBES][TEXELS];
-  logic [1:0]   d2_pixel [PROBES];
-  logic [1:0]   d2_col [PROBES];
-  logic         d2_row [PROBES];
+  logic        d2_valid;
+  logic [8:0]  d2_weight [PROBES][TEXELS];
+  logic [31:0] d2_texel [PROBES][TEXELS];
+  logic [2:0]  d2_tag [PROBES];            // pixel and valid bit of the return lane
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -131,43 +142,26 @@ module tps_bank_blend
 
   always_ff @(posedge clk) begin
     if (d1_valid) begin
-      d2_swap <= d1_swap;
-      d2_even_row <= even_row;
-      d2_odd_row <= odd_row;
       for (int lane = 0; lane < PROBES; lane++) begin
         for (int texel = 0; texel < TEXELS; texel++) begin
           d2_weight[lane][texel] <= in_piece[lane][texel] ? texel_weight[lane][texel] : '0;
+          d2_texel[lane][texel] <= texel_value[lane][texel];
         end
-        d2_pixel[lane] <= d1_pixel[lane];
-        d2_col[lane] <= d1_col[lane][1:0];
-        d2_row[lane] <= d1_row[lane][0];
+        d2_tag[lane] <= {d1_pixel[lane], d1_lane_valid[lane]};
       end
     end
   end
 
-  // TEXEL SELECT AND PRODUCTS
-  // Inside a piece, column col + dx is taken mod 4 and row row + dy mod 2, which maps col -1 and row -1 to 0.
-  logic [127:0] upper_row;
-  logic [127:0] lower_row;
-  logic [1:0]   texel_column [PROBES][TEXELS];
-  logic [31:0]  texel_value [PROBES][TEXELS];
-  logic [15:0]  product [PROBES][TEXELS][CHANNELS];
+  // ROW SUMS
+  // The weights of a texel row add up to 256 - fy or to fy, so each row sum fits in 16 bits.
+  logic [15:0] row_sum [PROBES][2][CHANNELS];
 
-  assign upper_row = d2_swap ? d2_odd_row : d2_even_row;
-  assign lower_row = d2_swap ? d2_even_row : d2_odd_row;
-
-  // A weight is at most 256, so a product is at most 65280 and fits in 16 bits.
   always_comb begin
     for (int lane = 0; lane < PROBES; lane++) begin
-      for (int texel = 0; texel < TEXELS; texel++) begin
-        texel_column[lane][texel] = d2_col[lane] + 2'(texel & 1);
-        if (d2_row[lane] ^ texel[1]) begin
-          texel_value[lane][texel] = lower_row[32*texel_column[lane][texel] +: 32];
-        end else begin
-          texel_value[lane][texel] = upper_row[32*texel_column[lane][texel] +: 32];
-        end
+      for (int dy = 0; dy < 2; dy++) begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-          product[lane][texel][channel] = 16'(d2_weight[lane][texel]) * 16'(texel_value[lane][texel][8*channel +: 8]);
+          row_sum[lane][dy][channel] = 16'(d2_weight[lane][2*dy]) * 16'(d2_texel[lane][2*dy][8*channel +: 8])
+                                     + 16'(d2_weight[lane][2*dy+1]) * 16'(d2_texel[lane][2*dy+1][8*channel +: 8]);
         end
       end
     end
@@ -175,8 +169,8 @@ module tps_bank_blend
 
   // D3 REGISTERS
   logic        d3_valid;
-  logic [15:0] d3_product [PROBES][TEXELS][CHANNELS];
-  logic [1:0]  d3_pixel [PROBES];
+  logic [15:0] d3_row_sum [PROBES][2][CHANNELS];
+  logic [2:0]  d3_tag [PROBES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -189,32 +183,30 @@ module tps_bank_blend
   always_ff @(posedge clk) begin
     if (d2_valid) begin
       for (int lane = 0; lane < PROBES; lane++) begin
-        for (int texel = 0; texel < TEXELS; texel++) begin
+        for (int dy = 0; dy < 2; dy++) begin
           for (int channel = 0; channel < CHANNELS; channel++) begin
-            d3_product[lane][texel][channel] <= product[lane][texel][channel];
+            d3_row_sum[lane][dy][channel] <= row_sum[lane][dy][channel];
           end
         end
-        d3_pixel[lane] <= d2_pixel[lane];
+        d3_tag[lane] <= d2_tag[lane];
       end
     end
   end
 
   // LANE SUMS
-  // The weights of a lane add up to at most p <= 256, so its sum also fits in 16 bits.
+  // The four weights add up to 256, so a lane sum is at most 65280.
   logic [15:0] lane_sum [PROBES][CHANNELS];
 
   always_comb begin
     for (int lane = 0; lane < PROBES; lane++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        lane_sum[lane][channel] = (d3_product[lane][0][channel] + d3_product[lane][1][channel]) + (d3_product[lane][2][channel] + d3_product[lane][3][channel]);
+        lane_sum[lane][channel] = d3_row_sum[lane][0][channel] + d3_row_sum[lane][1][channel];
       end
     end
   end
 
   // D4 REGISTERS
-  logic        d4_valid;
-  logic [15:0] d4_lane_sum [PROBES][CHANNELS];
-  logic [1:0]  d4_pixel [PROBES];
+  logic d4_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -227,27 +219,7 @@ module tps_bank_blend
   always_ff @(posedge clk) begin
     if (d3_valid) begin
       for (int lane = 0; lane < PROBES; lane++) begin
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-          d4_lane_sum[lane][channel] <= lane_sum[lane][channel];
-        end
-        d4_pixel[lane] <= d3_pixel[lane];
-      end
-    end
-  end
-
-  // PIXEL SUMS
-  logic [17:0] pixel_sum [PIXELS][CHANNELS];
-
-  always_comb begin
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        pixel_sum[pixel][channel] = '0;
-        for (int lane = 0; lane < PROBES; lane++) begin
-          if (d4_pixel[lane] == 2'(pixel)) begin
-            pixel_sum[pixel][channel] = pixel_sum[pixel][channel] + 18'(d4_lane_sum[lane][channel]);
-          end
-        end
-        result[64*pixel+16*channel +: 16] = pixel_sum[pixel][channel][17:16] != '0 ? 16'hffff : pixel_sum[pixel][channel][15:0];
+        result[RET_LANE_W*lane +: RET_LANE_W] <= {lane_sum[lane][3], lane_sum[lane][2], lane_sum[lane][1], lane_sum[lane][0], d3_tag[lane]};
       end
     end
   end

@@ -10,7 +10,6 @@ module tps_bank_fifo
   input  logic                         push,
   input  logic [LINE_INDEX_W-1:0]      push_index,
   input  logic [ROWPAIR_W-1:0]         push_rowpair,
-  input  logic [PWEIGHT_W-1:0]         push_weight,
   input  logic [PROBES*LANE_W-1:0]     push_lanes,
   output logic                         full,
 
@@ -21,23 +20,35 @@ module tps_bank_fifo
   output logic                         issue,
   output logic [LINE_INDEX_W-1:0]      head_index,
   output logic [ROWPAIR_W-1:0]         head_rowpair,
-  output logic [PWEIGHT_W-1:0]         head_weight,
   output logic [PROBES*LANE_W-1:0]     head_lanes
 );
 
-  localparam int ENTRY_W = LINE_INDEX_W + ROWPAIR_W + PWEIGHT_W + PROBES * LANE_W;
+  localparam int BODY_W = LANE_W - 1;      // a lane without its valid bit
+  localparam int ENTRY_W = LINE_INDEX_W + ROWPAIR_W + PROBES * LANE_W;
   localparam int RAM_W = 46;
   localparam int SIDE_W = ENTRY_W - RAM_W;
-  localparam int POINTER_W = 5;
+  localparam int POINTER_W = $clog2(FIFO_DEPTH);
 
   // ENTRY LAYOUT
-  // The macro takes the low 46 bits of an entry and the side queue the rest.
-  logic [ENTRY_W-1:0] push_entry;
-  logic [ENTRY_W-1:0] head_entry;
-  logic [ENTRY_W-1:0] fifo_entry;
+  // The macro takes the index, row pair and lane valid bits, and fills its word with the lane bodies.
+  // The side queue holds the rest of the bodies.
+  logic [PROBES-1:0]        push_valid;
+  logic [PROBES*BODY_W-1:0] push_body;
+  logic [PROBES-1:0]        head_valid_lanes;
+  logic [PROBES*BODY_W-1:0] head_body;
+  logic [ENTRY_W-1:0]       push_entry;
+  logic [ENTRY_W-1:0]       head_entry;
+  logic [ENTRY_W-1:0]       fifo_entry;
 
-  assign push_entry = {push_lanes, push_weight, push_rowpair, push_index};
-  assign {head_lanes, head_weight, head_rowpair, head_index} = head_entry;
+  for (genvar lane = 0; lane < PROBES; lane++) begin : g_lane
+    assign push_valid[lane] = push_lanes[LANE_W*lane];
+    assign push_body[BODY_W*lane +: BODY_W] = push_lanes[LANE_W*lane+1 +: BODY_W];
+    assign head_lanes[LANE_W*lane] = head_valid_lanes[lane];
+    assign head_lanes[LANE_W*lane+1 +: BODY_W] = head_body[BODY_W*lane +: BODY_W];
+  end
+
+  assign push_entry = {push_body, push_valid, push_rowpair, push_index};
+  assign {head_body, head_valid_lanes, head_rowpair, head_index} = head_entry;
 
   // POINTERS
   logic [POINTER_W-1:0] write_pointer;

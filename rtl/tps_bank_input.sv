@@ -12,7 +12,7 @@ module tps_bank_input
   output logic [BREQ_W-1:0] head_request
 );
 
-  localparam int POINTER_W = 2;
+  localparam int POINTER_W = $clog2(BANK_IN_DEPTH);
 
   logic [BREQ_W-1:0]    entry [BANK_IN_DEPTH];
   logic [POINTER_W-1:0] write_pointer;

@@ -15,27 +15,28 @@ module tps_bank_return
 );
 
   localparam int QUEUE_DEPTH = 2;
-  localparam int COUNT_W = 4;
+  localparam int CREDIT_W = $clog2(RECV_DEPTH + 1);
+  localparam int RESERVE_W = $clog2(RECV_DEPTH + QUEUE_DEPTH + 1);
 
   // CREDITS
   // A data read is issued only while its return is sure of a place, in the receive buffer or here.
   // Reserving at issue lets the queue stay two entries deep while the receive buffer covers the round trip.
   // A credit arriving in this cycle already counts, which shortens the loop by one cycle.
-  logic [COUNT_W-1:0] credits;
-  logic [COUNT_W-1:0] reserve;
-  logic [1:0]         queue_count;
-  logic               send;
+  logic [CREDIT_W-1:0]  credits;
+  logic [RESERVE_W-1:0] reserve;
+  logic [1:0]           queue_count;
+  logic                 send;
 
   assign room = reserve != '0 || ret_credit;
   assign send = credits != '0 && (queue_count != '0 || result_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= COUNT_W'(RECV_DEPTH);
-      reserve <= COUNT_W'(RECV_DEPTH + QUEUE_DEPTH);
+      credits <= CREDIT_W'(RECV_DEPTH);
+      reserve <= RESERVE_W'(RECV_DEPTH + QUEUE_DEPTH);
     end else begin
-      credits <= credits - COUNT_W'(send) + COUNT_W'(ret_credit);
-      reserve <= reserve - COUNT_W'(issue) + COUNT_W'(ret_credit);
+      credits <= credits - CREDIT_W'(send) + CREDIT_W'(ret_credit);
+      reserve <= reserve - RESERVE_W'(issue) + RESERVE_W'(ret_credit);
     end
   end
 
@@ -112,7 +113,7 @@ module tps_bank_return
         assert (queue_count != 2'(QUEUE_DEPTH) || pop);
       end
       if (ret_credit) begin
-        assert (credits != COUNT_W'(RECV_DEPTH) || send);
+        assert (credits != CREDIT_W'(RECV_DEPTH) || send);
       end
       if (issue) begin
         assert (room);

@@ -30,12 +30,13 @@ module tps_bank_tag
 
   localparam int LINES = 1 << LINE_INDEX_W;
   localparam int SETS = 1 << SET_W;
-  localparam int LOCK_W = 6;
+  localparam int LOCK_W = $clog2(FIFO_DEPTH + 2);   // 0 to the FIFO depth plus the head register
   localparam int HISTORY = WINDOW - 1;     // retired entries; the decision stage is the eighth
 
   // LINE STATE REGISTERS
   logic [LINES-1:0]  line_valid;
   logic [LOCK_W-1:0] lock_count [LINES];
+  logic [LINES-1:0]  line_locked;
   logic [SETS-1:0]   lru;                  // way to replace next
 
   // STAGE REGISTERS
@@ -195,7 +196,7 @@ module tps_bank_tag
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      unlocked[way] = lock_count[{s2_set, 1'(way)}] == '0 && !(last_retire && last_index == {s2_set, 1'(way)});
+      unlocked[way] = !line_locked[{s2_set, 1'(way)}] && !(last_retire && last_index == {s2_set, 1'(way)});
     end
   end
 
@@ -281,6 +282,13 @@ module tps_bank_tag
     for (int line = 0; line < LINES; line++) begin
       lock_rise[line] = last_retire && last_index == LINE_INDEX_W'(line);
       lock_fall[line] = unlock && unlock_index == LINE_INDEX_W'(line);
+    end
+  end
+
+  // Each count is reduced to one bit before the victim select, to keep the select one bit wide.
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      line_locked[line] = |lock_count[line];
     end
   end
 

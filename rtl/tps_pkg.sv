@@ -50,7 +50,6 @@ package tps_pkg;
   // QUEUES AND CREDITS
   parameter int SEQ_QUAD_CREDITS  = 6;     // quads the sequencer can hold past its input register
   parameter int ORDER_DEPTH       = 32;    // issue-order FIFO
-  parameter int TAGQ_DEPTH        = 64;    // quad-tag FIFO
   parameter int BANK_IN_DEPTH     = 8;     // bank input queue, credited to the sequencer
   parameter int RECV_DEPTH        = 6;     // receive buffer per bank at the top
   parameter int MISSQ_DEPTH       = 2;     // miss queue per bank at the top

@@ -14,6 +14,7 @@ module tps_seq
 
   output logic                      grp_valid,
   output logic                      grp_last,
+  output logic [NLOG_W-1:0]         grp_nlog,
   output logic [BANKS-1:0]          grp_req_valid,
   output logic [BANKS*BREQ_W-1:0]   grp_req,
   input  logic [BANKS-1:0]          bank_credit,
@@ -30,7 +31,7 @@ module tps_seq
   endfunction
 
   localparam int IDX_W = index_width(SEQ_QUAD_CREDITS);
-  localparam int BANK_CNT_W = index_width(XBAR_DEPTH + 1);
+  localparam int BANK_CNT_W = index_width(BANK_IN_DEPTH + 1);
   localparam int ORDER_CNT_W = index_width(ORDER_DEPTH + 1);
 
   // in_data fields
@@ -80,12 +81,15 @@ module tps_seq
   assign scan_out = '0;
 
   // QUAD QUEUE
-
   logic                    front_valid;
   logic [IDX_W-1:0]        front_idx;
-  logic [24:0]             front_su;
-  logic [24:0]             front_sv;
-  logic [4:0]              front_ratio;
+  logic [NLOG_W-1:0]       front_nlog;
+  logic [23:0]             front_su;
+  logic [23:0]             front_sv;
+  logic [23:0]             front_start_u;
+  logic [23:0]             front_start_v;
+  logic [23:0]             front_wrap_u;
+  logic [23:0]             front_wrap_v;
   logic [3:0]              front_level;
   logic [24:0]             front_level_offset;
   logic [3:0]              front_width_log;
@@ -95,27 +99,31 @@ module tps_seq
   logic [7:0]              front_active;
   logic                    front_empty;
 
-  logic [IDX_W-1:0]        step_idx;
-  logic [8*COORD_W-1:0]    step_coords;
-  logic [24:0]             step_su;
-  logic [24:0]             step_sv;
-  logic [3:0]              step_level;
-  logic [3:0]              step_width_log;
-  logic [3:0]              step_height_log;
-
   logic [IDX_W-1:0]        lane_idx;
   logic                    lane_take;
   logic                    lane_ready;
-  logic [4:0]              lane_ratio;
+  logic [NLOG_W-1:0]       lane_nlog;
+  logic [23:0]             lane_su;
+  logic [23:0]             lane_sv;
+  logic [23:0]             lane_start_u;
+  logic [23:0]             lane_start_v;
+  logic [23:0]             lane_wrap_u;
+  logic [23:0]             lane_wrap_v;
   logic [2:0]              lane_count;
   logic [7:0]              lane_active;
   logic                    lane_empty;
 
+  logic [IDX_W-1:0]        step_idx;
+  logic [8*COORD_W-1:0]    step_coords;
+  logic [3:0]              step_level;
+  logic [3:0]              step_width_log;
+  logic [3:0]              step_height_log;
+  logic [3:0]              step_block_shift;
+
   logic [IDX_W-1:0]        group_idx;
   logic [LINE_HI_W-1:0]    group_base;
   logic [24:0]             group_level_offset;
-  logic [3:0]              group_block_shift;
-  logic [4:0]              group_ratio;
+  logic [NLOG_W-1:0]       group_nlog;
   logic [ATTR_W-1:0]       group_attr;
   logic                    free_valid;
 
@@ -131,9 +139,13 @@ module tps_seq
     .alloc_idx         (alloc_idx),
     .param_valid       (front_valid),
     .param_idx         (front_idx),
+    .param_nlog        (front_nlog),
     .param_su          (front_su),
     .param_sv          (front_sv),
-    .param_ratio       (front_ratio),
+    .param_start_u     (front_start_u),
+    .param_start_v     (front_start_v),
+    .param_wrap_u      (front_wrap_u),
+    .param_wrap_v      (front_wrap_v),
     .param_level       (front_level),
     .param_level_offset(front_level_offset),
     .param_width_log   (front_width_log),
@@ -142,24 +154,28 @@ module tps_seq
     .param_count       (front_count),
     .param_active      (front_active),
     .param_empty       (front_empty),
-    .step_idx          (step_idx),
-    .step_coords       (step_coords),
-    .step_su           (step_su),
-    .step_sv           (step_sv),
-    .step_level        (step_level),
-    .step_width_log    (step_width_log),
-    .step_height_log   (step_height_log),
     .lane_idx          (lane_idx),
     .lane_ready        (lane_ready),
-    .lane_ratio        (lane_ratio),
+    .lane_nlog         (lane_nlog),
+    .lane_su           (lane_su),
+    .lane_sv           (lane_sv),
+    .lane_start_u      (lane_start_u),
+    .lane_start_v      (lane_start_v),
+    .lane_wrap_u       (lane_wrap_u),
+    .lane_wrap_v       (lane_wrap_v),
     .lane_count        (lane_count),
     .lane_active       (lane_active),
     .lane_empty        (lane_empty),
+    .step_idx          (step_idx),
+    .step_coords       (step_coords),
+    .step_level        (step_level),
+    .step_width_log    (step_width_log),
+    .step_height_log   (step_height_log),
+    .step_block_shift  (step_block_shift),
     .group_idx         (group_idx),
     .group_base        (group_base),
     .group_level_offset(group_level_offset),
-    .group_block_shift (group_block_shift),
-    .group_ratio       (group_ratio),
+    .group_nlog        (group_nlog),
     .group_attr        (group_attr),
     .take_valid        (lane_take),
     .take_idx          (lane_idx)
@@ -184,9 +200,13 @@ module tps_seq
     .in_max_aniso    (quad_desc[16:12]),
     .out_valid       (front_valid),
     .out_idx         (front_idx),
+    .out_nlog        (front_nlog),
     .out_su          (front_su),
     .out_sv          (front_sv),
-    .out_ratio       (front_ratio),
+    .out_start_u     (front_start_u),
+    .out_start_v     (front_start_v),
+    .out_wrap_u      (front_wrap_u),
+    .out_wrap_v      (front_wrap_v),
     .out_level       (front_level),
     .out_level_offset(front_level_offset),
     .out_width_log   (front_width_log),
@@ -204,34 +224,36 @@ module tps_seq
   logic [PROBES-1:0]       batch_valid;
   logic [PROBES-1:0]       batch_last;
   logic [2*PROBES-1:0]     batch_pixel;
-  logic [5*PROBES-1:0]     batch_k;
+  logic [24*PROBES-1:0]    batch_offset_u;
+  logic [24*PROBES-1:0]    batch_offset_v;
 
   tps_seq_lanes #(
     .IDX_W(IDX_W)
   ) u_lanes (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .next_idx    (lane_idx),
-    .next_take   (lane_take),
-    .next_ready  (lane_ready),
-    .next_ratio  (lane_ratio),
-    .next_count  (lane_count),
-    .next_active (lane_active),
-    .next_empty  (lane_empty),
-    .front_valid (front_valid),
-    .front_idx   (front_idx),
-    .front_ratio (front_ratio),
-    .front_count (front_count),
-    .front_active(front_active),
-    .front_empty (front_empty),
-    .room        (room),
-    .issue       (issue),
-    .batch_idx   (step_idx),
-    .batch_empty (batch_empty),
-    .batch_valid (batch_valid),
-    .batch_last  (batch_last),
-    .batch_pixel (batch_pixel),
-    .batch_k     (batch_k)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .next_idx      (lane_idx),
+    .next_take     (lane_take),
+    .next_ready    (lane_ready),
+    .next_nlog     (lane_nlog),
+    .next_su       (lane_su),
+    .next_sv       (lane_sv),
+    .next_start_u  (lane_start_u),
+    .next_start_v  (lane_start_v),
+    .next_wrap_u   (lane_wrap_u),
+    .next_wrap_v   (lane_wrap_v),
+    .next_count    (lane_count),
+    .next_active   (lane_active),
+    .next_empty    (lane_empty),
+    .room          (room),
+    .issue         (issue),
+    .batch_idx     (step_idx),
+    .batch_empty   (batch_empty),
+    .batch_valid   (batch_valid),
+    .batch_last    (batch_last),
+    .batch_pixel   (batch_pixel),
+    .batch_offset_u(batch_offset_u),
+    .batch_offset_v(batch_offset_v)
   );
 
   logic                    pos_valid;
@@ -240,6 +262,7 @@ module tps_seq
   logic [3:0]              pos_level;
   logic [3:0]              pos_width_log;
   logic [3:0]              pos_height_log;
+  logic [3:0]              pos_block_shift;
   logic [PROBES-1:0]       pos_lane_valid;
   logic [PROBES-1:0]       pos_lane_last;
   logic [2*PROBES-1:0]     pos_pixel;
@@ -249,32 +272,33 @@ module tps_seq
   tps_seq_step #(
     .IDX_W(IDX_W)
   ) u_step (
-    .clk              (clk),
-    .rst_n            (reset_n),
-    .issue            (issue),
-    .batch_idx        (step_idx),
-    .batch_empty      (batch_empty),
-    .batch_valid      (batch_valid),
-    .batch_last       (batch_last),
-    .batch_pixel      (batch_pixel),
-    .batch_k          (batch_k),
-    .quad_coords      (step_coords),
-    .quad_su          (step_su),
-    .quad_sv          (step_sv),
-    .quad_level       (step_level),
-    .quad_width_log   (step_width_log),
-    .quad_height_log  (step_height_log),
-    .out_valid        (pos_valid),
-    .out_idx          (pos_idx),
-    .out_empty        (pos_empty),
-    .out_level        (pos_level),
-    .out_width_log    (pos_width_log),
-    .out_height_log   (pos_height_log),
-    .out_lane_valid   (pos_lane_valid),
-    .out_lane_last    (pos_lane_last),
-    .out_pixel        (pos_pixel),
-    .out_pu           (pos_pu),
-    .out_pv           (pos_pv)
+    .clk             (clk),
+    .rst_n           (reset_n),
+    .issue           (issue),
+    .batch_idx       (step_idx),
+    .batch_empty     (batch_empty),
+    .batch_valid     (batch_valid),
+    .batch_last      (batch_last),
+    .batch_pixel     (batch_pixel),
+    .batch_offset_u  (batch_offset_u),
+    .batch_offset_v  (batch_offset_v),
+    .quad_coords     (step_coords),
+    .quad_level      (step_level),
+    .quad_width_log  (step_width_log),
+    .quad_height_log (step_height_log),
+    .quad_block_shift(step_block_shift),
+    .out_valid       (pos_valid),
+    .out_idx         (pos_idx),
+    .out_empty       (pos_empty),
+    .out_level       (pos_level),
+    .out_width_log   (pos_width_log),
+    .out_height_log  (pos_height_log),
+    .out_block_shift (pos_block_shift),
+    .out_lane_valid  (pos_lane_valid),
+    .out_lane_last   (pos_lane_last),
+    .out_pixel       (pos_pixel),
+    .out_pu          (pos_pu),
+    .out_pv          (pos_pv)
   );
 
   // GROUP FORMER
@@ -283,33 +307,34 @@ module tps_seq
     .BANK_CNT_W (BANK_CNT_W),
     .ORDER_CNT_W(ORDER_CNT_W)
   ) u_group (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .in_valid       (pos_valid),
-    .in_idx         (pos_idx),
-    .in_empty       (pos_empty),
-    .in_level       (pos_level),
-    .in_width_log   (pos_width_log),
-    .in_height_log  (pos_height_log),
-    .in_lane_valid  (pos_lane_valid),
-    .in_lane_last   (pos_lane_last),
-    .in_pixel       (pos_pixel),
-    .in_pu          (pos_pu),
-    .in_pv          (pos_pv),
-    .room           (room),
-    .quad_idx       (group_idx),
-    .quad_base      (group_base),
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .in_valid         (pos_valid),
+    .in_idx           (pos_idx),
+    .in_empty         (pos_empty),
+    .in_level         (pos_level),
+    .in_width_log     (pos_width_log),
+    .in_height_log    (pos_height_log),
+    .in_block_shift   (pos_block_shift),
+    .in_lane_valid    (pos_lane_valid),
+    .in_lane_last     (pos_lane_last),
+    .in_pixel         (pos_pixel),
+    .in_pu            (pos_pu),
+    .in_pv            (pos_pv),
+    .room             (room),
+    .quad_idx         (group_idx),
+    .quad_base        (group_base),
     .quad_level_offset(group_level_offset),
-    .quad_block_shift(group_block_shift),
-    .quad_ratio     (group_ratio),
-    .quad_attr      (group_attr),
-    .free_valid     (free_valid),
-    .bank_credit    (bank_credit_q),
-    .order_credit   (order_credit_q),
-    .grp_valid      (grp_valid),
-    .grp_last       (grp_last),
-    .grp_req_valid  (grp_req_valid),
-    .grp_req        (grp_req)
+    .quad_nlog        (group_nlog),
+    .quad_attr        (group_attr),
+    .free_valid       (free_valid),
+    .bank_credit      (bank_credit_q),
+    .order_credit     (order_credit_q),
+    .grp_valid        (grp_valid),
+    .grp_last         (grp_last),
+    .grp_nlog         (grp_nlog),
+    .grp_req_valid    (grp_req_valid),
+    .grp_req          (grp_req)
   );
 
   // QUAD CREDIT

@@ -1,8 +1,8 @@
-// Per-quad footprint, anisotropy ratio, level and major-axis step.
+// Per-quad footprint, probe count, level and major-axis step.
 module tps_seq_front
   import tps_pkg::*;
 #(
-  parameter int IDX_W = 2
+  parameter int IDX_W = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -21,9 +21,13 @@ module tps_seq_front
 
   output logic                    out_valid,
   output logic [IDX_W-1:0]        out_idx,
-  output logic [24:0]             out_su,
-  output logic [24:0]             out_sv,
-  output logic [4:0]              out_ratio,
+  output logic [NLOG_W-1:0]       out_nlog,
+  output logic [23:0]             out_su,
+  output logic [23:0]             out_sv,
+  output logic [23:0]             out_start_u,       // asr((1 - N) * su, 1)
+  output logic [23:0]             out_start_v,
+  output logic [23:0]             out_wrap_u,        // (PROBES - N) * su
+  output logic [23:0]             out_wrap_v,
   output logic [3:0]              out_level,
   output logic [24:0]             out_level_offset,
   output logic [3:0]              out_width_log,     // wlog - L
@@ -45,13 +49,6 @@ module tps_seq_front
     return 24'((41'({1'b1, code[9:0]}) << code[14:10]) >> 17);
   endfunction
 
-  function automatic logic [24:0] signed_value(input logic sign, input logic [23:0] mag);
-    if (sign) begin
-      return 25'd0 - {1'b0, mag};
-    end
-    return {1'b0, mag};
-  endfunction
-
   // Both orders of len() share one code compare. FP16 codes of equal sign order
   // like their magnitudes, and ties give the same length either way.
   function automatic logic [24:0] length(input logic [14:0] p, input logic [14:0] q,
@@ -63,25 +60,23 @@ module tps_seq_front
     return {1'b0, hi} + 25'(lo >> 2) + 25'(lo >> 3);
   endfunction
 
-  function automatic logic [16:0] reciprocal(input logic [4:0] n);
-    case (n)
-      5'd1:    return 17'd65536;
-      5'd2:    return 17'd32768;
-      5'd3:    return 17'd21845;
-      5'd4:    return 17'd16384;
-      5'd5:    return 17'd13107;
-      5'd6:    return 17'd10922;
-      5'd7:    return 17'd9362;
-      5'd8:    return 17'd8192;
-      5'd9:    return 17'd7281;
-      5'd10:   return 17'd6553;
-      5'd11:   return 17'd5957;
-      5'd12:   return 17'd5461;
-      5'd13:   return 17'd5041;
-      5'd14:   return 17'd4681;
-      5'd15:   return 17'd4369;
-      default: return 17'd4096;
-    endcase
+  // smallest m with x at most 1 << m
+  function automatic logic [4:0] ceil_log2(input logic [24:0] x);
+    logic [4:0] result;
+    result = 5'd25;
+    for (int m = 24; m >= 0; m--) begin
+      if (!((x >> (m + 1)) != 25'd0 || (x[m] && (x & ((25'd1 << m) - 25'd1)) != 25'd0))) begin
+        result = 5'(m);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [24:0] signed_value(input logic sign, input logic [23:0] mag);
+    if (sign) begin
+      return 25'd0 - {1'b0, mag};
+    end
+    return {1'b0, mag};
   endfunction
 
   // STAGE 1: MAGNITUDES, LENGTHS, DESCRIPTOR AND MASK
@@ -94,7 +89,7 @@ module tps_seq_front
   logic [3:0]  a_log;
   logic [3:0]  b_log;
   logic [3:0]  ab_min;
-  logic [4:0]  ratio_max;
+  logic [2:0]  nlog_max;
   logic [2:0]  count1;
   logic [7:0]  active1;
 
@@ -108,7 +103,20 @@ module tps_seq_front
   assign a_log = wlog_min3 - 4'd3;
   assign b_log = hlog_min3 - 4'd3;
   assign ab_min = (a_log < b_log) ? a_log : b_log;
-  assign ratio_max = (in_max_aniso == 5'd0) ? 5'd1 : ((in_max_aniso > 5'd16) ? 5'd16 : in_max_aniso);
+
+  always_comb begin
+    if (in_max_aniso >= 5'd16) begin
+      nlog_max = 3'd4;
+    end else if (in_max_aniso >= 5'd8) begin
+      nlog_max = 3'd3;
+    end else if (in_max_aniso >= 5'd4) begin
+      nlog_max = 3'd2;
+    end else if (in_max_aniso >= 5'd2) begin
+      nlog_max = 3'd1;
+    end else begin
+      nlog_max = 3'd0;
+    end
+  end
 
   // active pixels packed in probe order
   always_comb begin
@@ -126,14 +134,12 @@ module tps_seq_front
   logic [IDX_W-1:0]  idx2;
   logic [24:0]       len_x2;
   logic [24:0]       len_y2;
-  logic [24:0]       dudx2;
-  logic [24:0]       dvdx2;
-  logic [24:0]       dudy2;
-  logic [24:0]       dvdy2;
+  logic [3:0]        sign2;
+  logic [23:0]       mag2 [4];
   logic [3:0]        wlog2;
   logic [3:0]        hlog2;
   logic [3:0]        level_max2;
-  logic [4:0]        ratio_max2;
+  logic [2:0]        nlog_max2;
   logic [4:0]        ab_sum2;
   logic [2:0]        count2;
   logic [7:0]        active2;
@@ -150,54 +156,60 @@ module tps_seq_front
     idx2 <= in_idx;
     len_x2 <= length(in_dudx[14:0], in_dvdx[14:0], mag_dudx, mag_dvdx);
     len_y2 <= length(in_dudy[14:0], in_dvdy[14:0], mag_dudy, mag_dvdy);
-    dudx2 <= signed_value(in_dudx[15], mag_dudx);
-    dvdx2 <= signed_value(in_dvdx[15], mag_dvdx);
-    dudy2 <= signed_value(in_dudy[15], mag_dudy);
-    dvdy2 <= signed_value(in_dvdy[15], mag_dvdy);
+    sign2 <= {in_dvdy[15], in_dudy[15], in_dvdx[15], in_dudx[15]};
+    mag2[0] <= mag_dudx;
+    mag2[1] <= mag_dvdx;
+    mag2[2] <= mag_dudy;
+    mag2[3] <= mag_dvdy;
     wlog2 <= wlog_min3;
     hlog2 <= hlog_min3;
     level_max2 <= (in_max_lod < ab_min) ? in_max_lod : ab_min;
-    ratio_max2 <= ratio_max;
+    nlog_max2 <= nlog_max;
     ab_sum2 <= {1'b0, a_log} + {1'b0, b_log};
     count2 <= count1;
     active2 <= active1;
   end
 
-  // STAGE 2: RATIO AND MAJOR AXIS
-  // The ratio is found for both axis orders while the axes are compared. With
-  // the minor axis taken as major every k fits, so the larger result is N.
-  logic [4:0]  ratio_x;
-  logic [4:0]  ratio_y;
-  logic [4:0]  ratio_free;
+  // STAGE 2: PROBE COUNT AND MAJOR AXIS
+  // The shift is found for both axis orders while the axes are compared. With
+  // the minor axis taken as major the shift is 0, so the two results are ORed.
+  logic [2:0]  shift_x;
+  logic [2:0]  shift_y;
+  logic [2:0]  shift_free;
   logic        x_major;
+  logic [24:0] signed2 [4];
 
   tps_seq_ratio u_ratio_x (
     .major(len_x2),
     .minor(len_y2),
-    .ratio(ratio_x)
+    .shift(shift_x)
   );
 
   tps_seq_ratio u_ratio_y (
     .major(len_y2),
     .minor(len_x2),
-    .ratio(ratio_y)
+    .shift(shift_y)
   );
 
-  assign ratio_free = (ratio_x > ratio_y) ? ratio_x : ratio_y;
+  assign shift_free = shift_x | shift_y;
   assign x_major = len_x2 >= len_y2;
 
-  logic              valid3;
-  logic [IDX_W-1:0]  idx3;
-  logic [4:0]        ratio3;
-  logic [24:0]       major3;
+  for (genvar d = 0; d < 4; d++) begin : g_signed
+    assign signed2[d] = signed_value(sign2[d], mag2[d]);
+  end
+
+  logic               valid3;
+  logic [IDX_W-1:0]   idx3;
+  logic [2:0]         nlog3;
+  logic [4:0]         major_log3;
   logic signed [24:0] au3;
   logic signed [24:0] av3;
-  logic [3:0]        wlog3;
-  logic [3:0]        hlog3;
-  logic [3:0]        level_max3;
-  logic [4:0]        ab_sum3;
-  logic [2:0]        count3;
-  logic [7:0]        active3;
+  logic [3:0]         wlog3;
+  logic [3:0]         hlog3;
+  logic [3:0]         level_max3;
+  logic [4:0]         ab_sum3;
+  logic [2:0]         count3;
+  logic [7:0]         active3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,10 +221,10 @@ module tps_seq_front
 
   always_ff @(posedge clk) begin
     idx3 <= idx2;
-    ratio3 <= (ratio_free < ratio_max2) ? ratio_free : ratio_max2;
-    major3 <= x_major ? len_x2 : len_y2;
-    au3 <= x_major ? dudx2 : dudy2;
-    av3 <= x_major ? dvdx2 : dvdy2;
+    nlog3 <= (shift_free < nlog_max2) ? shift_free : nlog_max2;
+    major_log3 <= x_major ? ceil_log2(len_x2) : ceil_log2(len_y2);
+    au3 <= x_major ? signed2[0] : signed2[2];
+    av3 <= x_major ? signed2[1] : signed2[3];
     wlog3 <= wlog2;
     hlog3 <= hlog2;
     level_max3 <= level_max2;
@@ -221,96 +233,49 @@ module tps_seq_front
     active3 <= active2;
   end
 
-  // STAGE 3: LEVEL, RECIPROCAL AND SPLIT PRODUCTS
-  logic [14:0] level_fits;
-  logic [3:0]  level_free;
-  logic [3:0]  level3;
-  logic [16:0] recip3;
+  // STAGE 3: LEVEL, STEP AND LEVEL OFFSET
+  logic signed [6:0]  level_room;
+  logic [3:0]         level_free;
+  logic [3:0]         level3;
+  logic signed [24:0] su3;
+  logic signed [24:0] sv3;
+  logic [24:0]        start_u3;
+  logic [24:0]        start_v3;
 
-  for (genvar l = 0; l < 15; l++) begin : g_level
-    assign level_fits[l] = (28'(ratio3) << (l + 8)) >= {3'b0, major3};
-  end
-
-  always_comb begin
-    level_free = 4'd15;
-    for (int l = 14; l >= 0; l--) begin
-      if (level_fits[l]) begin
-        level_free = 4'(l);
-      end
-    end
-  end
-
+  assign level_room = signed'({2'b0, major_log3}) - 7'sd8 - signed'({4'b0, nlog3});
+  assign level_free = (level_room < 7'sd0) ? 4'd0 : ((level_room > 7'sd15) ? 4'd15 : 4'(level_room));
   assign level3 = (level_free < level_max3) ? level_free : level_max3;
-  assign recip3 = reciprocal(ratio3);
 
-  // au * r is split into two narrower products that are summed in the next stage.
-  logic signed [34:0] au_high;
-  logic signed [33:0] au_low;
-  logic signed [34:0] av_high;
-  logic signed [33:0] av_low;
+  assign su3 = au3 >>> nlog3;
+  assign sv3 = av3 >>> nlog3;
 
-  assign au_high = au3 * signed'({1'b0, recip3[16:8]});
-  assign au_low = au3 * signed'({1'b0, recip3[7:0]});
-  assign av_high = av3 * signed'({1'b0, recip3[16:8]});
-  assign av_low = av3 * signed'({1'b0, recip3[7:0]});
+  // The start is halved after the subtraction to keep asr exact for odd products.
+  assign start_u3 = su3 - (su3 <<< nlog3);
+  assign start_v3 = sv3 - (sv3 <<< nlog3);
 
-  logic                 valid4;
-  logic [IDX_W-1:0]     idx4;
-  logic [4:0]           ratio4;
-  logic [3:0]           level4;
-  logic signed [34:0]   au_high4;
-  logic signed [33:0]   au_low4;
-  logic signed [34:0]   av_high4;
-  logic signed [33:0]   av_low4;
-  logic [3:0]           wlog4;
-  logic [3:0]           hlog4;
-  logic [4:0]           ab_sum4;
-  logic [2:0]           count4;
-  logic [7:0]           active4;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid4 <= 1'b0;
-    end else begin
-      valid4 <= valid3;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    idx4 <= idx3;
-    ratio4 <= ratio3;
-    level4 <= level3;
-    au_high4 <= au_high;
-    au_low4 <= au_low;
-    av_high4 <= av_high;
-    av_low4 <= av_low;
-    wlog4 <= wlog3;
-    hlog4 <= hlog3;
-    ab_sum4 <= ab_sum3;
-    count4 <= count3;
-    active4 <= active3;
-  end
-
-  // STAGE 4: STEP AND LEVEL OFFSET
   always_comb begin
     for (int t = 0; t < 25; t++) begin
-      out_level_offset[t] = (5'(t) <= ab_sum4)
-                          && (ab_sum4[0] == 1'(t % 2))
-                          && (((ab_sum4 - 5'(t)) >> 1) < {1'b0, level4});
+      out_level_offset[t] = (5'(t) <= ab_sum3)
+                          && (ab_sum3[0] == 1'(t % 2))
+                          && (((ab_sum3 - 5'(t)) >> 1) < {1'b0, level3});
     end
   end
 
-  assign out_valid = valid4;
-  assign out_idx = idx4;
-  assign out_su = 25'(((41'(au_high4) <<< 8) + 41'(au_low4)) >>> 16);
-  assign out_sv = 25'(((41'(av_high4) <<< 8) + 41'(av_low4)) >>> 16);
-  assign out_ratio = ratio4;
-  assign out_level = level4;
-  assign out_width_log = wlog4 - level4;
-  assign out_height_log = hlog4 - level4;
-  assign out_block_shift = wlog4 - 4'd3 - level4;
-  assign out_count = count4;
-  assign out_active = active4;
-  assign out_empty = count4 == 3'd0;
+  assign out_valid = valid3;
+  assign out_idx = idx3;
+  assign out_nlog = nlog3;
+  assign out_su = 24'(su3);
+  assign out_sv = 24'(sv3);
+  assign out_start_u = 24'(start_u3 >> 1);
+  assign out_start_v = 24'(start_v3 >> 1);
+  assign out_wrap_u = 24'(su3 * PROBES) - 24'(su3 <<< nlog3);
+  assign out_wrap_v = 24'(sv3 * PROBES) - 24'(sv3 <<< nlog3);
+  assign out_level = level3;
+  assign out_width_log = wlog3 - level3;
+  assign out_height_log = hlog3 - level3;
+  assign out_block_shift = wlog3 - 4'd3 - level3;
+  assign out_count = count3;
+  assign out_active = active3;
+  assign out_empty = count3 == 3'd0;
 
 endmodule

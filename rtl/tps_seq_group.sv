@@ -16,6 +16,7 @@ module tps_seq_group
   input  logic [3:0]                in_level,
   input  logic [3:0]                in_width_log,
   input  logic [3:0]                in_height_log,
+  input  logic [3:0]                in_block_shift,
   input  logic [PROBES-1:0]         in_lane_valid,
   input  logic [PROBES-1:0]         in_lane_last,
   input  logic [2*PROBES-1:0]       in_pixel,
@@ -27,8 +28,7 @@ module tps_seq_group
   output logic [IDX_W-1:0]          quad_idx,
   input  logic [LINE_HI_W-1:0]      quad_base,
   input  logic [24:0]               quad_level_offset,
-  input  logic [3:0]                quad_block_shift,
-  input  logic [4:0]                quad_ratio,
+  input  logic [NLOG_W-1:0]         quad_nlog,
   input  logic [ATTR_W-1:0]         quad_attr,
   output logic                      free_valid,
 
@@ -37,6 +37,7 @@ module tps_seq_group
 
   output logic                      grp_valid,
   output logic                      grp_last,
+  output logic [NLOG_W-1:0]         grp_nlog,
   output logic [BANKS-1:0]          grp_req_valid,
   output logic [BANKS*BREQ_W-1:0]   grp_req
 );
@@ -68,6 +69,13 @@ module tps_seq_group
   } body_t;
 
   typedef struct packed {
+    logic [1:0]  x_low;
+    logic [1:0]  y_low;
+    logic        x_parity;
+    logic        y_parity;
+  } corner_t;
+
+  typedef struct packed {
     logic        valid;
     logic        last;
     body_t       body;
@@ -83,27 +91,6 @@ module tps_seq_group
     logic              piece;
     key_t              key;
   } view_t;
-
-  function automatic logic [8:0] probe_weight(input logic [4:0] n);
-    case (n)
-      5'd1:    return 9'd256;
-      5'd2:    return 9'd128;
-      5'd3:    return 9'd85;
-      5'd4:    return 9'd64;
-      5'd5:    return 9'd51;
-      5'd6:    return 9'd42;
-      5'd7:    return 9'd36;
-      5'd8:    return 9'd32;
-      5'd9:    return 9'd28;
-      5'd10:   return 9'd25;
-      5'd11:   return 9'd23;
-      5'd12:   return 9'd21;
-      5'd13:   return 9'd19;
-      5'd14:   return 9'd18;
-      5'd15:   return 9'd17;
-      default: return 9'd16;
-    endcase
-  endfunction
 
   // TEXEL STAGE
   probe_t incoming [PROBES];
@@ -138,6 +125,7 @@ module tps_seq_group
   // PROBES probes across the head batch and the one after it.
   probe_t              ring      [BATCHES][PROBES];
   logic [IDX_W-1:0]    ring_quad [BATCHES];
+  logic [3:0]          ring_shift [BATCHES];
   logic [BATCHES-1:0]    occupied;
   logic [1:0]          head;
   logic [1:0]          tail;
@@ -154,6 +142,7 @@ module tps_seq_group
         ring[tail][j] <= incoming[j];
       end
       ring_quad[tail] <= in_idx;
+      ring_shift[tail] <= in_block_shift;
     end
   end
 
@@ -350,14 +339,46 @@ module tps_seq_group
     end
   end
 
+  // FIRST PIECE OF EACH BANK
+  // The first probe with a piece in a bank sets its line whether or not the
+  // probe is taken, because a bank without a taken piece sends nothing. The
+  // block index is composed here to keep the shifter out of the send stage.
+  logic [BANKS-1:0]  chosen_valid;
+  logic [BANKS-1:0]  chosen_piece [PROBES];
+  logic [1:0]        chosen_row_pair [BANKS];
+  logic [24:0]       chosen_block [BANKS];
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      key_t first;
+      first = key[PROBES-1][k];
+      for (int j = PROBES - 2; j >= 0; j--) begin
+        if (piece[j][k]) begin
+          first = key[j][k];
+        end
+      end
+      chosen_row_pair[k] = first.row_pair;
+      chosen_block[k] = (25'(first.block_y) << ring_shift[head]) | 25'(first.block_x);
+      chosen_valid[k] = 1'b0;
+      for (int j = 0; j < PROBES; j++) begin
+        chosen_piece[j][k] = take[j] && piece[j][k];
+        chosen_valid[k] = chosen_valid[k] || chosen_piece[j][k];
+      end
+    end
+  end
+
   // FORMED GROUP
-  // The chosen probes wait here for their credits, which keeps the credit
+  // The chosen group waits here for its credits, which keeps the credit
   // check and the line address adders out of the group choice loop.
   logic                formed_valid;
   logic                formed_last;
   logic [IDX_W-1:0]    formed_quad;
-  logic [PROBES-1:0]   formed_take;
-  body_t               formed [PROBES];
+  logic [BANKS-1:0]    formed_req_valid;
+  logic [1:0]          formed_row_pair [BANKS];
+  logic [24:0]         formed_block [BANKS];
+  logic [BANKS-1:0]    formed_piece [PROBES];
+  lane_t               formed_lane [PROBES];
+  corner_t             formed_corner [PROBES];
   logic                send;
 
   assign formed_free = !formed_valid || send;
@@ -374,15 +395,26 @@ module tps_seq_group
     if (advance) begin
       formed_last <= group_last;
       formed_quad <= ring_quad[head];
-      formed_take <= take;
+      formed_req_valid <= chosen_valid;
+      for (int k = 0; k < BANKS; k++) begin
+        formed_row_pair[k] <= chosen_row_pair[k];
+        formed_block[k] <= chosen_block[k];
+      end
       for (int j = 0; j < PROBES; j++) begin
-        formed[j] <= window[j].body;
+        formed_piece[j] <= chosen_piece[j];
+        formed_lane[j] <= window[j].body.lane;
+        formed_corner[j].x_low <= window[j].body.place.x_low;
+        formed_corner[j].y_low <= window[j].body.place.y_low;
+        formed_corner[j].x_parity <= window[j].body.place.x_parity;
+        formed_corner[j].y_parity <= window[j].body.place.y_parity;
       end
     end
   end
 
   // REQUESTS
-  logic [BANKS-1:0]  req_valid;
+  localparam int ATTR_LSB = LINE_HI_W + ROWPAIR_W;
+  localparam int LANE_LSB = ATTR_LSB + ATTR_W;
+
   logic [BREQ_W-1:0] request [BANKS];
   logic [BANKS-1:0]  bank_ready;
   logic              order_ready;
@@ -391,49 +423,33 @@ module tps_seq_group
 
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
-      view_t       view [PROBES];
-      key_t        first;
-      logic [24:0] block;
+      request[k][LINE_HI_W-1:0] = quad_base + {9'd0, quad_level_offset | formed_block[k]};
+      request[k][LINE_HI_W +: ROWPAIR_W] = formed_row_pair[k];
+      request[k][ATTR_LSB +: ATTR_W] = quad_attr;
       for (int j = 0; j < PROBES; j++) begin
-        view[j] = bank_view(formed[j].place, 2'(k));
-      end
-      req_valid[k] = 1'b0;
-      first = view[PROBES-1].key;
-      for (int j = PROBES - 1; j >= 0; j--) begin
-        if (formed_take[j] && view[j].piece) begin
-          req_valid[k] = 1'b1;
-          first = view[j].key;
-        end
-      end
-      block = quad_level_offset | (25'(first.block_y) << quad_block_shift) | 25'(first.block_x);
-      request[k][LINE_HI_W-1:0] = quad_base + {9'd0, block};
-      request[k][LINE_HI_W +: ROWPAIR_W] = first.row_pair;
-      request[k][LINE_HI_W + ROWPAIR_W +: PWEIGHT_W] = probe_weight(quad_ratio);
-      request[k][LINE_HI_W + ROWPAIR_W + PWEIGHT_W +: ATTR_W] = quad_attr;
-      for (int j = 0; j < PROBES; j++) begin
-        if (formed_take[j] && view[j].piece) begin
-          request[k][BREQ_W - (PROBES - j) * LANE_W +: LANE_W] = bank_lane(
-            formed[j].lane.pixel,
-            formed[j].lane.fx,
-            formed[j].lane.fy,
-            formed[j].place.x_low,
-            formed[j].place.y_low,
-            formed[j].place.x_parity != k[0],
-            formed[j].place.y_parity != k[1]
+        if (formed_piece[j][k]) begin
+          request[k][LANE_LSB + LANE_W*j +: LANE_W] = bank_lane(
+            formed_lane[j].pixel,
+            formed_lane[j].fx,
+            formed_lane[j].fy,
+            formed_corner[j].x_low,
+            formed_corner[j].y_low,
+            formed_corner[j].x_parity != k[0],
+            formed_corner[j].y_parity != k[1]
           );
         end else begin
-          request[k][BREQ_W - (PROBES - j) * LANE_W +: LANE_W] = '0;
+          request[k][LANE_LSB + LANE_W*j +: LANE_W] = '0;
         end
       end
     end
   end
 
-  assign send = formed_valid && order_ready && ((req_valid & ~bank_ready) == '0);
+  assign send = formed_valid && order_ready && ((formed_req_valid & ~bank_ready) == '0);
   assign free_valid = send && formed_last;
 
   // CREDITS
   // A returned credit counts in the cycle it arrives, which takes one cycle
-  // off the round trip through the crossbar queues.
+  // off the round trip through the bank input queues.
   logic [BANK_CNT_W-1:0]  bank_count [BANKS];
   logic [ORDER_CNT_W-1:0] order_count;
   logic [BANK_CNT_W:0]    bank_count_next [BANKS];
@@ -443,7 +459,7 @@ module tps_seq_group
     for (int k = 0; k < BANKS; k++) begin
       bank_ready[k] = bank_count[k] != '0 || bank_credit[k];
       bank_count_next[k] = {1'b0, bank_count[k]} + (BANK_CNT_W + 1)'(bank_credit[k])
-                         - (BANK_CNT_W + 1)'(send && req_valid[k]);
+                         - (BANK_CNT_W + 1)'(send && formed_req_valid[k]);
     end
     order_ready = order_count != '0 || order_credit;
     order_count_next = {1'b0, order_count} + (ORDER_CNT_W + 1)'(order_credit)
@@ -453,7 +469,7 @@ module tps_seq_group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < BANKS; k++) begin
-        bank_count[k] <= BANK_CNT_W'(XBAR_DEPTH);
+        bank_count[k] <= BANK_CNT_W'(BANK_IN_DEPTH);
       end
       order_count <= ORDER_CNT_W'(ORDER_DEPTH);
     end else begin
@@ -465,25 +481,23 @@ module tps_seq_group
   end
 
   // GROUP REGISTER
+  // The request words load every cycle and are read only with grp_valid, so
+  // the late send decision drives no enable across the wide register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grp_valid <= 1'b0;
-      grp_last <= 1'b0;
       grp_req_valid <= '0;
     end else begin
       grp_valid <= send;
-      if (send) begin
-        grp_last <= formed_last;
-        grp_req_valid <= req_valid;
-      end
+      grp_req_valid <= send ? formed_req_valid : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      for (int k = 0; k < BANKS; k++) begin
-        grp_req[BREQ_W*k +: BREQ_W] <= request[k];
-      end
+    grp_last <= formed_last;
+    grp_nlog <= quad_nlog;
+    for (int k = 0; k < BANKS; k++) begin
+      grp_req[BREQ_W*k +: BREQ_W] <= request[k];
     end
   end
 
@@ -494,7 +508,7 @@ module tps_seq_group
         assert (!occupied[tail]);
       end
       for (int k = 0; k < BANKS; k++) begin
-        assert (bank_count_next[k] <= (BANK_CNT_W + 1)'(XBAR_DEPTH));
+        assert (bank_count_next[k] <= (BANK_CNT_W + 1)'(BANK_IN_DEPTH));
       end
       assert (order_count_next <= (ORDER_CNT_W + 1)'(ORDER_DEPTH));
     end

@@ -2,7 +2,7 @@
 module tps_seq_quad_queue
   import tps_pkg::*;
 #(
-  parameter int IDX_W = 2
+  parameter int IDX_W = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -17,9 +17,13 @@ module tps_seq_quad_queue
   // front end results
   input  logic                    param_valid,
   input  logic [IDX_W-1:0]        param_idx,
-  input  logic [24:0]             param_su,
-  input  logic [24:0]             param_sv,
-  input  logic [4:0]              param_ratio,
+  input  logic [NLOG_W-1:0]       param_nlog,
+  input  logic [23:0]             param_su,
+  input  logic [23:0]             param_sv,
+  input  logic [23:0]             param_start_u,
+  input  logic [23:0]             param_start_v,
+  input  logic [23:0]             param_wrap_u,
+  input  logic [23:0]             param_wrap_v,
   input  logic [3:0]              param_level,
   input  logic [24:0]             param_level_offset,
   input  logic [3:0]              param_width_log,
@@ -29,29 +33,33 @@ module tps_seq_quad_queue
   input  logic [7:0]              param_active,
   input  logic                    param_empty,
 
-  // stepper datapath
-  input  logic [IDX_W-1:0]        step_idx,
-  output logic [8*COORD_W-1:0]    step_coords,
-  output logic [24:0]             step_su,
-  output logic [24:0]             step_sv,
-  output logic [3:0]              step_level,
-  output logic [3:0]              step_width_log,
-  output logic [3:0]              step_height_log,
-
   // lane sequencer
   input  logic [IDX_W-1:0]        lane_idx,
   output logic                    lane_ready,
-  output logic [4:0]              lane_ratio,
+  output logic [NLOG_W-1:0]       lane_nlog,
+  output logic [23:0]             lane_su,
+  output logic [23:0]             lane_sv,
+  output logic [23:0]             lane_start_u,
+  output logic [23:0]             lane_start_v,
+  output logic [23:0]             lane_wrap_u,
+  output logic [23:0]             lane_wrap_v,
   output logic [2:0]              lane_count,
   output logic [7:0]              lane_active,
   output logic                    lane_empty,
+
+  // stepper datapath
+  input  logic [IDX_W-1:0]        step_idx,
+  output logic [8*COORD_W-1:0]    step_coords,
+  output logic [3:0]              step_level,
+  output logic [3:0]              step_width_log,
+  output logic [3:0]              step_height_log,
+  output logic [3:0]              step_block_shift,
 
   // group former
   input  logic [IDX_W-1:0]        group_idx,
   output logic [LINE_HI_W-1:0]    group_base,
   output logic [24:0]             group_level_offset,
-  output logic [3:0]              group_block_shift,
-  output logic [4:0]              group_ratio,
+  output logic [NLOG_W-1:0]       group_nlog,
   output logic [ATTR_W-1:0]       group_attr,
 
   // the lane sequencer has taken the entry
@@ -67,9 +75,13 @@ module tps_seq_quad_queue
   logic [8*COORD_W-1:0]   coords       [DEPTH];
   logic [LINE_HI_W-1:0]   base         [DEPTH];
   logic [ATTR_W-1:0]      attr         [DEPTH];
-  logic [24:0]            su           [DEPTH];
-  logic [24:0]            sv           [DEPTH];
-  logic [4:0]             ratio        [DEPTH];
+  logic [NLOG_W-1:0]      nlog         [DEPTH];
+  logic [23:0]            su           [DEPTH];
+  logic [23:0]            sv           [DEPTH];
+  logic [23:0]            start_u      [DEPTH];
+  logic [23:0]            start_v      [DEPTH];
+  logic [23:0]            wrap_u       [DEPTH];
+  logic [23:0]            wrap_v       [DEPTH];
   logic [24:0]            level_offset [DEPTH];
   logic [3:0]             level        [DEPTH];
   logic [3:0]             width_log    [DEPTH];
@@ -107,10 +119,14 @@ module tps_seq_quad_queue
         attr[e] <= alloc_attr;
       end
       if (param_valid && param_idx == IDX_W'(e)) begin
-        level_offset[e] <= param_level_offset;
+        nlog[e] <= param_nlog;
         su[e] <= param_su;
         sv[e] <= param_sv;
-        ratio[e] <= param_ratio;
+        start_u[e] <= param_start_u;
+        start_v[e] <= param_start_v;
+        wrap_u[e] <= param_wrap_u;
+        wrap_v[e] <= param_wrap_v;
+        level_offset[e] <= param_level_offset;
         level[e] <= param_level;
         width_log[e] <= param_width_log;
         height_log[e] <= param_height_log;
@@ -125,23 +141,27 @@ module tps_seq_quad_queue
   // READ PORTS
   assign alloc_idx = write_ptr;
 
-  assign step_coords = coords[step_idx];
-  assign step_su = su[step_idx];
-  assign step_sv = sv[step_idx];
-  assign step_level = level[step_idx];
-  assign step_width_log = width_log[step_idx];
-  assign step_height_log = height_log[step_idx];
-
   assign lane_ready = ready[lane_idx];
-  assign lane_ratio = ratio[lane_idx];
+  assign lane_nlog = nlog[lane_idx];
+  assign lane_su = su[lane_idx];
+  assign lane_sv = sv[lane_idx];
+  assign lane_start_u = start_u[lane_idx];
+  assign lane_start_v = start_v[lane_idx];
+  assign lane_wrap_u = wrap_u[lane_idx];
+  assign lane_wrap_v = wrap_v[lane_idx];
   assign lane_count = count[lane_idx];
   assign lane_active = active[lane_idx];
   assign lane_empty = empty[lane_idx];
 
+  assign step_coords = coords[step_idx];
+  assign step_level = level[step_idx];
+  assign step_width_log = width_log[step_idx];
+  assign step_height_log = height_log[step_idx];
+  assign step_block_shift = block_shift[step_idx];
+
   assign group_base = base[group_idx];
   assign group_level_offset = level_offset[group_idx];
-  assign group_block_shift = block_shift[group_idx];
-  assign group_ratio = ratio[group_idx];
+  assign group_nlog = nlog[group_idx];
   assign group_attr = attr[group_idx];
 
   // CHECKS

@@ -2,7 +2,7 @@
 module tps_seq_step
   import tps_pkg::*;
 #(
-  parameter int IDX_W = 2
+  parameter int IDX_W = 3
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -13,15 +13,15 @@ module tps_seq_step
   input  logic [PROBES-1:0]       batch_valid,
   input  logic [PROBES-1:0]       batch_last,
   input  logic [2*PROBES-1:0]     batch_pixel,
-  input  logic [5*PROBES-1:0]     batch_k,
+  input  logic [24*PROBES-1:0]    batch_offset_u,
+  input  logic [24*PROBES-1:0]    batch_offset_v,
 
   // quad queue entry of the batch
   input  logic [8*COORD_W-1:0]    quad_coords,
-  input  logic [24:0]             quad_su,
-  input  logic [24:0]             quad_sv,
   input  logic [3:0]              quad_level,
   input  logic [3:0]              quad_width_log,
   input  logic [3:0]              quad_height_log,
+  input  logic [3:0]              quad_block_shift,
 
   output logic                    out_valid,
   output logic [IDX_W-1:0]        out_idx,
@@ -29,6 +29,7 @@ module tps_seq_step
   output logic [3:0]              out_level,
   output logic [3:0]              out_width_log,
   output logic [3:0]              out_height_log,
+  output logic [3:0]              out_block_shift,
   output logic [PROBES-1:0]       out_lane_valid,
   output logic [PROBES-1:0]       out_lane_last,
   output logic [2*PROBES-1:0]     out_pixel,
@@ -39,29 +40,19 @@ module tps_seq_step
   // pu and pv are taken 128 texels of the level early, so that the texel
   // stage only shifts: ((pu >> L) - 128) equals (pu - (128 << L)) >> L in
   // every bit that addressing uses.
-  logic [24:0] level_bias;
+  logic [23:0] level_bias;
 
-  assign level_bias = ~((25'd1 << (5'd8 + {1'b0, quad_level})) - 25'd1);
+  assign level_bias = ~((24'd1 << (5'd7 + {1'b0, quad_level})) - 24'd1);
 
   logic [23:0] pu [PROBES];
   logic [23:0] pv [PROBES];
 
   for (genvar j = 0; j < PROBES; j++) begin : g_lane
-    logic [1:0]         pixel;
-    logic signed [4:0]  k;
-    logic signed [24:0] su;
-    logic signed [24:0] sv;
-    logic signed [24:0] step_u;
-    logic signed [24:0] step_v;
+    logic [1:0] pixel;
 
     assign pixel = batch_pixel[2*j +: 2];
-    assign k = signed'(batch_k[5*j +: 5]);
-    assign su = signed'(quad_su);
-    assign sv = signed'(quad_sv);
-    assign step_u = k * su;
-    assign step_v = k * sv;
-    assign pu[j] = 24'(({quad_coords[48*pixel +: 24], 1'b0} + step_u + level_bias) >> 1);
-    assign pv[j] = 24'(({quad_coords[48*pixel + 24 +: 24], 1'b0} + step_v + level_bias) >> 1);
+    assign pu[j] = quad_coords[48*pixel +: 24] + batch_offset_u[24*j +: 24] + level_bias;
+    assign pv[j] = quad_coords[48*pixel + 24 +: 24] + batch_offset_v[24*j +: 24] + level_bias;
   end
 
   // BATCH REGISTER
@@ -80,6 +71,7 @@ module tps_seq_step
       out_level <= quad_level;
       out_width_log <= quad_width_log;
       out_height_log <= quad_height_log;
+      out_block_shift <= quad_block_shift;
       out_lane_valid <= batch_valid;
       out_lane_last <= batch_last;
       out_pixel <= batch_pixel;

@@ -36,7 +36,8 @@ module tps_top
   localparam int PORT_W = QUAD_W - 8;                    // quad payload without its tag
   localparam int QUAD_CREDIT_W = $clog2(SEQ_QUAD_CREDITS + 1);
   localparam int QUAD_TAG_W = 8;
-  localparam int TAG_COUNT_W = $clog2(TAGQ_DEPTH + 1);
+  localparam int TAG_DEPTH = SEQ_QUAD_CREDITS + ORDER_DEPTH + 2;
+  localparam int TAG_COUNT_W = $clog2(TAG_DEPTH + 1);
   localparam int WINDOW_W = $clog2(L2_MAX_RESPONSE + 1);
   localparam int BANK_W = $clog2(BANKS);
 
@@ -57,17 +58,18 @@ module tps_top
   logic [DESCS*DESC_W-1:0]  shadow;
   logic                     seq_in_valid;
   logic [SEQ_IN_W-1:0]      seq_in_data;
+  logic [SEQ_IN_W-1:0]      seq_in_data_n;
   logic                     seq_in_credit;
 
   // QUAD TAGS
   logic [QUAD_TAG_W-1:0]    tag_head;
   logic [TAG_COUNT_W-1:0]   tag_count;
   logic                     tag_pop;
-  logic                     tags_full_next;
 
   // ISSUE GROUPS
   logic                     grp_valid;
   logic                     grp_last;
+  logic [NLOG_W-1:0]        grp_nlog;
   logic [BANKS-1:0]         grp_req_valid;
   logic [BANKS*BREQ_W-1:0]  grp_req;
   logic [BANKS-1:0]         bank_credit;
@@ -84,7 +86,7 @@ module tps_top
   logic [BANKS*MISS_W-1:0]  miss_data;
   logic [BANKS-1:0]         miss_credit;
   logic [BANKS-1:0]         bank_fill_valid;
-  logic [BRET_W-1:0]        bank_fill_data;
+  logic [255:0]             bank_fill_data;
   logic [SLOT_W-1:0]        bank_fill_slot;
   logic                     bank_fill_beat;
   logic                     inv;
@@ -94,7 +96,7 @@ module tps_top
   logic                     l2req_valid_q;
   logic                     result_room;
   logic                     result_valid;
-  logic [BRET_W-1:0]        result_pixels;
+  logic [RES_W-9:0]         result_pixels;
   logic                     l2_room;
   logic                     l2_valid;
   logic [L2REQ_W-1:0]       l2_data;
@@ -129,12 +131,13 @@ module tps_top
   // A quad takes its sequencer credit at acceptance, so the port register never
   // waits and every quad reads its descriptor in the cycle after acceptance,
   // ahead of any copy that a later commit can make.
+  // The tag queue needs no full check. A quad holds a sequencer credit until its
+  // last group is sent, then an issue-order credit until that group retires, and
+  // then sits in the last two accumulator stages.
   assign accept = quad_valid && quad_ready;
   assign quad_ready = quad_ready_q && top_rst_n;
   assign port_in = {quad_data[271:268], quad_data[259:0]};
   assign quad_credits_next = quad_credits - QUAD_CREDIT_W'(accept) + QUAD_CREDIT_W'(seq_in_credit);
-  assign tags_full_next = !tag_pop && ((tag_count == TAG_COUNT_W'(TAGQ_DEPTH)) ||
-                                       (accept && (tag_count == TAG_COUNT_W'(TAGQ_DEPTH - 1))));
 
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
@@ -142,7 +145,7 @@ module tps_top
       port_valid <= 1'b0;
       quad_credits <= QUAD_CREDIT_W'(SEQ_QUAD_CREDITS);
     end else begin
-      quad_ready_q <= !draining && !tags_full_next && (quad_credits_next != '0);
+      quad_ready_q <= !draining && (quad_credits_next != '0);
       port_valid <= accept;
       quad_credits <= quad_credits_next;
     end
@@ -155,7 +158,7 @@ module tps_top
   // QUAD TAGS
   tps_top_queue #(
     .WIDTH(QUAD_TAG_W),
-    .DEPTH(TAGQ_DEPTH)
+    .DEPTH(TAG_DEPTH)
   ) u_tags (
     .clk      (clk),
     .rst_n    (top_rst_n),
@@ -178,9 +181,13 @@ module tps_top
     end
   end
 
+  // Stored inverted, because the kit's flops have only a QN output. Behind the
+  // port register this polarity needs no inverter on the way to the sequencer.
   always_ff @(posedge clk) begin
-    seq_in_data <= {shadow[desc_index*DESC_W +: DESC_W], port_data[263:260], port_data[255:0]};
+    seq_in_data_n <= ~{shadow[desc_index*DESC_W +: DESC_W], port_data[263:260], port_data[255:0]};
   end
+
+  assign seq_in_data = ~seq_in_data_n;
 
   // SEQUENCER
   tps_seq u_seq (
@@ -194,13 +201,16 @@ module tps_top
     .in_credit    (seq_in_credit),
     .grp_valid    (grp_valid),
     .grp_last     (grp_last),
+    .grp_nlog     (grp_nlog),
     .grp_req_valid(grp_req_valid),
     .grp_req      (grp_req),
     .bank_credit  (bank_credit),
     .order_credit (order_credit)
   );
 
-  // REQUEST CROSSBAR
+  // REQUEST REGISTERS
+  // Request k of a group goes to bank k, so the crossbar is a fixed route and the
+  // bank input queue, credited by the sequencer, is the only queue on the way.
   for (genvar k = 0; k < BANKS; k++) begin : g_request
     tps_top_request u_request (
       .clk        (clk),
@@ -223,6 +233,7 @@ module tps_top
     .order_push   (grp_valid),
     .order_mask   (grp_req_valid),
     .order_last   (grp_last),
+    .order_nlog   (grp_nlog),
     .order_credit (order_credit),
     .ret_valid    (ret_valid),
     .ret_data     (ret_data),

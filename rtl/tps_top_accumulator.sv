@@ -10,6 +10,7 @@ module tps_top_accumulator
   input  logic                    order_push,
   input  logic [BANKS-1:0]        order_mask,
   input  logic                    order_last,
+  input  logic [NLOG_W-1:0]       order_nlog,
   output logic                    order_credit,
 
   // BANK RETURNS
@@ -20,46 +21,69 @@ module tps_top_accumulator
   // FINISHED QUADS
   input  logic                    result_room,
   output logic                    result_valid,
-  output logic [BRET_W-1:0]       result_pixels
+  output logic [16*CHAN_W-1:0]    result_pixels
 );
 
-  localparam int LANES = BRET_W / CHAN_W;          // pixel channels of a quad
-  localparam int SUM_W = 18;
-  localparam int TOTAL_W = SUM_W + 1;
+  localparam int LANE_STORE_W = RET_LANE_W - 1;    // a return lane without its valid bit
+  localparam int RECV_W = PROBES * LANE_STORE_W;
   localparam int RECV_COUNT_W = $clog2(RECV_DEPTH + 1);
+  localparam int ORDER_W = BANKS + 1 + NLOG_W;
+  localparam int NLOG_MAX = 4;                     // 16 probes per pixel
   localparam int ORDER_STORE = ORDER_DEPTH - 1;    // the head register holds one more
   localparam int ORDER_COUNT_W = $clog2(ORDER_STORE + 1);
 
-  logic [BRET_W-1:0]        recv_head [BANKS];
+  logic [RECV_W-1:0]        recv_in [BANKS];
+  logic [RECV_W-1:0]        recv_head [BANKS];
   logic [RECV_COUNT_W-1:0]  recv_count [BANKS];
   logic [BANKS-1:0]         recv_ready;
   logic [BANKS-1:0]         recv_pop;
 
-  logic [BANKS:0]           order_entry;
+  logic [ORDER_W-1:0]       order_entry;
   logic [ORDER_COUNT_W-1:0] order_count;
   logic                     order_pop;
   logic                     head_load;
   logic                     head_valid;
   logic [BANKS-1:0]         head_mask;
   logic                     head_last;
+  logic [NLOG_W-1:0]        head_nlog;
 
   logic                     retire;
-  logic                     acc_open;              // sums hold earlier groups of this quad
-  logic                     acc_done;              // sums hold a finished quad
-  logic                     acc_clk;
+  logic                     lane_clk;
+  logic [1:0]               lane_pixel [PROBES];
+  logic [CHAN_W-1:0]        lane_sum [PROBES][4];
+  logic                     group_valid;           // lane sums hold a retired group
+  logic                     group_last;
+  logic [NLOG_W-1:0]        group_nlog;
+
+  logic                     sum_go;
+  logic                     sum_clk;
+  logic                     sum_open;              // sums hold earlier groups of this quad
+  logic                     sum_done;              // sums hold a finished quad
+  logic [NLOG_W-1:0]        sum_nlog;
 
   // RECEIVE BUFFERS
-  // Returns are written straight into the buffer entries, which are the top's input registers.
+  // Invalid lanes arrive as zeros, so the valid bits are checked and dropped here.
+  // The buffer entries are the top's input registers for the returns.
   for (genvar k = 0; k < BANKS; k++) begin : g_recv
+    for (genvar j = 0; j < PROBES; j++) begin : g_lane
+      logic [RET_LANE_W-1:0] lane;
+
+      assign lane = ret_data[k*BRET_W + j*RET_LANE_W +: RET_LANE_W];
+      assign recv_in[k][j*LANE_STORE_W +: LANE_STORE_W] = lane[RET_LANE_W-1:1];
+
+      a_invalid_zero: assert property (@(posedge clk) disable iff (!rst_n)
+        ret_valid[k] && !lane[0] |-> (lane == '0));
+    end
+
     tps_top_queue #(
-      .WIDTH(BRET_W),
+      .WIDTH(RECV_W),
       .DEPTH(RECV_DEPTH)
     ) u_buffer (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
       .push     (ret_valid[k]),
-      .push_data(ret_data[k*BRET_W +: BRET_W]),
+      .push_data(recv_in[k]),
       .pop      (recv_pop[k]),
       .head     (recv_head[k]),
       .count    (recv_count[k])
@@ -70,14 +94,14 @@ module tps_top_accumulator
 
   // ISSUE ORDER
   tps_top_queue #(
-    .WIDTH(BANKS + 1),
+    .WIDTH(ORDER_W),
     .DEPTH(ORDER_STORE)
   ) u_order (
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .push     (order_push),
-    .push_data({order_mask, order_last}),
+    .push_data({order_mask, order_last, order_nlog}),
     .pop      (order_pop),
     .head     (order_entry),
     .count    (order_count)
@@ -96,65 +120,181 @@ module tps_top_accumulator
 
   always_ff @(posedge clk) begin
     if (order_pop) begin
-      {head_mask, head_last} <= order_entry;
+      {head_mask, head_last, head_nlog} <= order_entry;
     end
   end
 
   // RETIRE
-  assign retire = head_valid && (&(~head_mask | recv_ready)) && (!acc_done || result_room);
+  assign sum_go = group_valid && (!sum_done || result_room);
+  assign retire = head_valid && (&(~head_mask | recv_ready)) && (!group_valid || sum_go);
   assign recv_pop = {BANKS{retire}} & head_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_credit <= 1'b0;
       ret_credit <= '0;
-      acc_open <= 1'b0;
-      acc_done <= 1'b0;
+      group_valid <= 1'b0;
     end else begin
       order_credit <= retire;
       ret_credit <= recv_pop;
-      if (retire) begin
-        acc_open <= !head_last;
-        acc_done <= head_last;
-      end else if (result_room) begin
-        acc_done <= 1'b0;
-      end
+      group_valid <= retire || (group_valid && !sum_go);
     end
   end
 
-  // SUMS
-  tps_clock_gate u_acc_gate (
+  // LANE SUMS
+  // Lane j of every bank carries probe j of the group, so the lanes of one
+  // index share a pixel and are added across the banks before the pixel is known.
+  tps_clock_gate u_lane_gate (
     .clk    (clk),
     .enable (retire),
     .scan_en(scan_en),
-    .gclk   (acc_clk)
+    .gclk   (lane_clk)
   );
 
-  // A group adds at most four 16-bit returns to an 18-bit sum, so 19 bits never wrap.
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [CHAN_W-1:0]  part [BANKS];
-    logic [TOTAL_W-1:0] base;
-    logic [TOTAL_W-1:0] total;
-    logic [TOTAL_W-1:0] scaled;
-    logic [SUM_W-1:0]   sum;
+  for (genvar j = 0; j < PROBES; j++) begin : g_lane
+    logic [1:0] pixel;
 
-    for (genvar k = 0; k < BANKS; k++) begin : g_part
-      assign part[k] = recv_head[k][j*CHAN_W +: CHAN_W] & {CHAN_W{head_mask[k]}};
+    always_comb begin
+      pixel = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (head_mask[k]) begin
+          pixel = pixel | recv_head[k][j*LANE_STORE_W +: 2];
+        end
+      end
     end
 
-    assign base = acc_open ? TOTAL_W'(sum) : '0;
-    assign total = base + TOTAL_W'(part[0]) + TOTAL_W'(part[1]) + TOTAL_W'(part[2]) + TOTAL_W'(part[3]);
-
-    always_ff @(posedge acc_clk) begin
-      sum <= total[SUM_W] ? '1 : total[SUM_W-1:0];
+    always_ff @(posedge lane_clk) begin
+      lane_pixel[j] <= pixel;
     end
 
-    // Output scaling: (S * 257) >> 8 equals S + (S >> 8).
-    assign scaled = TOTAL_W'(sum) + TOTAL_W'(sum >> 8);
-    assign result_pixels[j*CHAN_W +: CHAN_W] = (scaled[TOTAL_W-1:CHAN_W] != '0) ? '1 : scaled[CHAN_W-1:0];
+    // The weights of one probe add up to 256, so its lanes never pass 65280
+    // and the sum is taken modulo 2^16 with a single carry-propagate adder.
+    for (genvar ch = 0; ch < 4; ch++) begin : g_channel
+      logic [CHAN_W-1:0] part [BANKS];
+      logic [CHAN_W-1:0] sum_bits;
+      logic [CHAN_W-1:0] carry_bits;
+      logic [CHAN_W-1:0] next_sum;
+      logic [CHAN_W+1:0] exact;
+
+      for (genvar k = 0; k < BANKS; k++) begin : g_part
+        assign part[k] = recv_head[k][j*LANE_STORE_W + 2 + ch*CHAN_W +: CHAN_W] & {CHAN_W{head_mask[k]}};
+      end
+
+      always_comb begin
+        sum_bits = part[0];
+        carry_bits = part[1];
+        for (int k = 2; k < BANKS; k++) begin
+          next_sum = sum_bits ^ carry_bits ^ part[k];
+          carry_bits = ((sum_bits & carry_bits) | (sum_bits & part[k]) | (carry_bits & part[k])) << 1;
+          sum_bits = next_sum;
+        end
+      end
+
+      always_ff @(posedge lane_clk) begin
+        lane_sum[j][ch] <= sum_bits + carry_bits;
+      end
+
+      always_comb begin
+        exact = '0;
+        for (int k = 0; k < BANKS; k++) begin
+          exact = exact + (CHAN_W+2)'(part[k]);
+        end
+      end
+
+      a_lane_sum: assert property (@(posedge clk) disable iff (!rst_n) retire |-> (exact[CHAN_W+1:CHAN_W] == '0));
+    end
+
+    for (genvar k = 0; k < BANKS; k++) begin : g_pixel_check
+      a_pixel: assert property (@(posedge clk) disable iff (!rst_n)
+        retire && head_mask[k] && (recv_head[k][j*LANE_STORE_W +: LANE_STORE_W] != '0)
+        |-> (recv_head[k][j*LANE_STORE_W +: 2] == pixel));
+    end
   end
 
+  always_ff @(posedge lane_clk) begin
+    group_last <= head_last;
+    group_nlog <= head_nlog;
+  end
+
+  // QUAD SUMS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_open <= 1'b0;
+      sum_done <= 1'b0;
+    end else if (sum_go) begin
+      sum_open <= !group_last;
+      sum_done <= group_last;
+    end else if (result_room) begin
+      sum_done <= 1'b0;
+    end
+  end
+
+  tps_clock_gate u_sum_gate (
+    .clk    (clk),
+    .enable (sum_go),
+    .scan_en(scan_en),
+    .gclk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_nlog <= group_nlog;
+  end
+
+  // Every sum holds at most 16 probes of weight 256, so SUM_W bits never wrap.
+  for (genvar p = 0; p < 4; p++) begin : g_pixel
+    logic [PROBES-1:0] hit;
+
+    for (genvar j = 0; j < PROBES; j++) begin : g_hit
+      assign hit[j] = (lane_pixel[j] == 2'(p));
+    end
+
+    for (genvar ch = 0; ch < 4; ch++) begin : g_channel
+      logic [SUM_W-1:0]  sum;
+      logic [SUM_W-1:0]  part [PROBES];
+      logic [SUM_W-1:0]  sum_bits;
+      logic [SUM_W-1:0]  carry_bits;
+      logic [SUM_W-1:0]  next_sum;
+      logic [CHAN_W-1:0] shifted;
+      logic [CHAN_W-1:0] scaled;
+
+      for (genvar j = 0; j < PROBES; j++) begin : g_part
+        assign part[j] = SUM_W'(lane_sum[j][ch] & {CHAN_W{hit[j]}});
+      end
+
+      always_comb begin
+        sum_bits = sum & {SUM_W{sum_open}};
+        carry_bits = part[0];
+        for (int j = 1; j < PROBES; j++) begin
+          next_sum = sum_bits ^ carry_bits ^ part[j];
+          carry_bits = ((sum_bits & carry_bits) | (sum_bits & part[j]) | (carry_bits & part[j])) << 1;
+          sum_bits = next_sum;
+        end
+      end
+
+      always_ff @(posedge sum_clk) begin
+        sum <= sum_bits + carry_bits;
+      end
+
+      // Output scaling: (X * 257) >> 8 equals X + (X >> 8), and X is at most 65280.
+      always_comb begin
+        shifted = '0;
+        for (int n = 0; n <= NLOG_MAX; n++) begin
+          if (sum_nlog == NLOG_W'(n)) begin
+            shifted = shifted | sum[n +: CHAN_W];
+          end
+        end
+      end
+
+      assign scaled = shifted + CHAN_W'(shifted[CHAN_W-1:8]);
+      assign result_pixels[(4*p+ch)*CHAN_W +: CHAN_W] = scaled;
+
+      a_scaled: assert property (@(posedge clk) disable iff (!rst_n) sum_done |-> ((sum >> sum_nlog) <= SUM_W'(65280)));
+    end
+  end
+
+  a_nlog: assert property (@(posedge clk) disable iff (!rst_n) sum_done |-> (sum_nlog <= NLOG_W'(NLOG_MAX)));
+
   // RESULT
-  assign result_valid = acc_done && result_room;
+  assign result_valid = sum_done && result_room;
 
 endmodule

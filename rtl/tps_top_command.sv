@@ -16,6 +16,8 @@ module tps_top_command
 );
 
   logic req_sync;
+  logic req_seen;
+  logic take;
   logic copy;
 
   tps_sync2 u_req_sync (
@@ -25,36 +27,45 @@ module tps_top_command
   );
 
   // HANDSHAKE
-  // Every step is taken only while the synchronized request is high, so that a
-  // request withdrawn by a fabric reset ends with the acknowledge low.
-  assign copy = req_sync && !cmd_ack && !draining && !cmd_inv;
+  // The command code is taken only at a rise of the synchronized request, and a
+  // fall abandons the command. A request that a fabric reset cuts short therefore
+  // ends with the acknowledge low and is never finished for the next command.
+  assign take = req_sync && !req_seen;
+  assign copy = take && !cmd_inv;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      req_seen <= 1'b0;
       draining <= 1'b0;
       cmd_ack <= 1'b0;
       inv <= 1'b0;
     end else begin
+      req_seen <= req_sync;
       inv <= req_sync && draining && drained;
       if (!req_sync) begin
         draining <= 1'b0;
         cmd_ack <= 1'b0;
-      end else if (draining) begin
-        draining <= !drained;
-        cmd_ack <= drained;
-      end else if (!cmd_ack) begin
+      end else if (take) begin
         draining <= cmd_inv;
         cmd_ack <= !cmd_inv;
+      end else if (draining && drained) begin
+        draining <= 1'b0;
+        cmd_ack <= 1'b1;
       end
     end
   end
 
+  // CHECKS
+  a_one_step: assert property (@(posedge clk) disable iff (!rst_n) !(draining && cmd_ack));
+
   // SHADOW DESCRIPTORS
   // The fabric side holds the descriptors and the command bit stable while its
   // request is high, so they are sampled here without synchronizers.
+  // The copies are stored inverted. The kit's flops have only a QN output, and
+  // this polarity takes the inverter off every bit from the fabric registers.
   for (genvar i = 0; i < DESCS; i++) begin : g_shadow
     logic              shadow_clk;
-    logic [DESC_W-1:0] value;
+    logic [DESC_W-1:0] value_n;
 
     tps_clock_gate u_gate (
       .clk    (clk),
@@ -64,10 +75,10 @@ module tps_top_command
     );
 
     always_ff @(posedge shadow_clk) begin
-      value <= descriptors[i*DESC_W +: DESC_W];
+      value_n <= ~descriptors[i*DESC_W +: DESC_W];
     end
 
-    assign shadow[i*DESC_W +: DESC_W] = value;
+    assign shadow[i*DESC_W +: DESC_W] = ~value_n;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Request crossbar queue of one bank with its request credits.
+// Request register and credit return of one bank.
 module tps_top_request
   import tps_pkg::*;
 (
@@ -13,61 +13,29 @@ module tps_top_request
   input  logic              req_credit
 );
 
-  localparam int CREDIT_W = $clog2(BANK_IN_DEPTH + 1);
-  localparam int QUEUE_COUNT_W = $clog2(XBAR_DEPTH + 1);
+  logic data_clk;
 
-  logic [QUEUE_COUNT_W-1:0] queue_count;
-  logic [BREQ_W-1:0]        queue_head;
-  logic                     send;
-  logic [CREDIT_W-1:0]      credits;
-
-  // QUEUE
-  // The queue entries are the top's input registers for the sequencer's requests.
-  tps_top_queue #(
-    .WIDTH(BREQ_W),
-    .DEPTH(XBAR_DEPTH)
-  ) u_queue (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .push     (push),
-    .push_data(push_data),
-    .pop      (send),
-    .head     (queue_head),
-    .count    (queue_count)
-  );
-
-  assign send = (queue_count != '0) && (credits != '0);
-
-  // BANK CREDITS
-  // The credit pulse from the bank goes straight into the counter. A separate
-  // input register would stretch the credit loop to five cycles and hold a bank
-  // to four requests in five.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits <= CREDIT_W'(BANK_IN_DEPTH);
-    end else begin
-      credits <= credits - CREDIT_W'(send) + CREDIT_W'(req_credit);
-    end
-  end
-
-  // OUTPUT REGISTERS
+  // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       bank_credit <= 1'b0;
     end else begin
-      req_valid <= send;
-      bank_credit <= send;
+      req_valid <= push;
+      bank_credit <= req_credit;
     end
   end
 
-  // The data register follows the queue head and is qualified by req_valid.
-  always_ff @(posedge clk) begin
-    req_data <= queue_head;
-  end
+  // DATA
+  tps_clock_gate u_gate (
+    .clk    (clk),
+    .enable (push),
+    .scan_en(scan_en),
+    .gclk   (data_clk)
+  );
 
-  // CHECKS
-  a_credits: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(BANK_IN_DEPTH));
+  always_ff @(posedge data_clk) begin
+    req_data <= push_data;
+  end
 
 endmodule

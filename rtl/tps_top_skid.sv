@@ -18,6 +18,7 @@ module tps_top_skid #(
   logic             load;
   logic             out_clk;
   logic             skid_clk;
+  logic [WIDTH-1:0] out_data_n;
 
   // The ready input reaches the output clock gate through this one gate.
   assign load = out_ready || !out_valid;
@@ -44,9 +45,13 @@ module tps_top_skid #(
     .gclk   (out_clk)
   );
 
+  // Stored inverted: the kit's flops have only a QN output, and the inversion
+  // folds into the select in front of the register instead of the output pin.
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    out_data_n <= ~(skid_valid ? skid_data : in_data);
   end
+
+  assign out_data = ~out_data_n;
 
   // SKID ENTRY
   // An empty skid entry takes the input every cycle, so its gate needs no ready term.
