@@ -5,15 +5,16 @@ const
   IN_DEPTH: 2;                 -- bank input queue, under request credits
   FIFO_DEPTH: 2;               -- tag-ahead FIFO
   WINDOW: 2;                   -- youngest pending entries in the fold window
-  RECV_DEPTH: 2;               -- receive buffer per bank, under return credits
-  OTHER_DEPTH: 2;              -- requests held by the second bank
-  ORDER_DEPTH: 8;              -- issue-order FIFO, one entry per group
+  RECV_DEPTH: 1;               -- receive buffer per bank, under return credits
+  OTHER_DEPTH: 1;              -- requests held by the second bank
+  ORDER_DEPTH: 4;              -- issue-order FIFO, one entry per group
   LOCK_MAX: FIFO_DEPTH + 1;    -- bypass register plus FIFO
 
 type
   line_t: scalarset(LINES);
   way_t: 0..WAYS-1;
   slot_t: 0..SLOTS-1;
+  fill_choice_t: 0..SLOTS;
   beat_t: 0..1;
   lock_t: 0..LOCK_MAX;
   fifo_index_t: 0..FIFO_DEPTH-1;
@@ -169,9 +170,10 @@ end;
 -- ONE CLOCK CYCLE
 
 procedure clock(kind: group_kind_t; line: line_t; marked: boolean;
-                fill: boolean; fill_slot: slot_t; other_returns: boolean);
+                fill: fill_choice_t; other_returns: boolean);
 var o: bank_state_t;
     t: top_state_t;
+    fill_slot: slot_t;
     fill_write: boolean;
     beat: beat_t;
     w: way_t;
@@ -196,7 +198,8 @@ begin
 
   -- fill beat, always taken
   fill_write := false;
-  if fill then
+  if fill != SLOTS then
+    fill_slot := fill;
     assert o.slot[fill_slot].busy "fill for a free miss slot";
     beat := o.slot[fill_slot].next_beat;
     w := o.slot[fill_slot].way;
@@ -351,7 +354,7 @@ begin
   endif;
 
   -- second bank returns in its own order
-  if other_returns & t.other_count > 0 & t.recv1_count < RECV_DEPTH then
+  if other_returns then
     top.recv1_count := t.recv1_count + 1;
     top.other_count := t.other_count - 1;
   endif;
@@ -443,51 +446,62 @@ end;
 
 -- INPUTS OF ONE CYCLE
 
-ruleset fill: boolean; fill_slot: slot_t; other_returns: boolean do
+-- A fill choice of SLOTS means no fill in the cycle.
+function fill_ok(fill: fill_choice_t): boolean;
+begin
+  return fill = SLOTS | bank.slot[fill].busy;
+end;
+
+function return_ok(other_returns: boolean): boolean;
+begin
+  return !other_returns | (top.other_count > 0 & top.recv1_count < RECV_DEPTH);
+end;
+
+ruleset fill: fill_choice_t; other_returns: boolean do
 
   rule "cycle without a new group"
-    !fill | bank.slot[fill_slot].busy
+    fill_ok(fill) & return_ok(other_returns)
   ==>
   var line: line_t;
   begin
     undefine line;
-    clock(NO_GROUP, line, false, fill, fill_slot, other_returns);
+    clock(NO_GROUP, line, false, fill, other_returns);
   end;
 
   ruleset line: line_t; marked: boolean do
     rule "cycle with a group for bank 0"
-      (!fill | bank.slot[fill_slot].busy) & can_send(BANK0_ONLY)
+      fill_ok(fill) & return_ok(other_returns) & can_send(BANK0_ONLY)
       & !(marked & top.mark_in_flight)
     ==>
     begin
-      clock(BANK0_ONLY, line, marked, fill, fill_slot, other_returns);
+      clock(BANK0_ONLY, line, marked, fill, other_returns);
     end;
 
     rule "cycle with a group for both banks"
-      (!fill | bank.slot[fill_slot].busy) & can_send(BOTH_BANKS)
+      fill_ok(fill) & return_ok(other_returns) & can_send(BOTH_BANKS)
       & !(marked & top.mark_in_flight)
     ==>
     begin
-      clock(BOTH_BANKS, line, marked, fill, fill_slot, other_returns);
+      clock(BOTH_BANKS, line, marked, fill, other_returns);
     end;
   end;
 
   rule "cycle with a group for bank 1"
-    (!fill | bank.slot[fill_slot].busy) & can_send(BANK1_ONLY)
+    fill_ok(fill) & return_ok(other_returns) & can_send(BANK1_ONLY)
   ==>
   var line: line_t;
   begin
     undefine line;
-    clock(BANK1_ONLY, line, false, fill, fill_slot, other_returns);
+    clock(BANK1_ONLY, line, false, fill, other_returns);
   end;
 
   rule "cycle with a group without requests"
-    (!fill | bank.slot[fill_slot].busy) & can_send(NO_REQUESTS)
+    fill_ok(fill) & return_ok(other_returns) & can_send(NO_REQUESTS)
   ==>
   var line: line_t;
   begin
     undefine line;
-    clock(NO_REQUESTS, line, false, fill, fill_slot, other_returns);
+    clock(NO_REQUESTS, line, false, fill, other_returns);
   end;
 end;
 

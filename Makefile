@@ -1,0 +1,114 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD := build
+LEVELS := tps_bank tps_seq tps_top
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(BUILD)/liberty
+CPUS ?= 0-3
+THREADS ?= 4
+PIN := taskset -c $(CPUS)
+export TMPDIR ?= /tmp
+
+# RTL of each level, as its design file lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_tps_bank ?= $(call design_files,tps_bank)
+RTL_tps_seq ?= $(call design_files,tps_seq)
+RTL_tps_top ?= $(call design_files,tps_top)
+HARDENED_tps_top := tps_seq tps_bank
+
+include flow/physical.mk
+
+# The bank is placed in CI up to its stitched scan chains.
+PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb
+
+.PHONY: FORCE synth bench function model signoff ci early
+.SECONDARY:
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# runs again after an edit and not after a checkout that only touched dates.
+define stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(1) < /dev/null; echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# KIT LIBERTY AT SS
+SS_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+$(LIBERTY_DIR)/ss.stamp: FORCE
+	$(call stamp,,$(SS_LIBERTY))
+
+$(LIBERTY_DIR)/ss.done: $(LIBERTY_DIR)/ss.stamp
+	for lib in $(SS_LIBERTY); do \
+	  name=$$(basename $$lib .gz); \
+	  if [[ $$lib == *.gz ]]; then zcat $$lib > $(LIBERTY_DIR)/$$name; else cp $$lib $(LIBERTY_DIR)/$$name; fi; \
+	done
+	touch $@
+
+# SYNTHESIS
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+synth-%: $(BUILD)/%/synth.v
+	@cat $(BUILD)/$*/synth_cells.txt
+
+$(BUILD)/%/synth.stamp: FORCE
+	$(call stamp,$(RTL_$*) designs/$*.json flow/synth.tcl flow/cell_report.py,$(RTL_$*) $(HARDENED_$*) $(shell yosys -V))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp $(LIBERTY_DIR)/ss.done
+	LEVEL=$* OUT_DIR=$(@D) LIBERTY_DIR=$(LIBERTY_DIR) RTL_FILES="$(RTL_$*)" HARDENED="$(HARDENED_$*)" CLOCK_PERIOD_PS=1000 \
+	  $(PIN) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+	python3 flow/cell_report.py $(@D)/synth_stat.json $* > $(@D)/synth_cells.txt
+
+# Quick setup and hold at SS on the synthesized netlist, with ideal clocks.
+# The top reads the partitions' views once they exist.
+BLOCK_VIEWS_tps_top = $(wildcard $(BUILD)/tps_seq/tps_seq_slow.lib $(BUILD)/tps_bank/tps_bank_slow.lib)
+
+synth-timing-%: $(BUILD)/%/synth.v
+	for mode in func shift; do \
+	  LEVEL=$* OUT_DIR=$(BUILD)/$* LIBERTY_DIR=$(LIBERTY_DIR) BLOCK_VIEWS="$(BLOCK_VIEWS_$*)" MODE=$$mode \
+	    $(PIN) sta -no_init -no_splash -threads $(THREADS) -exit flow/synth_timing.tcl > $(BUILD)/$*/synth_timing_$$mode.log 2>&1; \
+	done
+	grep -h -E '^(tns|wns|worst)' $(BUILD)/$*/synth_timing_func.txt
+
+# SIGN-OFF RUNS
+# Every run gets its own folder, since a run empties the folder that it writes.
+SIGNOFF := signoff run -j $(THREADS)
+
+bench:
+	$(PIN) $(SIGNOFF) signoff/tps_top.toml --only design,bench --out $(BUILD)/signoff-bench
+
+# The partitions are tested where they stand in the top's bench, so their
+# own runs stop at the lock and the design file.
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	$(PIN) $(SIGNOFF) signoff/tps_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-tps_top
+	$(PIN) $(SIGNOFF) signoff/tps_seq.toml --only lock,design --out $(BUILD)/signoff-function-tps_seq
+	$(PIN) $(SIGNOFF) signoff/tps_bank.toml --only lock,design --out $(BUILD)/signoff-function-tps_bank
+
+early-tps_seq: $(BUILD)/tps_seq/synth.v
+	$(PIN) $(SIGNOFF) signoff/tps_seq.toml --early $< --out $(BUILD)/signoff-early-tps_seq
+
+early-tps_top: $(BUILD)/tps_top/synth.v
+	$(PIN) $(SIGNOFF) signoff/tps_top.toml --early $< --out $(BUILD)/signoff-early-tps_top
+
+early-tps_bank: gpl-tps_bank
+	$(PIN) $(SIGNOFF) signoff/tps_bank.toml --early $(PLACED_tps_bank) --out $(BUILD)/signoff-early-tps_bank
+
+early: early-tps_bank early-tps_seq early-tps_top
+
+signoff: $(foreach level,$(LEVELS),signoff-$(level))
+
+signoff-%: FORCE
+	$(MAKE) $(or $(FINAL_TARGET_$*),final-$*)
+	$(PIN) $(SIGNOFF) signoff/$*.toml
+
+# CONTINUOUS INTEGRATION
+ci: function synth early check-floorplan-tps_bank
+
+model:
+	$(MAKE) -C model/murphi

@@ -1,0 +1,69 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+set block_libs {}
+source flow/platform.tcl
+source flow/settings/$level.tcl
+read_db $out_dir/2_4_scan.odb
+
+# ROWS AND TAPS
+# Rows are cut around each macro with its halo, and what is left of a row beside a
+# macro under 14 um long is removed, since it would get no tap within 30 um.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# STANDARD CELL GRID
+define_pdn_grid -name core -voltage_domains Core -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+if {$pdn_top} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 1.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 1.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $m8_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $m9_pitch -offset 2.0
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Default via arrays break the V6 and V8 spacing rules, so cuts get an explicit pitch.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
+# SRAM GRID
+# The SRAM supply pins are M4 bars. The core's M5 straps run on over the macros, and
+# this grid only drops vias onto the bars. A strap of its own would float.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [string match fake* [$master getName]]} {
+    lappend sram_masters [$master getName]
+  }
+}
+if {[llength $sram_masters] > 0} {
+  define_pdn_grid -name sram -voltage_domains Core -macro \
+    -cells [lsort -unique $sram_masters] -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# PARTITION GRID
+# Partitions bring their supplies up as M5 straps, and the top's M6 straps cross them.
+if {$pdn_top} {
+  define_pdn_grid -name partition -voltage_domains Core -macro \
+    -cells [list $bank_block $seq_block] -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid partition -layers {M5 M6}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out_dir/2_floorplan.odb

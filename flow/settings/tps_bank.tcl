@@ -1,0 +1,40 @@
+# FLOORPLAN
+set utilization 0.54
+set utilization_band {0.51 0.57}
+set utilization_placed_max 0.72
+set aspect 2.15                      ;# core height over width, from the plan's 68 x 146 um
+set core_margin 1.08
+set macro_halo 2.0
+set min_row_width 14.0
+
+# MACROS
+set data_macro fakeram_256x128
+set data_macro_west *even*           ;# even tile rows take fill bits 127:0, which enter at the west
+set tag_macro fakeram7_64x28
+set fifo_macro fakeregfile_32x46
+set tag_lift 15.0                    ;# room for the input registers between the pins and the tag macros
+
+# PINS
+# West to east. Fill and return halves sit below the data macro that holds their rows,
+# and the request and miss ports sit in the middle below the tags.
+set pin_layers(south) {M5 M3}
+set pin_groups(south) {
+  fill_data@0/2 fill_valid fill_slot fill_beat ret_data@0/2 ret_valid ret_credit
+  req_valid req_data req_credit clk rst_n scan_en scan_in scan_out inv
+  miss_valid miss_data miss_credit ret_data@1/2 fill_data@1/2
+}
+
+# POWER
+set pdn_top 0
+set pdn_pin_layers M5
+set m5_pitch 5.4
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+
+# SCAN
+set scan_chains {clk 4}
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,33 @@
+# FLOORPLAN
+set utilization 0.58
+set utilization_band {0.55 0.61}
+set utilization_placed_max 0.72
+set aspect 2.1                       ;# core height over width, from the plan's 46 x 98 um
+set core_margin 1.08
+set macro_halo 2.0
+set min_row_width 14.0
+
+# PINS
+# West to east. Requests for the west banks leave at the west end and those for the
+# east banks at the east end, with the quad input in the middle over the quad pins.
+set pin_layers(south) {M5 M3}
+set pin_groups(south) {
+  grp_req@0/2 grp_req_valid grp_valid grp_last bank_credit order_credit
+  in_data@0/2 in_valid in_credit clk rst_n scan_en scan_in scan_out in_data@1/2
+  grp_req@1/2
+}
+
+# POWER
+set pdn_top 0
+set pdn_pin_layers M5
+set m5_pitch 5.4
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M5
+
+# SCAN
+set scan_chains {clk 4}
+
+# PLACEMENT
+set place_density 0.66

@@ -1,0 +1,44 @@
+# FLOORPLAN
+# The outline follows the partitions until it is fixed at RTL freeze (die_size).
+set core_margin 2.16
+set utilization_band {0.02 0.60}
+set utilization_placed_max 0.70
+set macro_halo 2.0
+set min_row_width 14.0
+
+# PARTITIONS
+set bank_block tps_bank
+set seq_block tps_seq
+set channel_max 12.0
+set logic_strip 30.0                 ;# south strip for the port registers, crossbars and accumulator
+set north_strip 20.0                 ;# AHB-Lite slave and descriptor registers above the partitions
+
+# PINS
+set pin_layers(south) {M5 M7}
+set pin_order(south) flow/pins/tps_top_south.txt
+set pin_layers(west) {M4 M6}
+set pin_groups(west) {
+  hclk ahb_hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+  ahb_hreadyout ahb_hrdata ahb_hresp
+}
+set pin_layers(north) {M5 M7}
+set pin_groups(north) {scan_in clk rst_n scan_en scan_out}
+
+# POWER
+set pdn_top 1
+set pdn_pin_layers M9                  ;# the bumps land on the M9 straps
+set m5_pitch 10.8
+set m6_pitch 10.8
+set m7_pitch 21.6
+set m8_pitch 40.0                    ;# one VDD and one VSS strap under each rail's pads
+set m9_pitch 40.0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# SCAN
+set scan_chains {clk 2 hclk 1}
+
+# PLACEMENT
+set place_density 0.55
