@@ -109,7 +109,8 @@ Every later request for that line, from any group, joins it and sends no miss.
 Requests of a bank are looked up in their order of arrival, each seeing the outcome of every earlier one.
 Each set has one LRU bit, reset to way 0, which points at the other way after every hit, join or allocation.
 
-A request whose lookup lands on a line that an earlier request has just chosen as a victim misses, even when the tag macro still held the old tag when it was read.
+A request whose lookup lands on a line that an earlier request has just chosen as a victim misses, even when the tag macro still held the old tag when it was read. The same holds for a lookup that read the tags before an allocation's tag write and then waited behind a stall, however long it waited: it sees that allocation, so it neither hits the evicted line nor misses a second time on the new one.
+A miss stalls the tag stage until a miss slot and a miss credit are free. A slot is freed when beat 1 of its fill has been written, and the line becomes valid at the same time.
 
 Bank pipeline
 ~~~~~~~~~~~~~

@@ -23,7 +23,6 @@ type
   in_count_t: 0..IN_DEPTH;
   order_index_t: 0..ORDER_DEPTH-1;
   order_count_t: 0..ORDER_DEPTH;
-  other_index_t: 0..OTHER_DEPTH-1;
   other_count_t: 0..OTHER_DEPTH;
   recv_count_t: 0..RECV_DEPTH;
 
@@ -196,6 +195,36 @@ begin
   o := bank;
   t := top;
 
+  -- The accumulator goes first, so that a receive buffer entry freed in this
+  -- cycle is a credit for this cycle's data read. This stands for the deeper
+  -- buffer of the design, which does not throttle back-to-back reads.
+  if t.order_count > 0 then
+    g := t.order[0];
+    r0 := !g.to_bank0 | t.recv0_count > 0;
+    r1 := !g.to_bank1 | t.recv1_count > 0;
+    if r0 & r1 then
+      if g.to_bank0 then
+        assert t.recv0[0] = g.marked "bank 0 return out of issue order";
+        for i := 0 to RECV_DEPTH - 1 do
+          if i + 1 < top.recv0_count then top.recv0[i] := top.recv0[i + 1]; endif;
+        end;
+        top.recv0_count := top.recv0_count - 1;
+        undefine top.recv0[top.recv0_count];
+      endif;
+      if g.to_bank1 then
+        top.recv1_count := top.recv1_count - 1;
+      endif;
+      if g.marked then
+        top.mark_in_flight := false;
+      endif;
+      for i: order_index_t do
+        if i + 1 < t.order_count then top.order[i] := t.order[i + 1]; endif;
+      end;
+      top.order_count := t.order_count - 1;
+      undefine top.order[t.order_count - 1];
+    endif;
+  endif;
+
   -- fill beat, always taken
   fill_write := false;
   if fill != SLOTS then
@@ -231,15 +260,15 @@ begin
   endif;
 
   -- Fill writes win the data macros, so the read waits a cycle.
-  read_done := head_valid & o.valid[head.way] & !fill_write & t.recv0_count < RECV_DEPTH;
+  read_done := head_valid & o.valid[head.way] & !fill_write & top.recv0_count < RECV_DEPTH;
   if read_done then
     assert o.tag[head.way] = head.line "request reads a line holding another address";
     assert o.data[head.way][0] = head.line & o.data[head.way][1] = head.line
       "request reads data of another line";
     assert o.lock[head.way] > 0 "read from an unlocked line";
     bank.lock[head.way] := bank.lock[head.way] - 1;
-    top.recv0[t.recv0_count] := head.marked;
-    top.recv0_count := t.recv0_count + 1;
+    top.recv0[top.recv0_count] := head.marked;
+    top.recv0_count := top.recv0_count + 1;
     if from_fifo then
       for i: fifo_index_t do
         if i + 1 < o.fifo_count then
@@ -255,16 +284,12 @@ begin
   endif;
 
   -- bypass register into the FIFO
-  bypass_free := !o.bypass_valid;
-  if o.bypass_valid & !(read_done & !from_fifo) then
-    if bank.fifo_count < FIFO_DEPTH then
-      bank.fifo[bank.fifo_count] := o.bypass;
-      bank.fifo_count := bank.fifo_count + 1;
-      bank.bypass_valid := false;
-      undefine bank.bypass;
-      bypass_free := true;
-    endif;
-  elsif o.bypass_valid then
+  bypass_free := !o.bypass_valid | (read_done & !from_fifo);
+  if !bypass_free & bank.fifo_count < FIFO_DEPTH then
+    bank.fifo[bank.fifo_count] := o.bypass;
+    bank.fifo_count := bank.fifo_count + 1;
+    bank.bypass_valid := false;
+    undefine bank.bypass;
     bypass_free := true;
   endif;
 
@@ -275,6 +300,8 @@ begin
   if o.decide.valid & bypass_free then
     if window_hit(o, o.decide.line) then
       w := window_way(o, o.decide.line);
+      assert !exists v: way_t do o.decide.match[v] & present(o, v) & v != w end
+        "fold window and tag compare disagree";
       decided := true;
     elsif exists v: way_t do o.decide.match[v] & present(o, v) end then
       for v: way_t do
@@ -290,6 +317,8 @@ begin
       -- Both ways locked, or no free slot: the tag stage stalls.
       if slot_found & exists v: way_t do o.lock[v] = 0 end then
         if o.lock[o.lru] = 0 then w := o.lru; else w := other_way(o.lru); endif;
+        assert !exists v: way_t do present(o, v) & o.tag[v] = o.decide.line end
+          "second miss for a line that is present or waiting";
         assert !o.fill_pending[w] "victim is waiting for its fill";
         assert entries_on(o, w) = 0 "victim is still needed by a pending request";
         bank.tag[w] := o.decide.line;
@@ -317,8 +346,10 @@ begin
     endif;
   endif;
 
-  -- The tag write lands next cycle, after any lookup of this cycle has read
-  -- the old tag, so that lookup must not hit on the reallocated way.
+  -- The tag write lands next cycle, after the lookups in flight have read the
+  -- old tag. Its line is forwarded into their compare, because a lookup held
+  -- behind a stalled decision can outlive the fold window entry of the
+  -- allocation.
   bank.tag_write := allocated;
   decide_free := !o.decide.valid | decided;
   if decide_free then
@@ -327,7 +358,7 @@ begin
   if o.read.valid & decide_free then
     bank.decide := o.read;
     if allocated then
-      bank.decide.match[alloc_way] := false;
+      bank.decide.match[alloc_way] := o.read.line = o.decide.line;
     endif;
   endif;
 
@@ -344,7 +375,7 @@ begin
       bank.read.match[v] := !isundefined(o.tag[v]) & o.tag[v] = o.input[0].line;
     end;
     if allocated then
-      bank.read.match[alloc_way] := false;
+      bank.read.match[alloc_way] := o.input[0].line = o.decide.line;
     endif;
     for i: in_index_t do
       if i + 1 < o.in_count then bank.input[i] := o.input[i + 1]; endif;
@@ -357,34 +388,6 @@ begin
   if other_returns then
     top.recv1_count := t.recv1_count + 1;
     top.other_count := t.other_count - 1;
-  endif;
-
-  -- accumulator retires the oldest group
-  if t.order_count > 0 then
-    g := t.order[0];
-    r0 := !g.to_bank0 | t.recv0_count > 0;
-    r1 := !g.to_bank1 | t.recv1_count > 0;
-    if r0 & r1 then
-      if g.to_bank0 then
-        assert t.recv0[0] = g.marked "bank 0 return out of issue order";
-        for i := 0 to RECV_DEPTH - 1 do
-          if i + 1 < top.recv0_count then top.recv0[i] := top.recv0[i + 1]; endif;
-        end;
-        top.recv0_count := top.recv0_count - 1;
-        undefine top.recv0[top.recv0_count];
-      endif;
-      if g.to_bank1 then
-        top.recv1_count := top.recv1_count - 1;
-      endif;
-      if g.marked then
-        top.mark_in_flight := false;
-      endif;
-      for i: order_index_t do
-        if i + 1 < t.order_count then top.order[i] := t.order[i + 1]; endif;
-      end;
-      top.order_count := t.order_count - 1;
-      undefine top.order[t.order_count - 1];
-    endif;
   endif;
 
   -- sequencer sends a group when it holds every credit that it needs
