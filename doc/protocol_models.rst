@@ -166,6 +166,8 @@ Lines A, B and C share one set of one bank. A request is sent in the cycle given
    * - 13
      - the second C finds no window entry for C and no tag match, and misses on a valid line.
 
+Bench: the trace 1 runs of the ``traces`` segment of the ``directed`` case, listed in ``tests/cases/README.rst``.
+
 **Trace 2: lookup right behind an allocation asks for the evicted line.** Found without forwarding. The expected outcome is that the second B misses.
 
 .. list-table::
@@ -184,11 +186,19 @@ Lines A, B and C share one set of one bank. A request is sent in the cycle given
    * - 14
      - the second B reads A's data.
 
+Bench: the trace 2 runs of the ``traces`` segment of the ``directed`` case.
+
 **Trace 3: back-to-back requests for one line with an empty FIFO, on a miss.** Found with neither the window nor forwarding. The second request must join the first. The model sends B in cycles 1 and 2. The first B takes way 0 in cycle 4. The second B read the tags in cycle 3, before that tag write, so it misses again in cycle 5 and takes way 1. The same pair on a hit cannot go wrong in the model, because no tag is written, but the bench keeps it.
+
+Bench: the trace 3 runs of the ``traces`` segment of the ``directed`` case.
 
 **Trace 4: bypass taken while the FIFO holds an older entry.** Found with the bypass allowed whenever the bypass register is full. B misses and waits in the FIFO. A second B joins it and sits in the bypass register. After B's fill, the second B is read first and its return reaches the accumulator ahead of the first.
 
+Bench: the trace 4 runs of the ``traces`` segment of the ``directed`` case.
+
 **Trace 5: victim chosen by LRU alone.** Found with lock counts ignored. B, A and C are sent back to back and all miss. B takes way 0 and A takes way 1. C must stall. It first waits for a miss slot, and when B's slot is freed in cycle 7 it takes the LRU way 0 while B still waits for its read.
+
+Bench: the trace 5 runs of the ``traces`` segment of the ``directed`` case. The bank has 32 miss slots, so there C waits on the lock counts only.
 
 **Trace 6: window ends before the L2's bound.** A miss of bank 1 is accepted by the L2, then ``rst_n`` is asserted, and the window ends with the miss still outstanding. The old beat 0 arrives for a free slot.
 

@@ -291,8 +291,87 @@ def directed_case():
     mark("corner")
     for desc in (1, 2, 1, 2):
         case.add(quad_from_derivatives(31 * 256 + 200, 15 * 256 + 200, 1, 0, 0, 1, desc=desc), drain=True)
+
+    # protocol model traces on lines B, C and A of one set of bank 0, a new set for each run
+    descriptors[8] = TRACE_ONCE
+    descriptors[9] = TRACE_TWICE
+    points = {8: bank_set_points(TRACE_ONCE, 0), 9: bank_set_points(TRACE_TWICE, 0)}
+    filler = bank_set_points(TRACE_ONCE, 1)[0][0]
+    resident = bank_set_points(TRACE_ONCE, 0)[63][0]
+    runs = {"T1": [], "T2": [], "T3": [], "T4": [], "T5": []}
+
+    def line(desc, run, which):
+        return point_quad(*points[desc][run][which], desc=desc)
+
+    def run(label, desc, steps):
+        # steps: "B", "C", "A" name the run's lines, "F" a filler hit in bank 1,
+        # "H" a hit in another set of bank 0, "|" a drain before the next quad
+        number = len(runs["T1"]) + len(runs["T3"]) + len(runs["T4"]) + len(runs["T5"]) if desc == 8 else len(runs["T2"])
+        runs[label].append((len(case.quads), steps))
+        drain = True
+        for step in steps:
+            if step == "|":
+                drain = True
+                continue
+            if step == "F":
+                quad = point_quad(*filler, desc=8)
+            elif step == "H":
+                quad = point_quad(*resident, desc=8)
+            else:
+                quad = line(desc, number, "BCA".index(step))
+            case.add(quad, drain=drain)
+            drain = False
+
+    mark("traces")
+    case.add(point_quad(*filler, desc=8), drain=True)
+    case.add(point_quad(*resident, desc=8))
+
+    # trace 1: A stalls on two locked ways while a second C waits behind it; C must hit
+    for gap_bc in (0, 3):
+        for gap_ca in (0, 1):
+            for gap_ac in (0, 1, 2):
+                run("T1", 8, "B" + "F" * gap_bc + "C" + "F" * gap_ca + "A" + "F" * gap_ac + "C")
+    run("T1", 8, "BCACC")
+    run("T1", 8, "BFFFCACFC")
+
+    # trace 2: A evicts B while a second B is in the tag pipeline; that B must miss
+    for steps in ("BC|AB", "BC|AFB", "BC|AFFB", "BC|CAB", "BCAB", "BCAFB", "BFFCFFFAFB"):
+        run("T2", 9, steps)
+
+    # trace 3: back-to-back requests for one line, on a miss and then on a hit
+    for steps in ("BB", "BFB", "BBB", "BB|BB"):
+        run("T3", 8, steps)
+
+    # trace 4: the second B joins a miss that waits in the FIFO and must return after it
+    for steps in ("BB", "BHB", "BBHB", "BHHBB"):
+        run("T4", 8, steps)
+
+    # trace 5: C must wait for an unlocked way, not take the LRU way while B waits for its read
+    for steps in ("BAC", "BACA", "BACF", "BFACA"):
+        run("T5", 8, steps)
+
     case.notes["segments"] = segments
+    case.notes["runs"] = runs
     return case
+
+
+# Lines of descriptor 8 are fetched at most once in the directed run, which the bench checks.
+TRACE_ONCE = Descriptor(base=0x2_4000_0000, wlog=10, hlog=10, max_lod=0, max_aniso=16, attr=0x18)
+TRACE_TWICE = Descriptor(base=0x2_8000_0000, wlog=10, hlog=10, max_lod=0, max_aniso=16, attr=0x19)
+
+
+def bank_set_points(desc, bank):
+    # three single-texel points on three lines of each set of one bank, indexed by set
+    found = {}
+    for y in range(0, 64, 4):
+        for x in range(0, 1 << desc.wlog, 4):
+            request = sample(point_quad(x, y), desc).requests[0]
+            if request.bank != bank:
+                continue
+            lines = found.setdefault((request.line >> 2) & 63, {})
+            if len(lines) < 3:
+                lines.setdefault(request.line, (x, y))
+    return [list(found[index].values()) for index in range(64)]
 
 
 # ONE BANK CASE
@@ -463,6 +542,15 @@ CASE_TEXT = {
 }
 
 
+TRACE_TEXT = {
+    "T1": "Trace 1, A stalls on two locked ways with a second C behind it, which must hit",
+    "T2": "Trace 2, A evicts B while a second B is in the tag pipeline or right behind it, which must miss",
+    "T3": "Trace 3, back-to-back requests for one line, which must join on a miss and hit after it",
+    "T4": "Trace 4, a second B joins a miss that waits in the FIFO and must return after it",
+    "T5": "Trace 5, C waits for an unlocked way instead of evicting B before B's read",
+}
+
+
 def write_readme(directory, cases, summaries, directed, misses):
     text = README_HEAD.format(probes=PROBES)
     for case, summary in zip(cases, summaries):
@@ -480,8 +568,17 @@ The ``directed`` case runs these sequences in order. The quad numbers are those 
 - Quads {segments['DR-06']} to {segments['evict'] - 1}: four quads sent back to back on descriptors 4 to 7, whose lines are all new, so every request misses with its own descriptor's attribute. The expected misses are listed below.
 - Quads {segments['evict']} to {segments['mask0'] - 1}: single-texel quads on lines A, B and C of bank 0 and one set (texture 1024 x 1024, texels (8, 8), (520, 8) and (8, 16)). After A and B, C misses and evicts A, and A, sent right behind it, must miss too (it evicts B). Then C is sent again and hits, B right behind it misses and evicts A, and a second B right behind that hits the line just allocated.
 - Quads {segments['mask0']} to {segments['corner'] - 1}: one 4:1 quad sent six times back to back, with masks 1111, 0000, 1111, 0000, 0000 and 1111.
-- Quads {segments['corner']} to {len(directed.quads) - 1}: one 1:1 quad whose footprints straddle a tile corner, on descriptors 1 and 2, which share a base and are 64 and 128 texels wide.
+- Quads {segments['corner']} to {segments['traces'] - 1}: one 1:1 quad whose footprints straddle a tile corner, on descriptors 1 and 2, which share a base and are 64 and 128 texels wide.
+- Quads {segments['traces']} to {len(directed.quads) - 1}: the counterexample traces of the protocol models (``doc/protocol_models.rst``), as single-texel quads on 1024 x 1024 textures. Each run uses lines B, C and A of a new set of bank 0 and starts into an empty unit. F is a quad that hits a line of bank 1 and only spaces the run out, H a quad that hits a line of bank 0 in another set, and a bar a wait for all earlier results. The runs on descriptor 8 fetch every line once, and the bench fails a second miss for any line of that texture. The trace 2 runs are on descriptor 9, where B is fetched twice.
 
+The trace runs, each as its quads in order with the number of its first quad:
+
+"""
+    runs = directed.notes["runs"]
+    for label, what in TRACE_TEXT.items():
+        listed = ", ".join(f"{steps} ({start})" for start, steps in runs[label])
+        text += f"- {what}: {listed}.\n"
+    text += """
 Expected misses of the DR-06 quads, in ``l2req_data`` terms (the order between banks and the miss slot are free):
 
 .. list-table::

@@ -325,6 +325,10 @@ module tps_tb;
   bit directed_table = 1'b0;
   bit directed_seen [8];
 
+  // Lines of descriptor 8 of the directed case, the trace runs, are fetched once.
+  logic [DESC_W-1:0] trace_desc;
+  bit trace_fetched [logic [LINE_W-1:0]];
+
   // Expected misses of directed quads 18 to 21, on descriptors 4 to 7.
   localparam logic [LINE_W-1:0] DIRECTED_LINE [8] = '{
     36'h140000194, 36'h140000191, 36'h180000194, 36'h180000191,
@@ -420,6 +424,11 @@ module tps_tb;
           if (DIRECTED_ATTR[i] != attr)
             report_error($sformatf("miss for line %09h has attribute %02h, expected %02h", line, attr, DIRECTED_ATTR[i]));
         end
+    if (directed_table && line_in_texture(line, trace_desc)) begin
+      if (trace_fetched.exists(line))
+        report_error($sformatf("second miss for line %09h of the trace runs, which is fetched once", line));
+      trace_fetched[line] = 1'b1;
+    end
     if (l2_phase == 1) lines_phase1[line] = 1'b1;
     if (l2_phase == 2) lines_phase2[line] = 1'b1;
     if (l2_phase == 3) lines_phase3[line] = 1'b1;
@@ -1046,12 +1055,16 @@ module tps_tb;
   endtask
 
   task automatic run_directed();
+    int c;
     set_traffic(100, 100, 0, 0, 16, 96);
+    load_case("directed", c);
+    trace_desc = case_desc[c * DESCS + 8];
     directed_table = 1'b1;
     run_case("directed");
     for (int i = 0; i < 8; i++)
       if (!directed_seen[i]) report_error($sformatf("no miss for line %09h of the directed table", DIRECTED_LINE[i]));
-    $display("directed: %0d miss requests, model count for a quiet in-order run %0d", l2_requests, case_misses[find_case("directed")]);
+    $display("directed: %0d miss requests, model count for a quiet in-order run %0d", l2_requests, case_misses[c]);
+    $display("directed: %0d lines of the trace runs fetched once", trace_fetched.size());
   endtask
 
   task automatic run_stall();
