@@ -119,12 +119,18 @@ module tps_seq_front
   end
 
   // active pixels packed in probe order
+  // Slots are picked by compare: Yosys writes a variable-offset part-select out
+  // as a select at a negative offset, which Verilator reads as zero.
   always_comb begin
     count1 = 3'd0;
     active1 = 8'd0;
     for (int q = 0; q < 4; q++) begin
       if (in_mask[q]) begin
-        active1[2*count1[1:0] +: 2] = 2'(q);
+        for (int s = 0; s < 4; s++) begin
+          if (count1[1:0] == 2'(s)) begin
+            active1[2*s +: 2] = 2'(q);
+          end
+        end
         count1 = count1 + 3'd1;
       end
     end
