@@ -24,7 +24,7 @@ include flow/physical.mk
 # The bank is placed in CI up to its stitched scan chains.
 PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb
 
-.PHONY: FORCE synth bench function model signoff ci early
+.PHONY: FORCE synth bench function model signoff ci early test
 .SECONDARY:
 
 # CONTENT STAMPS
@@ -82,8 +82,8 @@ bench:
 	$(PIN) $(SIGNOFF) signoff/tps_top.toml --only design,bench --out $(BUILD)/signoff-bench
 
 # The partitions are tested where they stand in the top's bench, so their
-# own runs stop at the lock and the design file.
-FUNCTION_CHECKS ?= lock,design,bench
+# own runs stop at the lock and the design file. Mutants run on the top's bench.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
 	$(PIN) $(SIGNOFF) signoff/tps_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-tps_top
@@ -108,7 +108,11 @@ signoff-%: FORCE
 	$(PIN) $(SIGNOFF) signoff/$*.toml
 
 # CONTINUOUS INTEGRATION
-ci: function synth early check-floorplan-tps_bank
+ci: test function synth early check-floorplan-tps_bank
+
+# Reference model and floorplan check self-tests; the second corrupts the placed bank
+test: gpl-tps_bank
+	python3 -m pytest -q model tests
 
 model:
 	$(MAKE) -C model/murphi

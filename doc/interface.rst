@@ -321,7 +321,7 @@ Ordering at shared resources
    * - a miss when both ways of the set are locked
      - the tag stage stalls until a way unlocks
    * - misses of several banks in one cycle
-     - round robin over the banks onto ``l2req``
+     - round robin over the banks onto ``l2req``: after a grant to bank b, the next grant goes to the first of banks b+1, b+2, b+3, b (mod 4) that has a miss waiting in its miss queue at the top (``MISSQ_DEPTH`` = 2 entries per bank). After ``rst_n`` the first candidate is bank 0. Requests leave on ``l2req`` in the order of their grants, so the bank field ``l2req_data[42:41]`` follows this order.
    * - a commit against quads in flight
      - free, as above
    * - an invalidate against quads in flight

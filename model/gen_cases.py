@@ -393,6 +393,53 @@ def stall_case():
     return case
 
 
+# CONFLICT CASE
+
+CONFLICT_BATCH = 16   # blocks per batch: 32 misses per bank, the bank's miss slots
+
+
+def conflict_quad(rng, desc, block):
+    # four pixels in the four tiles of one 2x2 block, one request per bank, all in one set
+    bx, by = block % 8, block // 8
+    u = (8 * bx + rng.randrange(3)) * 256 + 128 + rng.randrange(256)
+    v = (8 * by + rng.randrange(3)) * 256 + 128 + rng.randrange(256)
+    return quad_from_derivatives(u, v, 4, 0, 0, 4, desc=desc)
+
+
+def conflict_case():
+    rng = random.Random(3003)
+    base = rng.randrange(1 << 34) & ~63
+    offsets = rng.sample(range(1, 1 << 12), 2)
+    textures = [Descriptor(base=(base + 64 * k) & ((1 << 34) - 1), wlog=6, hlog=6, max_lod=0, max_aniso=16,
+                           attr=0x1A + n) for n, k in enumerate([0] + offsets)]
+    case = Case("conflict", descriptor_set(rng, textures))
+
+    # lines A, B and C of every set of every bank: A and B lock both ways, C waits for A's way
+    for first in range(0, 64, CONFLICT_BATCH):
+        for desc in range(3):
+            for block in range(first, first + CONFLICT_BATCH):
+                case.add(conflict_quad(rng, desc, block))
+    # A again evicts B, then C hits
+    for desc in (0, 2):
+        for block in range(64):
+            case.add(conflict_quad(rng, desc, block))
+    check_conflict(case)
+    return case
+
+
+def check_conflict(case):
+    lines = {}
+    for quad in case.quads:
+        requests = sample(quad, case.descriptors[quad.desc]).requests
+        sets = {(request.line >> 2) & 63 for request in requests}
+        if sorted(request.bank for request in requests) != [0, 1, 2, 3] or len(sets) != 1:
+            raise SystemExit("conflict: a quad does not ask for one set in each bank")
+        for request in requests:
+            lines.setdefault((request.bank, (request.line >> 2) & 63), set()).add(request.line)
+    if len(lines) != 256 or any(len(tags) != 3 for tags in lines.values()):
+        raise SystemExit("conflict: not three lines in every set of every bank")
+
+
 # PLAIN STREAM
 
 def stream_case(name, seed, quad_seed):
@@ -537,6 +584,7 @@ CASE_TEXT = {
     "random2": "As ``random1`` with the extremes: size fields below 3, ``max_aniso`` 0 and above 16, bases that wrap at 2^36, infinities, NaNs and subnormals, very large derivatives.",
     "directed": "Hand-made sequences, listed below.",
     "stall": "Magnified and up to 4:1 quads whose every request goes to bank 0, many of them misses. Run with results throttled to check the credits and the overflow assertions.",
+    "conflict": "Quads with pixels 4 texels apart (du/dx and dv/dy 4) at level 0 on three 64 x 64 textures whose bases differ by multiples of 256 lines, so that each quad asks for one line in each bank, all in one set, and the three textures give lines A, B and C of every set of every bank. In batches of 16 sets the quads ask for A, then B, then C, so that A and B lock both ways while they wait for their fills, and C must wait until A's way is free. Then A is asked for again and evicts B, and C hits. A bank reads its requests in lookup order, so the least recently used way is always the first to be free and the victims are the model's: the bench checks that the run makes exactly the model's number of misses. It also holds ``l2req_ready`` low until every bank has misses waiting and checks the round-robin order after it.",
     "stream": "A plain stream of mixed quads on four descriptors, with no drains, for cutting at any point with a reset or an invalidate.",
     "stream_alt": "The quads of ``stream`` with a second set of descriptors. A commit from the ``stream`` set to this set in mid-stream gives results from either file for the quads accepted between the commit write and ``STATUS`` reading 0.",
 }
@@ -627,6 +675,7 @@ def build_cases():
         random_case("random2", 9002, 300, True),
         directed_case(),
         stall_case(),
+        conflict_case(),
         stream_case("stream", 5150, 5151),
         stream_case("stream_alt", 5250, 5151),
     ]

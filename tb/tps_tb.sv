@@ -16,6 +16,7 @@ module tps_tb;
   localparam int STALL_LIMIT   = 30000;  // clk cycles without a result while quads are outstanding
   localparam int QUIET_AFTER   = 2;      // clk edges of rst_n low from which the outputs must be idle
   localparam int QUIET_RELEASE = 2;      // clk edges after rst_n rises with the outputs still idle
+  localparam int RR_CHECKED    = 10;     // miss requests after rst_n checked for round-robin order
 
   localparam logic [11:0] ADDR_COMMIT     = 12'h080;
   localparam logic [11:0] ADDR_INVALIDATE = 12'h084;
@@ -322,6 +323,9 @@ module tps_tb;
   bit lines_phase2 [logic [LINE_W-1:0]];
   bit lines_phase3 [logic [LINE_W-1:0]];
   bit attr_check = 1'b1;
+  bit l2_hold = 1'b0;            // l2req_ready held low
+  bit rr_watch = 1'b0;           // banks of the transfers are recorded in rr_banks
+  int rr_banks [$];
   bit directed_table = 1'b0;
   bit directed_seen [8];
 
@@ -429,6 +433,7 @@ module tps_tb;
         report_error($sformatf("second miss for line %09h of the trace runs, which is fetched once", line));
       trace_fetched[line] = 1'b1;
     end
+    if (rr_watch) rr_banks.push_back(int'(bank));
     if (l2_phase == 1) lines_phase1[line] = 1'b1;
     if (l2_phase == 2) lines_phase2[line] = 1'b1;
     if (l2_phase == 3) lines_phase3[line] = 1'b1;
@@ -636,7 +641,7 @@ module tps_tb;
 
     // ready inputs
     res_ready <= res_toggle ? !res_ready : chance(res_ready_pct);
-    l2req_ready <= l2_toggle ? !l2req_ready : chance(l2_ready_pct);
+    l2req_ready <= l2_hold ? 1'b0 : l2_toggle ? !l2req_ready : chance(l2_ready_pct);
 
     res_waiting = rst_n && res_valid === 1'b1 && !res_ready;
     res_held = res_data;
@@ -968,6 +973,17 @@ module tps_tb;
     if (results_total < target) report_error($sformatf("fewer than %0d results in %0d cycles", count, limit));
   endtask
 
+  task automatic wait_requests(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (rr_banks.size() < count && cycle - start < limit) @(posedge clk);
+    if (rr_banks.size() < count) begin
+      report_error($sformatf("fewer than %0d miss requests in %0d cycles", count, limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
   task automatic feed_stop();
     feed_case = -1;
     send_q.delete();
@@ -1067,7 +1083,51 @@ module tps_tb;
     $display("directed: %0d lines of the trace runs fetched once", trace_fetched.size());
   endtask
 
+  // Misses of all banks wait from rst_n on, first behind the fill window and then behind
+  // l2req_ready held low, so the grants after reset and after the release are in bank order.
+  task automatic run_conflict();
+    int c;
+    longint requests;
+    load_case("conflict", c);
+    step = "conflict";
+    set_traffic(100, 100, 0, 0, 150, 250);
+    use_case(c);
+    l2_hold = 1'b1;
+    rr_watch = 1'b1;
+    rr_banks.delete();
+    requests = l2_requests;
+    main_reset(MAIN_RESET);
+    send_range(c, 0, case_size[c]);
+    clk_cycles(L2_MAX_RESPONSE + 200);
+    if (send_q.size() == 0) report_error("bench: conflict quads were not held back by the waiting misses");
+    if (l2req_valid !== 1'b1) report_error("no miss request offered with misses of every bank waiting");
+
+    step = "conflict round robin";
+    l2_hold = 1'b0;
+    wait_requests(RR_CHECKED, 1000);
+    rr_watch = 1'b0;
+    $display("conflict: banks of the first %0d miss requests %p", RR_CHECKED, rr_banks[0:RR_CHECKED-1]);
+    for (int k = 0; k < RR_CHECKED; k++)
+      if (rr_banks[k] != k % BANKS) begin
+        report_error($sformatf("miss request %0d after rst_n went to bank %0d, expected bank %0d by round robin",
+                               k, rr_banks[k], k % BANKS));
+        break;
+      end
+
+    step = "conflict";
+    wait_drain(300000);
+    wait_fills(2000);
+    requests = l2_requests - requests;
+    $display("conflict: %0d miss requests, model %0d", requests, case_misses[c]);
+    if (requests != longint'(case_misses[c]))
+      report_error($sformatf("conflict case made %0d miss requests, the model's LRU victims give %0d",
+                             requests, case_misses[c]));
+  endtask
+
   task automatic run_stall();
+    run_conflict();
+    // the stall case starts from reset, with an empty cache
+    main_reset(MAIN_RESET);
     set_traffic(8, 100, 0, 0, 16, 200);
     run_case("stall");
   endtask
