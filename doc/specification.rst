@@ -287,3 +287,47 @@ The macros have typical Liberty only, so every SRAM timing figure is an estimate
 They need 50 ps of hold on every input.
 The single-port tag and data macros take one access per cycle: a tag write for an allocation and a fill write each take a cycle from lookups and reads.
 The kit's simulation models are replaced by our own (``tb/models``), with the LEF pin names and a write that replaces the word.
+
+Floorplan
+---------
+
+The die holds one row of partitions, west to east ``u_bank0``, ``u_bank1``, ``u_seq``, ``u_bank2``, ``u_bank3``, above a strip along the south edge for the top's own logic.
+The sequencer sits in the middle, over the quad pins, so that each bank is at most one partition width away from it.
+All four wide interfaces enter from the south, so the requests rise from the strip into the partitions and the returns come back down to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - sizing rule
+   * - ``tps_bank``
+     - 81.54 x 171.18
+     - cells at 54% of the core less the macros and their 2 um halos, core about 2.15 times as tall as wide
+   * - ``tps_seq``
+     - 58.86 x 120.42
+     - cells at 58% of the core, about 2.1 times as tall as wide
+   * - ``tps_top``
+     - 461.7 x 245.7
+     - four banks and the sequencer with 12 um channels, a 50 um south strip and a 20 um north strip
+
+These outlines come from the placement of the trial netlist; the die is fixed at RTL freeze.
+
+- In the bank, the two data macros stand against the west and east edges in the north half, the west one mirrored so that both face the centre. The tag macros and the FIFO sit near the south edge, where requests enter, with room for the input queue between them and the pins.
+- Partition pins are on the south edge on M3 and M5, identical in all four bank copies. Fill and return pins sit under the data macro that holds their rows, and request and miss pins in the middle.
+- The top's south pins run west to east: fill, quad, result and L2 request, each least significant bit first, on M5 and M7. AHB-Lite is on the west edge, and ``clk``, ``rst_n`` and the scan pins on the north edge.
+- The channels between partitions are plain, 12 um wide. The long buses to the banks run over the partitions on M6 and M7.
+
+Power
+-----
+
+Partitions route M1 to M5 and have their supply pins on M5 straps. The top routes signals up to M7 and carries its straps on M8 and M9 at a 40 um pitch, one strap of each rail under each rail's bump pads, and connects down through M6 and M7 into the partitions' M5.
+The static IR-drop limit of 3% per rail is shared as 2.4% for the top, from the bumps to the partition pins, and 0.6% inside each partition.
+SRAM power for the drop analysis is 4 mW for each 256x128 macro and 1.5 mW for each smaller one, 12.5 mW per bank.
+
+Timing budgets
+--------------
+
+Every partition port is registered on both sides of the boundary, so a crossing is flop to flop through wire, with at most a mux at the top.
+Each partition port gets 40% of the period inside the partition (clock to output, or input to flop) and gives the outside 60% (600 ps) for the wire and the flop on the other side. The budgets are against the mean clock arrival at the partition's registers, and they are the same for all four bank copies.
+The top's clock tree is balanced to each partition's mean register arrival, taken from its timing view, not to its clock pin.

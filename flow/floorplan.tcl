@@ -23,19 +23,19 @@ if {[info exists die_size]} {
 } elseif {$level eq "tps_top"} {
   # One row of partitions with channels at their limit on both sides of each, above the
   # strip for the top's own logic, in a die of at least 2:1.
-  set row_width 0.0
-  set row_height 0.0
+  set partitions_width 0.0
+  set partition_height 0.0
   set blocks 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      set row_width [expr {$row_width + [$master getWidth] / double($dbu)}]
-      set row_height [expr {max($row_height, [$master getHeight] / double($dbu))}]
+      set partitions_width [expr {$partitions_width + [$master getWidth] / double($dbu)}]
+      set partition_height [expr {max($partition_height, [$master getHeight] / double($dbu))}]
       incr blocks
     }
   }
-  set core_width [snap_up [expr {$row_width + ($blocks + 1) * $channel_max}] [expr {10 * $site_width}]]
-  set core_height [expr {max($core_width / 2.0, $logic_strip + $row_height + $north_strip)}]
+  set core_width [snap_up [expr {$partitions_width + ($blocks + 1) * $channel_max}] [expr {10 * $site_width}]]
+  set core_height [expr {max($core_width / 2.0, $logic_strip + $partition_height + $north_strip)}]
   set core_height [snap_up $core_height [expr {2 * $row_height}]]
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,7 +1,3 @@
-# FLOORPLAN AND PLACEMENT
-# Stages read build/<level>/synth.v and flow/<level>.sdc and leave their databases and
-# logs beside them. The top takes the placed partitions as abstracts.
-
 BUILD ?= build
 SDC_FILES ?= flow/%.sdc
 OPENROAD_TCL ?= openroad -no_init -threads 4 -exit
@@ -11,7 +7,8 @@ PHYSICAL_LEVELS := tps_bank tps_seq tps_top
 CHECK_LEVELS ?= $(PHYSICAL_LEVELS)
 
 stage_env = LEVEL=$* OUT_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/synth.v SDC=$(patsubst %,$(SDC_FILES),$*) \
-  BLOCK_LEFS="$(if $(filter tps_top,$*),$(BUILD)/tps_bank/tps_bank.lef $(BUILD)/tps_seq/tps_seq.lef)"
+  BLOCK_LEFS="$(if $(filter tps_top,$*),$(BUILD)/tps_bank/tps_bank.lef $(BUILD)/tps_seq/tps_seq.lef)" \
+  BLOCK_LIBS="$(BLOCK_LIBS_$*)"
 tcl_step = $(stage_env) $(2) $(OPENROAD_TCL) $(1) > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 odb_step = $(OPENROAD_PYTHON) $(1) $* $< $@ > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
@@ -50,11 +47,11 @@ $(BUILD)/%/3_1_gpl.odb: $(BUILD)/%/2_floorplan.odb $(SDC_FILES) flow/place.tcl
 $(BUILD)/%/3_2_scan.odb: $(BUILD)/%/3_1_gpl.odb scripts/scan_stitch.py
 	$(call odb_step,scripts/scan_stitch.py)
 
-$(BUILD)/%/3_checks.log: $(BUILD)/%/3_2_scan.odb
+$(BUILD)/%/3_checks.log: $(BUILD)/%/3_2_scan.odb flow/place.tcl
 	$(stage_env) STAGE=check $(OPENROAD_TCL) flow/place.tcl > $@.new 2>&1 || (tail -20 $@.new; exit 1)
 	mv $@.new $@
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_scan.odb
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_scan.odb flow/place.tcl
 	$(call tcl_step,flow/place.tcl,STAGE=detail)
 
 $(BUILD)/tps_bank/tps_bank.lef: $(BUILD)/tps_bank/3_place.odb
@@ -62,10 +59,6 @@ $(BUILD)/tps_bank/tps_bank.lef: $(BUILD)/tps_bank/3_place.odb
 
 $(BUILD)/tps_seq/tps_seq.lef: $(BUILD)/tps_seq/3_place.odb
 	test -f $@
-
-.PRECIOUS: $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
-  $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
-  $(BUILD)/%/3_place.odb
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb scripts/layout_image.py
 	$(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/$*/3_place.def $@ \
@@ -77,3 +70,7 @@ check-floorplan: $(addprefix check-floorplan-,$(CHECK_LEVELS))
 $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/3_2_scan.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $* $(BUILD)/$*/2_floorplan.odb \
 	  $(if $(wildcard $(BUILD)/$*/3_place.odb),$(BUILD)/$*/3_place.odb,$(BUILD)/$*/3_2_scan.odb)
+
+.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
+  $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
+  $(BUILD)/%/3_place.odb

@@ -81,6 +81,15 @@ if {$level ne "tps_top"} {
 
 # CONGESTION ESTIMATE
 # A global route on the placed database, for its overflow only. Nothing is written after it.
+set congestion_report $out_dir/3_congestion.rpt
+file delete -force $congestion_report
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $out_dir/3_congestion.rpt
-puts "Congestion: [file size $out_dir/3_congestion.rpt] bytes of report in $out_dir/3_congestion.rpt"
+global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $congestion_report
+
+set regions 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set regions [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts "Congested regions: $regions"

@@ -18,13 +18,17 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
+# The kit gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
+set_layer_rc -layer M8 -resistance 8.4e-03
+set_layer_rc -layer M9 -resistance 8.9e-03
+
 # SLOW CORNER LIBERTY
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
-                 SEQ_${vt}_SS_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[subst $group]
-  }
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_32x46} {
   read_liberty $lib_dir/$macro.lib

@@ -3,7 +3,7 @@ import re
 import sys
 import tomllib
 
-from physical import SCAN_FLOP, Level, bus_bits, clock_root, scan_domains, synchronizer_stages, tie_cells
+from physical import PASS_THROUGH, SCAN_FLOP, Level, bus_bits, clock_root, crossing_flops, scan_domains, tie_cells
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -82,6 +82,20 @@ def signal_pin_edge(level, inst):
     return max(sides, key=sides.get)
 
 
+def legalized(level):
+    """Whether the cells sit on row sites, as they do after detailed placement."""
+    rows = list(level.block.getRows())
+    if not rows:
+        return False
+    site = rows[0].getSite()
+    width, height = site.getWidth(), site.getHeight()
+    origin_x, origin_y = rows[0].getOrigin()
+    cells = [inst for inst in level.block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    on_sites = sum(1 for inst in cells
+                   if (inst.getLocation()[0] - origin_x) % width == 0 and (inst.getLocation()[1] - origin_y) % height == 0)
+    return on_sites == len(cells)
+
+
 def check_macros(report, level, halo):
     macros = macros_of(level)
     if not macros:
@@ -118,21 +132,29 @@ def check_macros(report, level, halo):
                 report.check(False, f"{name} clear of {other.getName()}")
 
     # KEEP-OUTS
-    keepouts = [(inst.getName(), grown(box_um(level, inst.getBBox()), halo - 1e-3)) for inst in macros]
-    intruders = []
-    for inst in level.block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
-            continue
-        box = box_um(level, inst.getBBox())
-        for name, keepout in keepouts:
-            if boxes_overlap(box, keepout):
-                intruders.append(f"{inst.getName()} in {name}")
-    report.check(not intruders, f"no cell within {halo} um of a macro", ", ".join(intruders[:5]))
-
+    # Rows are cut around every macro with its halo, so no row may reach into a halo. Cells
+    # are held off the macros only once they are legalized, since global placement lets
+    # them overlap.
+    keepouts = [(inst.getName(), box_um(level, inst.getBBox())) for inst in macros]
+    intruding_rows = [f"{row.getName()} in {name}" for row in level.block.getRows() for name, box in keepouts
+                      if boxes_overlap(box_um(level, row.getBBox()), grown(box, halo - 1e-3))]
+    report.check(not intruding_rows, f"no row within {halo} um of a macro", ", ".join(intruding_rows[:5]))
     minimum = float(level.setting("min_row_width"))
     short = [row.getName() for row in level.block.getRows()
              if level.to_um(row.getBBox().xMax() - row.getBBox().xMin()) < minimum]
     report.check(not short, f"no row under {minimum} um", ", ".join(short[:5]))
+    if not legalized(level):
+        print("note: cells are not legalized yet, so cells on macros are not judged")
+        return
+    intruders = []
+    for inst in level.block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = box_um(level, inst.getBBox())
+        x, y = (cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2
+        intruders += [f"{inst.getName()} in {name}" for name, box in keepouts
+                      if box[0] < x < box[2] and box[1] < y < box[3]]
+    report.check(not intruders, "no cell on a macro", ", ".join(intruders[:5]))
 
 
 def expected_edges(level):
@@ -225,15 +247,35 @@ def check_supplies(report, level):
     report.check(not unplaced, "every instance placed", ", ".join(unplaced[:5]))
 
 
+def scan_loads(net):
+    """Scan flops whose SI pin a net reaches, and the ports that it reaches, through buffers."""
+    flops, ports = [], []
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        ports += [bterm.getName() for bterm in net.getBTerms()]
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if not iterm.isInputSignal():
+                continue
+            if iterm.getMTerm().getName() == "SI" and re.fullmatch(SCAN_FLOP, master):
+                flops.append(inst)
+            elif re.match(PASS_THROUGH, master):
+                nets += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+    return flops, ports
+
+
 def check_scan(report, level):
     block = level.block
     plan = level.setting("scan_chains").split()
     plan = dict(zip(plan[0::2], (int(count) for count in plan[1::2])))
     domains = scan_domains(block)
-    first_stages = synchronizer_stages(domains)
+    first_stages = {first for first, second in crossing_flops(domains).items() if second is not None}
     root_of = {flop.getName(): root for root, flops in domains.items() for flop in flops}
 
-    # Walk every chain from its scan_in port along the SI pins.
+    # Walk every chain from its scan_in port along the SI pins, through any buffers that
+    # repair put on the way.
     chains = {}
     seen = set()
     for bterm in block.getBTerms():
@@ -242,13 +284,10 @@ def check_scan(report, level):
         net = bterm.getNet()
         flops = []
         while True:
-            loads = [iterm for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and re.fullmatch(SCAN_FLOP, iterm.getInst().getMaster().getName())]
-            if len(loads) != 1:
+            loads, ends = scan_loads(net)
+            if len(loads) != 1 or loads[0].getName() in seen:
                 break
-            flop = loads[0].getInst()
-            if flop.getName() in seen:
-                break
+            flop = loads[0]
             seen.add(flop.getName())
             flops.append(flop)
             net = flop.findITerm("QN").getNet()
@@ -256,7 +295,7 @@ def check_scan(report, level):
                 break
         if not flops:
             continue
-        ends = [out.getName() for out in net.getBTerms() if out.getName().startswith("scan_out[")]
+        ends = [name for name in ends if name.startswith("scan_out[")]
         clocks = {root_of.get(flop.getName()) for flop in flops}
         report.check(len(ends) == 1, f"chain from {bterm.getName()} ends on a scan_out port",
                      f"{len(flops)} flops, {ends[0] if ends else 'no end'}")

@@ -131,8 +131,9 @@ def scan_domains(block):
     return domains
 
 
-def synchronizer_stages(domains):
-    """First stages of synchronizers, each with the flop that it feeds (None if not found)."""
+def crossing_flops(domains):
+    """Flops fed straight from a flop on another clock, each with the flop that it feeds
+    straight in turn, which makes it a synchronizer's first stage, or None."""
     stages = {}
     for root, flops in domains.items():
         for flop in flops:

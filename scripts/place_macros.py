@@ -1,8 +1,6 @@
 import fnmatch
 import sys
 
-import odb
-
 from physical import Level, snap
 
 # M4 pin tracks of the SRAMs repeat every 0.048 um, so macro rows snap to that pitch.

@@ -1,6 +1,4 @@
 import bisect
-import fnmatch
-import re
 import sys
 
 import odb

@@ -3,7 +3,8 @@ import sys
 
 import odb
 
-from physical import Level, driver, scan_domains, synchronizer_stages, tie_cells
+from physical import Level, crossing_flops, scan_domains, tie_cells
+
 
 def free_ports(level, name, direction):
     """Scan ports that the netlist leaves unused: inputs without loads, outputs tied off."""
@@ -58,13 +59,12 @@ def order_strip(units):
     return west + east
 
 
-def build_chains(flops, count, first_stages):
+def build_chains(flops, count, crossings):
     # A synchronizer's first stage travels with the flop that it feeds, so it is never
     # the last of a chain and its output reaches nothing but its own second stage.
-    followers = {}
-    for first, second in first_stages.items():
-        if second is not None and second in flops:
-            followers[first] = second
+    members = set(flops)
+    followers = {first: second for first, second in crossings.items()
+                 if second is not None and second in members}
     seconds = set(followers.values())
     units = []
     for flop in flops:
@@ -81,6 +81,13 @@ def build_chains(flops, count, first_stages):
         strips[min(count - 1, done * count // max(total, 1))].append(unit)
         done += len(unit)
     chains = [order_strip(strip) for strip in strips]
+
+    # No chain ends on a flop fed from another clock either.
+    for chain in chains:
+        for index in range(len(chain) - 1, -1, -1):
+            if chain[index][-1] not in crossings:
+                chain.append(chain.pop(index))
+                break
     return [[flop for unit in chain for flop in unit] for chain in chains]
 
 
@@ -103,7 +110,7 @@ def main():
     unknown = [root for root in domains if root not in dict(plan)]
     if unknown:
         raise SystemExit(f"scan flops on clocks without chains: {unknown}")
-    first_stages = synchronizer_stages(domains)
+    crossings = crossing_flops(domains)
 
     # STITCHING
     inputs = free_ports(level, "scan_in", "INPUT")
@@ -116,7 +123,7 @@ def main():
     dead = []
     for root, count in plan:
         flops = domains.get(root, [])
-        for chain in build_chains(flops, count, first_stages):
+        for chain in build_chains(flops, count, crossings):
             scan_in, scan_out = inputs[port], outputs[port]
             port += 1
             net = scan_in.getNet()
@@ -133,7 +140,9 @@ def main():
             connect_output(scan_out, net, dead)
             print(f"{scan_in.getName()} -> {scan_out.getName()}: {len(chain)} flops on {root}")
     sweep(list(dict.fromkeys(dead)))
-    print(f"{len(first_stages)} synchronizer first stages kept ahead of their second stage")
+    synchronizers = sum(1 for second in crossings.values() if second is not None)
+    print(f"{synchronizers} synchronizers kept whole, {len(crossings) - synchronizers} other flops "
+          f"fed from another clock kept off the chain ends")
     level.write(target)
 
 

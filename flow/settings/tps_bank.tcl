@@ -2,7 +2,7 @@
 set utilization 0.54
 set utilization_band {0.51 0.57}
 set utilization_placed_max 0.72
-set aspect 2.15                      ;# core height over width, from the plan's 68 x 146 um
+set aspect 2.15                      ;# core height over width (68 x 146 um at the first estimate)
 set core_margin 1.08
 set macro_halo 2.0
 set min_row_width 14.0
@@ -37,4 +37,4 @@ set max_routing_layer M5
 set scan_chains {clk 4}
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.76               ;# padded by a site each side, the cells need 0.74

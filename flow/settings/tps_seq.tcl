@@ -2,7 +2,7 @@
 set utilization 0.58
 set utilization_band {0.55 0.61}
 set utilization_placed_max 0.72
-set aspect 2.1                       ;# core height over width, from the plan's 46 x 98 um
+set aspect 2.1                       ;# core height over width (46 x 98 um at the first estimate)
 set core_margin 1.08
 set macro_halo 2.0
 set min_row_width 14.0
@@ -12,7 +12,7 @@ set min_row_width 14.0
 # east banks at the east end, with the quad input in the middle over the quad pins.
 set pin_layers(south) {M5 M3}
 set pin_groups(south) {
-  grp_req@0/2 grp_req_valid grp_valid grp_last bank_credit order_credit
+  grp_req@0/2 grp_req_valid grp_valid grp_last grp_nlog bank_credit order_credit
   in_data@0/2 in_valid in_credit clk rst_n scan_en scan_in scan_out in_data@1/2
   grp_req@1/2
 }
@@ -30,4 +30,4 @@ set max_routing_layer M5
 set scan_chains {clk 4}
 
 # PLACEMENT
-set place_density 0.66
+set place_density 0.80               ;# padded by a site each side, the cells need 0.78

@@ -1,16 +1,18 @@
 # FLOORPLAN
 # The outline follows the partitions until it is fixed at RTL freeze (die_size).
 set core_margin 2.16
-set utilization_band {0.02 0.60}
+set utilization_band {0.02 0.60}     ;# no utilization target for the top's own logic
 set utilization_placed_max 0.70
 set macro_halo 2.0
 set min_row_width 14.0
 
 # PARTITIONS
+# A south strip of 30 um overflowed in global routing where the buses fan out to the
+# partitions' pins, and one of 50 um did not.
 set bank_block tps_bank
 set seq_block tps_seq
 set channel_max 12.0
-set logic_strip 30.0                 ;# south strip for the port registers, crossbars and accumulator
+set logic_strip 50.0                 ;# port registers, crossbars and the buses into the partitions
 set north_strip 20.0                 ;# AHB-Lite slave and descriptor registers above the partitions
 
 # PINS
@@ -26,7 +28,7 @@ set pin_groups(north) {scan_in clk rst_n scan_en scan_out}
 
 # POWER
 set pdn_top 1
-set pdn_pin_layers M9                  ;# the bumps land on the M9 straps
+set pdn_pin_layers M9                ;# the bumps land on the M9 straps
 set m5_pitch 10.8
 set m6_pitch 10.8
 set m7_pitch 21.6
