@@ -135,3 +135,73 @@ Second review
      - serious
      - A quad with mask 0 gives one group with no requests and its last mark. The accumulator retires it and returns zeros with its tag.
      - ``test=directed``: mask 0000 between full quads
+
+Review of the revised plan
+--------------------------
+
+The revised plan (groups folded in the sequencer, 2x2-block tiles, per-pixel returns) was reviewed again from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - Truncating each texel weight after the probe weight darkens a white texture to 81% at 16:1.
+     - serious
+     - Probe counts are powers of two and bilinear weights add up to exactly 256. Sums stay exact up to one shift by log2 N at the accumulator.
+     - model self-test on a constant texture, all bench runs
+   * - R3-2
+     - The crossbar credit loop is five cycles against four credits, so a 16:1 quad takes 19 to 20 cycles.
+     - serious
+     - The crossbar queues are gone. The sequencer holds eight credits for each bank's input queue, whose loop is six cycles.
+     - ``test=workload``: ``aniso16_cycles``
+   * - R3-3
+     - A pending request no longer fits the 32x46 FIFO macro.
+     - serious
+     - The macro holds the line index, row pair, lane valid bits and 35 bits of the lanes; 11 bits per entry stay in flops (352 per bank at ``PROBES`` = 2).
+     - bank synthesis report
+   * - R3-4
+     - The top's queues alone exceed its cell budget.
+     - serious
+     - No crossbar queues, six-entry receive buffers of one sum per lane, and a tag queue sized from the credits. The top has 31,310 cells against 36,000 allowed in synthesis, still above the 24,000 planned.
+     - ``runs/synth_probes.rst``
+   * - R3-5
+     - Weight folding in every bank lane multiplies the blend hardware by four.
+     - moderate
+     - Not changed: the lanes carry 24 bits where per-texel weights would need about 70, and at ``PROBES`` = 2 the bank is 39,662 cells against 66,000 allowed.
+     - bank synthesis report
+   * - R3-6
+     - Four quad credits cap 1:1 traffic at half the port rate.
+     - moderate
+     - Six credits. At ``PROBES`` = 2 a 1:1 quad needs at least two groups, so the port is not the limit.
+     - ``test=workload``: ``one11_cycles``
+   * - R3-7
+     - A fabric reset during an invalidate lets the invalidate's late acknowledge complete the next COMMIT.
+     - moderate
+     - The ``clk`` side takes the command only on a rising request and abandons it when the request falls.
+     - ``test=reset_ahb``
+   * - R3-8
+     - After a long reset the L2 cannot deliver its backlog inside the discard window.
+     - moderate
+     - The L2's response bound counts only cycles with ``fill_ready`` high.
+     - ``test=reset_main``
+   * - R3-9
+     - The plan gives no floorplan, grid or pin budget.
+     - moderate
+     - Floorplan, power and budget sections in the specification, with outlines from placement.
+     - placement at every level, floorplan check in CI
+   * - R3-10
+     - Ready and valid outputs stay high for up to two edges after reset asserts.
+     - minor
+     - Port handshakes are gated by the synchronized reset, which asserts asynchronously. The interface states the first-edge rule.
+     - ``test=reset_main``
+   * - R3-11
+     - ``len`` needs 25 bits, and the widths were not stated.
+     - minor
+     - Widths stated in the specification.
+     - sequencer golden comparison, model self-tests
