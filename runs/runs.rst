@@ -1,0 +1,108 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at SS with the flow's estimate of parasitics from placement, against the 1.0 ns clock with uncertainty and derates. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis, PROBES 4
+     - bank
+     - synthesis
+     - +150 (ideal clocks)
+     -
+     - not run
+     -
+     -
+     - 9,759
+     - ``synth_probes.rst``
+   * - synthesis, PROBES 2
+     - bank
+     - synthesis
+     - +162 (ideal clocks)
+     -
+     - -16.5 ps at inputs (ideal clocks)
+     -
+     -
+     - 4,923
+     - ``synth_probes.rst``
+   * - synthesis, PROBES 2
+     - sequencer
+     - synthesis
+     - +82 (ideal clocks)
+     -
+     - -16.5 ps at inputs
+     -
+     -
+     - 3,581
+     - ``synth_probes.rst``
+   * - synthesis, PROBES 2
+     - top
+     - synthesis
+     - +186 (ideal clocks)
+     -
+     - -16.5 ps at inputs
+     -
+     -
+     - 4,697
+     - ``synth_probes.rst``
+   * - top, 30 um south strip
+     - top
+     - placement
+     -
+     -
+     - not run
+     - 8,701
+     -
+     -
+     - ``top_south_strip.rst``
+   * - placement, no timing repair
+     - bank
+     - detailed placement
+     - -19.1
+     - -1.01
+     - not run
+     - 0
+     - not run
+     - 5,341
+     -
+   * - placement, no timing repair
+     - sequencer
+     - detailed placement
+     - -86.3
+     - -11.4
+     - not run
+     - 0
+     - not run
+     - 3,997
+     -
+   * - placement, no timing repair, 50 um strip
+     - top
+     - detailed placement
+     - -199
+     - -0.43
+     - not run
+     - 4
+     - not run
+     - 5,622
+     - ``top_south_strip.rst``
+   * - mutants on the Yosys reading
+     - top bench
+     - function
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants_yosys_reading.rst``
