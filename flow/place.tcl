@@ -59,8 +59,23 @@ if {$stage eq "check"} {
 # case is lifted while the scan enable tree is buffered. The flow times func mode.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+# Ports carry no slew limit, so a wire to an edge pin is repaired only behind a port buffer.
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# Setup in func mode, with margin for the clock tree and routing; the area stays
+# within what the floorplan check allows.
+repair_timing -setup -setup_margin 20 -max_utilization [expr {100 * $utilization_placed_max}]
+global_connect
+detailed_placement
+
+# Legalization moves buffers out of areas without rows, such as the narrow channel
+# beside the west edge, so the wires they drove are repaired once more from legal places.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 20 -max_utilization [expr {100 * $utilization_placed_max}]
 global_connect
 detailed_placement
 optimize_mirroring

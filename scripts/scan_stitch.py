@@ -46,20 +46,22 @@ def location(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-def order_strip(units):
-    """Up the west half of a strip and down the east half, so both ends lie at the south."""
+def order_strip(units, north):
+    """Up the west half of a strip and down the east half, so both ends lie at the south,
+    or down and up when the scan ports are on the north edge."""
     if not units:
         return []
     xs = sorted(location(unit[0])[0] for unit in units)
     middle = xs[len(xs) // 2]
     west = [unit for unit in units if location(unit[0])[0] < middle]
     east = [unit for unit in units if location(unit[0])[0] >= middle]
-    west.sort(key=lambda unit: location(unit[0])[1])
-    east.sort(key=lambda unit: -location(unit[0])[1])
+    sign = -1 if north else 1
+    west.sort(key=lambda unit: sign * location(unit[0])[1])
+    east.sort(key=lambda unit: -sign * location(unit[0])[1])
     return west + east
 
 
-def build_chains(flops, count, crossings):
+def build_chains(flops, count, crossings, north):
     # A synchronizer's first stage travels with the flop that it feeds, so it is never
     # the last of a chain and its output reaches nothing but its own second stage.
     members = set(flops)
@@ -80,7 +82,7 @@ def build_chains(flops, count, crossings):
     for unit in units:
         strips[min(count - 1, done * count // max(total, 1))].append(unit)
         done += len(unit)
-    chains = [order_strip(strip) for strip in strips]
+    chains = [order_strip(strip, north) for strip in strips]
 
     # No chain ends on a flop fed from another clock either.
     for chain in chains:
@@ -118,12 +120,15 @@ def main():
     needed = sum(count for _, count in plan)
     if len(inputs) < needed or len(outputs) < needed:
         raise SystemExit(f"{needed} chains need free ports, found {len(inputs)} scan_in and {len(outputs)} scan_out")
+    # The chains end at the edge that holds the scan ports.
+    die = level.die()
+    north = all(bterm.getBBox().yMin() > (die.yMin() + die.yMax()) / 2 for bterm in inputs + outputs)
     enable = block.findBTerm("scan_en").getNet()
     port = 0
     dead = []
     for root, count in plan:
         flops = domains.get(root, [])
-        for chain in build_chains(flops, count, crossings):
+        for chain in build_chains(flops, count, crossings, north):
             scan_in, scan_out = inputs[port], outputs[port]
             port += 1
             net = scan_in.getNet()
