@@ -105,8 +105,33 @@ Checked outside the flow, not in the build: on a copy of the top's ``3_place.odb
 That round was ``repair_design``, then ``repair_timing`` with the same options, then ``detailed_placement``, all on the legal positions.
 The remaining misses were ``scan_out[20]`` (-45.1), ``ahb_hrdata[16]`` (-14.8) and one scan input (-7.0).
 Two slew misses were left at ``scan_out[20]`` and ``scan_out[22]``.
-That round, or pins for the AHB group and the top's scan ports where rows exist, is the next change for the top.
-Both need a new run of every level.
+That round went into ``flow/place.tcl`` as a second repair after the first legalization, and every level was placed again (``make place-tps_top``, which rebuilds the partitions first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS (ps)
+     - TNS (ps)
+     - area (um2)
+     - global-route overflow
+   * - tps_bank
+     - +22.3
+     - 0
+     - 8,500
+     - 0
+   * - tps_seq
+     - +20.6
+     - 0
+     - 4,122
+     - 0
+   * - tps_top
+     - -45.1
+     - -62.7
+     - 68,685
+     - 2
+
+Every level is now within the -50 ps of this stage. The top's last misses are the long wires to its north scan pins and west AHB-Lite pins. Moving those pins next to rows, or giving the west channel rows, is the cleaner fix once the pin plan is revisited.
 
 Hold at FF
 ----------

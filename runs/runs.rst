@@ -106,3 +106,63 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      -
      -
      - ``mutants_yosys_reading.rst``
+   * - placement with setup repair
+     - bank
+     - detailed placement
+     - +15.7
+     - 0
+     - -14.1 ps at FF, ideal clocks
+     - 0
+     - not run
+     - 8,500 (with macros)
+     - ``placement_timing.rst``
+   * - placement with setup repair
+     - sequencer
+     - detailed placement
+     - +7.1
+     - 0
+     - +0.8 ps at FF
+     - 0
+     - not run
+     - 4,121
+     - ``placement_timing.rst``
+   * - placement with setup repair
+     - top
+     - detailed placement
+     - -244.7
+     - -0.32
+     - +0.2 ps at FF
+     - 4
+     - not run
+     - 68,678 (with partitions)
+     - ``placement_timing.rst``
+   * - second repair after legalization
+     - bank
+     - detailed placement
+     - +22.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 8,500 (with macros)
+     - ``placement_timing.rst``
+   * - second repair after legalization
+     - sequencer
+     - detailed placement
+     - +20.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,122
+     - ``placement_timing.rst``
+   * - second repair after legalization
+     - top
+     - detailed placement
+     - -45.1
+     - -0.06
+     - not run
+     - 2
+     - not run
+     - 68,685 (with partitions)
+     - ``placement_timing.rst``

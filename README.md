@@ -9,14 +9,14 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 The placed bank partition: the two data macros in the north corners, the tag macros and FIFO above the south pin edge.
 
 This is the trial netlist: the design is placed at every level. It is **not signed off**; clock trees, routing, GDS and the full sign-off runs are still open (see below).
-Figures come from commit `c104387` (placement) and the bench and mutant runs of commit `20aade5`, whose RTL is the same; the runs are recorded in `runs/`.
+Figures come from the commit that adds the second repair round to `flow/place.tcl` (placement) and the bench and mutant runs of commit `20aade5`, whose RTL is the same; the runs are recorded in `runs/`.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz; WNS no worse than -50 ps at placement | placed, before repair: bank -19 ps, sequencer -86 ps, top -199 ps (own paths) | `make place-<level>`, `runs/runs.rst` |
-| hold at FF | met | not measured: no clock tree yet | |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz; WNS no worse than -50 ps at placement | placed: bank +22.3 ps, sequencer +20.6 ps, top -45.1 ps (own paths; partitions have no timing views yet) | `make place-<level>`, `runs/placement_timing.rst` |
+| hold at FF | met | no clock tree yet; with ideal clocks the bank's data SRAM inputs miss their 50 ps hold by 14 ps | `runs/placement_timing.rst` |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
@@ -29,7 +29,7 @@ Figures come from commit `c104387` (placement) and the bench and mutant runs of 
 | outline | about 2:1, long side south | 461.7 x 245.7 um (1.88:1) | top placement |
 | SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis) | `make synth` |
 | static IR drop | 3% per rail (2.4% top, 0.6% partitions) | not measured | |
-| global-route overflow at placement | none | bank 0, sequencer 0, top 4 | congestion estimate |
+| global-route overflow at placement | none | bank 0, sequencer 0, top 2 | congestion estimate |
 | bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,mutants` |
 
@@ -67,7 +67,7 @@ The design is placed, not routed. These items are open, and `signoff/pending` li
 - Clock trees, timing repair at both corners, routing, antenna repair, fill, GDS and the full `signoff run` at every level.
 - Partition timing views (LEF and Liberty per corner) for the top, flat timing across both levels, and the hold-buffer count per level.
 - The scan shift simulation through every chain, the four-state reset simulation in Icarus, and the scripts for utilization, skew, insertion delay, SLVT share, IR drop of the levels added, and clock-tree slew.
-- Setup at placement misses the -50 ps mark in the sequencer and the top (see `runs/`).
+- The top's last setup misses at placement are the wires to its north scan pins and west AHB-Lite pins, and the partitions' paths are not yet timed at the top.
 - The placed cell count is about 1.9 times the planned 120,000. The blend lanes and the top's queues are where the cells are.
 - Coverage is not yet in CI. It joins at RTL freeze, which has not been declared.
 - The IR-drop sources on the top's M8 and M9 straps are not yet given to sign-off.
