@@ -22,7 +22,7 @@ Figures come from the commit that adds the second repair round to `flow/place.tc
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
 | 1:1 stream | recorded | 2.16 cycles a quad | bench `test=workload` |
 | `PROBES` | 2 to 4, nearest 120,000 placed cells | 2 | `runs/synth_probes.rst` |
-| placed cells | about 120,000 | 230,781 (bank 41,376 x 4, sequencer 30,146, top 35,131) | placement |
+| placed cells | about 120,000 | 235,479 (bank 42,003 x 4, sequencer 31,416, top 36,051) | placement |
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 28,560, 31,310 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.8% | floorplan check |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
