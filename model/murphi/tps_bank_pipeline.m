@@ -97,7 +97,7 @@ var
   bank: bank_state_t;
   top: top_state_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function other_way(w: way_t): way_t;
 begin

@@ -74,7 +74,7 @@ var
   l2: array [l2_index_t] of l2_entry_t;
   resets_left: 0..1;
 
--- HELPERS
+-- FUNCTIONS
 
 function other_way(w: way_t): way_t;
 begin
