@@ -101,10 +101,15 @@ early-tps_bank: gpl-tps_bank
 
 early: early-tps_bank early-tps_seq early-tps_top
 
+# Each level is built to GDS and signed off, partitions first, and the project's
+# own checks across the levels follow.
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
+	$(MAKE) flat-timing scan-sim reset-sim target-figures
+
+signoff-tps_top: signoff-tps_bank signoff-tps_seq
 
 signoff-%: FORCE
-	$(MAKE) $(or $(FINAL_TARGET_$*),final-$*)
+	$(MAKE) final-$*
 	$(PIN) $(SIGNOFF) signoff/$*.toml
 
 # CONTINUOUS INTEGRATION

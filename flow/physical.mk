@@ -1,6 +1,6 @@
 BUILD ?= build
 SDC_FILES ?= flow/%.sdc
-OPENROAD_TCL ?= openroad -no_init -threads 4 -exit
+OPENROAD_TCL ?= $(PIN) openroad -no_init -threads $(THREADS) -exit
 OPENROAD_PYTHON ?= openroad -python -exit
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 PHYSICAL_LEVELS := tps_bank tps_seq tps_top
@@ -74,3 +74,62 @@ $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
   $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
   $(BUILD)/%/3_place.odb
+
+# CLOCK TREE
+# From here on, stages load the slow and fast corners, and the top reads each
+# partition's timing view of that corner.
+STAGE_CORNERS := slow fast
+BLOCK_LIBS_tps_top := $(BUILD)/tps_bank/tps_bank_slow.lib $(BUILD)/tps_seq/tps_seq_slow.lib
+BLOCK_VIEWS_ALL := $(foreach block,tps_bank tps_seq,$(foreach corner,slow typical fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/platform.tcl flow/settings/%.tcl $(SDC_FILES)
+	$(call tcl_step,flow/cts.tcl,CORNERS="$(STAGE_CORNERS)")
+
+$(BUILD)/tps_top/4_cts.odb: $(BLOCK_VIEWS_ALL)
+
+# ROUTING
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
+	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=global)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb
+	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=detail)
+
+# FINAL DATABASE, NETLIST AND PARASITICS
+$(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
+	$(call tcl_step,flow/final.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=final)
+
+# TIMING VIEWS
+# One session a corner, each from the final database and its extracted parasitics.
+define view_rule
+$(BUILD)/$(1)/$(1)_$(2).lib: $(BUILD)/$(1)/final.odb flow/final.tcl
+	$$(stage_env) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC=flow/$(1).sdc CORNERS=$(2) STAGE=view \
+	  $$(OPENROAD_TCL) flow/final.tcl > $(BUILD)/$(1)/view_$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/view_$(2).log; exit 1)
+endef
+$(foreach block,tps_bank tps_seq,$(foreach corner,slow typical fast,$(eval $(call view_rule,$(block),$(corner)))))
+
+# GDS
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS_tps_top := $(BUILD)/tps_bank/final.gds $(BUILD)/tps_seq/final.gds
+BLOCK_LEF_FILES_tps_top := $(BUILD)/tps_bank/tps_bank.lef $(BUILD)/tps_seq/tps_seq.lef
+
+$(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(CELL_LEFS) $(BLOCK_LEF_FILES_$*) --reference-dir $(BUILD)/$*
+
+# The SRAM views have no layout, so their cells stay empty in the stream.
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/final_gds.log 2>&1 || (tail -20 $(BUILD)/$*/final_gds.log; exit 1)
+
+$(BUILD)/tps_top/final.gds: $(BLOCK_GDS_tps_top)
+
+# PARTITION VIEWS FOR THE TOP
+.PHONY: $(addprefix final-,$(PHYSICAL_LEVELS)) $(addprefix views-,tps_bank tps_seq)
+views-tps_bank: $(foreach corner,slow typical fast,$(BUILD)/tps_bank/tps_bank_$(corner).lib)
+views-tps_seq: $(foreach corner,slow typical fast,$(BUILD)/tps_seq/tps_seq_$(corner).lib)
+$(addprefix final-,$(PHYSICAL_LEVELS)): final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds
+final-tps_bank final-tps_seq: final-%: views-%

@@ -18,22 +18,53 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
+
+# LIBERTY
+# Placement times the slow corner alone. From the clock tree on, stages load the
+# corners named in CORNERS, each with its own cell and block views.
+set corner_libs {slow SS fast FF typical TT}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+} else {
+  set corners {}
+}
+
+proc read_corner_liberty {corner tag block_views} {
+  set lib_dir $::lib_dir
+  set args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_32x46} {
+    read_liberty {*}$args $lib_dir/$macro.lib
+  }
+  foreach lib $block_views {
+    read_liberty {*}$args $lib
+  }
+}
+
+if {[llength $corners] == 0} {
+  read_corner_liberty "" SS $block_libs
+} else {
+  # Block views follow the name pattern <block>_<corner>.lib.
+  foreach corner $corners {
+    set views {}
+    foreach lib $block_libs {
+      lappend views [regsub {_slow\.lib$} $lib "_${corner}.lib"]
+    }
+    read_corner_liberty $corner [dict get $corner_libs $corner] $views
+  }
+}
+
 # The kit gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
-set_layer_rc -layer M8 -resistance 8.4e-03
-set_layer_rc -layer M9 -resistance 8.9e-03
-
-# SLOW CORNER LIBERTY
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Layer values are set per corner once the corners exist.
+foreach corner [expr {[llength $corners] ? $corners : {{}}}] {
+  set args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set_layer_rc -layer M8 -resistance 8.4e-03 {*}$args
+  set_layer_rc -layer M9 -resistance 8.9e-03 {*}$args
 }
-foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_32x46} {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
-}
-

@@ -1,4 +1,4 @@
-include = "signoff/tps_top.limits.toml"
+include = ["signoff/tps_top.limits.toml", "signoff/tps_top.power.toml"]
 design = "designs/tps_top.json"
 
 [files]

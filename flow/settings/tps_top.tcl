@@ -44,3 +44,14 @@ set scan_chains {clk 2 hclk 1}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+# Clock pins may see 60 ps of slew at the typical corner, so leaves stay small.
+set cts_root_buffer BUFx12_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_cluster_size 12
+set cts_cluster_diameter 20
+set hold_margin 15
+
+# ROUTING
+set routing_adjustment 0.25
