@@ -83,7 +83,7 @@ bench:
 
 # The partitions are tested where they stand in the top's bench, so their
 # own runs stop at the lock and the design file. Mutants run on the top's bench.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
 	$(PIN) $(SIGNOFF) signoff/tps_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-function-tps_top

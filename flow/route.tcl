@@ -57,8 +57,7 @@ if {$stage eq "global"} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/5_2_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # FILL
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
