@@ -20,6 +20,7 @@ RTL_tps_top ?= $(call design_files,tps_top)
 HARDENED_tps_top := tps_seq tps_bank
 
 include flow/physical.mk
+include flow/figures.mk
 
 # The bank is placed in CI up to its stitched scan chains.
 PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb

@@ -260,6 +260,18 @@ Chains never mix clocks. Each partition has four chains on ``clk``; the top has 
 ``scan_en`` is a buffered tree to every scan enable and clock-gate test pin, never registered.
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1 by case analysis. In ``func`` it is 0.
 
+Clock trees
+-----------
+
+Each level builds its own trees after placement, from SLVT buffers (BUFx4 to BUFx12) in clusters of at most 12 sinks within 20 um, with clock wires estimated on M5.
+Clock pins may see at most 60 ps of slew at the typical corner, which sets the small clusters.
+
+- SRAM clock pins are taken off the net before the tree is built and hung on the nearest register leaf of the same root afterwards. Left to the tree builder, the macros get a tree of their own and are clocked well ahead of their registers, which costs hold buffers on every input.
+- Clock gates are ICG cells at the head of their branches, so a gate's clock pin sees the clock earlier than the registers that launch its enable. Enable paths are timed as gating checks and repaired like other setup paths.
+- At the top, each partition's clock pin is a sink with the insertion delay that its timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path``), so the top's tree reaches the partition early by the partition's own latency, and partition registers line up with the top's.
+- Hold is repaired at both corners with a margin of 15 ps, and with ``scan_en`` left free, so that shift paths are repaired as well. Flat timing reads hold inside a partition a few picoseconds worse than the partition alone, and the margin covers that.
+- Timing views are written in one session per corner, from the final database and its extracted parasitics, and from the SDC without a driving cell on ``clk``. Loaded together, corners would give the fast view the slow clock-to-output, and a driving cell would be counted into every arc.
+
 Memories
 --------
 
