@@ -21,6 +21,7 @@ HARDENED_tps_top := tps_seq tps_bank
 
 include flow/physical.mk
 include flow/figures.mk
+include flow/gate_sims.mk
 
 # The bank is placed in CI up to its stitched scan chains.
 PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb

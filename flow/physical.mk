@@ -54,11 +54,13 @@ $(BUILD)/%/3_checks.log: $(BUILD)/%/3_2_scan.odb flow/place.tcl
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_scan.odb flow/place.tcl
 	$(call tcl_step,flow/place.tcl,STAGE=detail)
 
-$(BUILD)/tps_bank/tps_bank.lef: $(BUILD)/tps_bank/3_place.odb
-	test -f $@
+# The top is built on the partitions' abstracts from their routed databases, whose
+# obstructions reach closer to the edges than the placed ones.
+$(BUILD)/tps_bank/tps_bank.lef: $(BUILD)/tps_bank/final.odb
+	cp $(BUILD)/tps_bank/final.lef $@
 
-$(BUILD)/tps_seq/tps_seq.lef: $(BUILD)/tps_seq/3_place.odb
-	test -f $@
+$(BUILD)/tps_seq/tps_seq.lef: $(BUILD)/tps_seq/final.odb
+	cp $(BUILD)/tps_seq/final.lef $@
 
 $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb scripts/layout_image.py
 	$(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/$*/3_place.def $@ \
@@ -73,7 +75,7 @@ $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
   $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
-  $(BUILD)/%/3_place.odb
+  $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb
 
 # CLOCK TREE
 # From here on, stages load the slow and fast corners, and the top reads each
@@ -91,8 +93,11 @@ $(BUILD)/tps_top/4_cts.odb: $(BLOCK_VIEWS_ALL)
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
 	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=global)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb
 	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=detail)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_2_route.odb
+	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=fill)
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(BUILD)/%/final.odb: $(BUILD)/%/5_route.odb flow/final.tcl
@@ -117,8 +122,11 @@ BLOCK_LEF_FILES_tps_top := $(BUILD)/tps_bank/tps_bank.lef $(BUILD)/tps_seq/tps_s
 $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(CELL_LEFS) $(BLOCK_LEF_FILES_$*) --reference-dir $(BUILD)/$*
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $@
 
-# The SRAM views have no layout, so their cells stay empty in the stream.
+# KLayout reads every LEF beside a DEF unless told not to, and the partition
+# folders hold two abstracts of the same block. The SRAM views have no layout,
+# so their cells stay empty in the stream.
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$* -rd in_def=$(BUILD)/$*/final.def \
 	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS_$*)" -rd seal_file="" -rd out_file=$@ \

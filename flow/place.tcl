@@ -91,7 +91,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $out_dir/3_place.odb
 write_def $out_dir/3_place.def
 if {$level ne "tps_top"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $out_dir/3_place.lef
 }
 
 # CONGESTION ESTIMATE

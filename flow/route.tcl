@@ -6,11 +6,7 @@ set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}
 source flow/platform.tcl
 source flow/settings/$level.tcl
 
-if {$stage eq "global"} {
-  read_db $out_dir/4_cts.odb
-} else {
-  read_db $out_dir/5_1_grt.odb
-}
+read_db $out_dir/[dict get {global 4_cts detail 5_1_grt fill 5_2_route} $stage].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -57,11 +53,22 @@ if {$stage eq "global"} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {$stage eq "detail"} {
+  detailed_route -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+  write_db $out_dir/5_2_route.odb
+  exit
+}
 
 # FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Rows take the filler of their own threshold flavour, since the implant layers
+# differ between R, L and SL cells.
+set fillers {}
+foreach vt {R L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
