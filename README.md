@@ -4,19 +4,22 @@ Shikoku-TPS is the anisotropic probe sequencer and the texel cache banks of a GP
 It takes one 2x2 quad per cycle, steps up to 16 bilinear probes per pixel along the major axis of the footprint, fetches the texels from four two-way cache banks that miss to L2, and returns one filtered RGBA16 colour per pixel in the order the quads arrived.
 The top level holds one sequencer partition (`tps_seq`), four copies of one bank partition (`tps_bank`, 5 SRAM macros each) and its own port, crossbar, accumulator, L2 and AHB-Lite logic.
 
-![placed bank partition](runs/tps_bank_place.png)
+![routed bank partition](runs/tps_bank_route.png)
 
-The placed bank partition: the two data macros in the north corners, the tag macros and FIFO above the south pin edge.
+The routed bank partition: the two data macros in the north corners, the tag macros and FIFO above the south pin edge, M5 wiring in orange.
 
-This is the trial netlist: the design is placed at every level. It is **not signed off**; clock trees, routing, GDS and the full sign-off runs are still open (see below).
-Figures come from the commit that adds the second repair round to `flow/place.tcl` (placement) and the bench and mutant runs of commit `20aade5`, whose RTL is the same; the runs are recorded in `runs/`.
+Both partitions are routed to GDS and have whole `signoff run`s on record, each SIGNOFF OPEN with its misses listed in `signoff/pending` (bank: gatesim, ir, clocks, electrical; sequencer: gatesim, slack). The top has reached its clock tree; its routing, GDS and sign-off are still open, so the design is **not signed off**. RTL freeze is not declared.
+Partition figures come from the `signoff run --record` runs of commit `bd711bf` (`runs/signoff.csv`, `runs/first_full_pass.rst`); the bench and mutant figures from the coverage and mutant runs of the same RTL (`cee98a1`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz; WNS no worse than -50 ps at placement | placed: bank +22.3 ps, sequencer +20.6 ps, top -45.1 ps (own paths; partitions have no timing views yet) | `make place-<level>`, `runs/placement_timing.rst` |
-| hold at FF | met | no clock tree yet; with ideal clocks the bank's data SRAM inputs miss their 50 ps hold by 14 ps | `runs/placement_timing.rst` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | routed, signed off: bank +14.1 ps, sequencer -3.1 ps (one endpoint); top -336.9 ps at its clock tree (not routed) | `signoff run`, `runs/first_full_pass.rst` |
+| hold at FF | met | routed, signed off: bank +2.7 ps, sequencer +7.4 ps; top +8.3 ps at its clock tree | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 67.5 ps (14 of 4,690 pins), sequencer 17.9 ps | `signoff run` |
+| router and DRC violations | none | bank 0 and 0, sequencer 0 and 0 | `signoff run` |
+| coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run --only coverage` (in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
@@ -28,7 +31,8 @@ Figures come from the commit that adds the second repair round to `flow/place.tc
 | channels between partitions | at most 12 um | 12 um | floorplan check |
 | outline | about 2:1, long side south | 461.7 x 245.7 um (1.88:1) | top placement |
 | SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis) | `make synth` |
-| static IR drop | 3% per rail (2.4% top, 0.6% partitions) | not measured | |
+| static IR drop | 3% per rail (2.4% top, 0.6% partitions) | bank 1.79% (over its 0.6%), sequencer 0.20%; top not measured | `signoff run` |
+| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW | `signoff run` |
 | global-route overflow at placement | none | bank 0, sequencer 0, top 2 | congestion estimate |
 | bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,mutants` |
@@ -58,16 +62,18 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `make ci` | reference model tests, `signoff run --only lock,design,bench` and mutants, synthesis of every level, `signoff run --early` on every level, the bank through global placement and scan, and the floorplan check |
 | `make synth` | synthesis of every level at the SS corner |
 | `make place-tps_bank` (and the other levels) | floorplan, power grid, scan, placement |
+| `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, routing, fill, final database, timing views and GDS |
+| `make signoff` | every level to GDS and its `signoff run`, then flat timing, the scan and reset simulations and the target figures |
 | `make model` | the Murphi protocol models (outside CI) |
 
 ## Open items
 
-The design is placed, not routed. These items are open, and `signoff/pending` lists the sign-off checks that cannot pass yet:
+`signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Clock trees, timing repair at both corners, routing, antenna repair, fill, GDS and the full `signoff run` at every level.
-- Partition timing views (LEF and Liberty per corner) for the top, flat timing across both levels, and the hold-buffer count per level.
-- The scan shift simulation through every chain, the four-state reset simulation in Icarus, and the scripts for utilization, skew, insertion delay, SLVT share, IR drop of the levels added, and clock-tree slew.
-- The top's last setup misses at placement are the wires to its north scan pins and west AHB-Lite pins, and the partitions' paths are not yet timed at the top.
-- The placed cell count is about 1.9 times the planned 120,000. The blend lanes and the top's queues are where the cells are.
-- Coverage is not yet in CI. It joins at RTL freeze, which has not been declared.
-- The IR-drop sources on the top's M8 and M9 straps are not yet given to sign-off.
+- Top level: global routing of the top had not converged after 26 of its 30 extra iterations when the run was stopped, after 10,497 hold buffers at its tree, and its setup stood at -336.9 ps there. Its routing, GDS and whole sign-off run, and with them flat timing, the scan shift and reset simulations on the final netlists, and the target figures across the levels, are still to run. `make signoff` runs them all in order.
+- Function: gatesim fails at both partitions, because the sequencer's credit assertions fire from random and all-ones starts before the reset reaches its counters.
+- Timing: the sequencer misses setup by 3.1 ps on one endpoint. The bank has 14 clock pins at 67.5 ps of slew and 28 data pins over the 320 ps slew limit.
+- Power: the bank's IR drop is 1.79% against its 0.6% share.
+- The scan shift and four-state reset simulations (`make scan-sim reset-sim`) pass on netlists written from the placed databases and have self-tests; flat timing and the target figures (`make flat-timing target-figures`) have self-tests and ran on placed data only.
+- RTL freeze and the die outline are not declared. The outline from placement is 461.7 x 245.7 um (1.88:1).
+- The placed cell count is about 1.9 times the planned 120,000.
