@@ -1582,10 +1582,15 @@ module tps_tb;
     join_none
 
     // power-on reset
+    // The design's assertions hold only once a reset has acted, so they are off
+    // until both power-on resets are released: before that, registers hold the
+    // simulator's start values, which gate-level runs make random or all ones.
+    $assertoff;
     clk_cycles(12);
     #(clk_period * 0.3);
     rst_n = 1'b1;
     while (!ahb_hresetn) @(posedge hclk);
+    $asserton;
     clk_cycles(4);
 
     case (test_name)
