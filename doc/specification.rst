@@ -268,7 +268,8 @@ Clock pins may see at most 60 ps of slew at the typical corner, which sets the s
 
 - SRAM clock pins are taken off the net before the tree is built and hung on the nearest register leaf of the same root afterwards. Left to the tree builder, the macros get a tree of their own and are clocked well ahead of their registers, which costs hold buffers on every input.
 - Clock gates are ICG cells at the head of their branches, so a gate's clock pin sees the clock earlier than the registers that launch its enable. Enable paths are timed as gating checks and repaired like other setup paths.
-- At the top, each partition's clock pin is a sink with the insertion delay that its timing view gives (``min_clock_tree_path`` and ``max_clock_tree_path``), so the top's tree reaches the partition early by the partition's own latency, and partition registers line up with the top's.
+- At the top, the partitions' clock pins are taken off the net before the tree is built, and the tree serves the top's own registers and clock gates. Each partition pin then gets a branch of its own from the net that feeds the tree's first branching buffer. Delay stages go into a common chain ahead of that buffer until no partition's registers arrive after the top's mean, and into each early partition's branch. A partition's register arrival is its pin's latency plus the midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` of its timing view. Left to the tree builder, the partitions got a macro tree of their own, and the top's registers and gates separate chains of delay buffers from the root. Two top registers then shared only the first 75 ps of their clock paths, and the 5% derates on the rest cost most short paths a hold repair.
+- At the top, each chain is put in order again after the tree, leaf by leaf, visiting leaves and flops nearest first. Stitched by location before the tree, neighbours in a chain hung on different leaves and gated branches of the wide south strip, so that most shift paths needed hold buffers, and the chains held 230 mm of flop-to-flop wire.
 - Hold is repaired at both corners with a margin of 15 ps, and with ``scan_en`` left free, so that shift paths are repaired as well. Flat timing reads hold inside a partition a few picoseconds worse than the partition alone, and the margin covers that.
 - Timing views are written in one session per corner, from the final database and its extracted parasitics, and from the SDC without a driving cell on ``clk``. Loaded together, corners would give the fast view the slow clock-to-output, and a driving cell would be counted into every arc.
 
@@ -323,12 +324,35 @@ All four wide interfaces enter from the south, so the requests rise from the str
      - 461.7 x 245.7
      - four banks and the sequencer with 12 um channels, a 50 um south strip and a 20 um north strip
 
-These outlines come from the placement of the trial netlist; the die is fixed at RTL freeze.
+The partition outlines follow from their starting utilizations. The row of four banks and the sequencer with 12 um channels sets the die's width, and the bank height with the two strips sets its height.
 
 - In the bank, the two data macros stand against the west and east edges in the north half, the west one mirrored so that both face the centre. The tag macros and the FIFO sit near the south edge, where requests enter, with room for the input queue between them and the pins.
 - Partition pins are on the south edge on M3 and M5, identical in all four bank copies. Fill and return pins sit under the data macro that holds their rows, and request and miss pins in the middle.
 - The top's south pins run west to east: fill, quad, result and L2 request, each least significant bit first, on M5 and M7. AHB-Lite is on the west edge, and ``clk``, ``rst_n`` and the scan pins on the north edge.
 - The channels between partitions are plain, 12 um wide. The long buses to the banks run over the partitions on M6 and M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e3ed7e3``, the last change to ``rtl/``. Every later RTL change names the report, review finding or failing test that needs it.
+The die is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - die
+     - width (um)
+     - height (um)
+     - area (um2)
+     - aspect
+   * - ``tps_top``
+     - 461.7
+     - 245.7
+     - 113,440
+     - 1.88 to 1, long side south
+
+A 2:1 die of this width would be 230.9 um tall, which leaves a south strip of about 35 um.
+A strip of 30 um overflowed in global routing and one of 50 um did not (``runs/top_south_strip.rst``), so the die keeps the 50 um strip and comes out at 1.88 to 1.
 
 Power
 -----

@@ -38,6 +38,32 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# PARTITION CLOCK PINS
+# At the top, the tree builder would put the partitions' clock pins on a macro
+# tree of its own and give the top's registers and clock gates separate chains of
+# delay buffers from the root, so that two registers shared only the first 75 ps
+# of their clock paths and the 5% derates on the rest cost every short path a
+# hold repair. The partitions' pins are therefore taken off the net here; the
+# tree is built for the top's own sinks, and after it each partition gets a
+# branch of its own from the root net, with a common delay chain ahead of the
+# top's tree that puts its registers on the partitions' mean register arrival.
+set partition_clock_pins {}
+if {[info exists cts_partition_branches] && $cts_partition_branches} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fake* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "partition [$inst getName] has no connected clk pin"
+    }
+    lappend partition_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  puts "Partition clock pins taken off the tree: [llength $partition_clock_pins]"
+}
+
 # CLOCK TREE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -117,11 +143,377 @@ foreach entry $sram_clock_pins {
     [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# PARTITION BRANCHES AND LATENCY
+# Each partition pin is fed from the net that drives the first branching buffer of
+# the top's tree, through a buffer beside the pin. Delay stages then go into a
+# common chain ahead of that buffer until no partition's registers arrive later
+# than the top's mean, and into each early partition's branch, at the slow corner.
+# A partition's register arrival is its pin's latency plus the midpoint of the min
+# and max clock tree paths of its timing view.
+proc view_insertion {lib_file} {
+  set fh [open $lib_file]
+  set text [read $fh]
+  close $fh
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+      error "$lib_file has no $kind on its clock pin"
+    }
+    lappend times $value
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc branch_latencies {clock corner partitions insertion} {
+  # The mean latency of the top's registers, and each partition's register arrival, in ps.
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies] $clock]
+  set top_sum 0.0
+  set top_count 0
+  set arrivals {}
+  dict for {pin corners} $latencies {
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    set inst [sta::get_full_name [$pin instance]]
+    if {$inst in $partitions} {
+      dict set arrivals $inst [expr {$time + [dict get $insertion [[[$pin instance] cell] name]]}]
+    } else {
+      set top_sum [expr {$top_sum + $time}]
+      incr top_count
+    }
+  }
+  return [list [expr {$top_sum / $top_count}] $arrivals]
+}
+
+if {[llength $partition_clock_pins]} {
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  set clock_name [lindex [lindex $partition_clock_pins 0] 1]
+
+  # The root buffer is the first buffer below the port that drives several loads.
+  set net [$block findNet $clock_name]
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "no single root buffer below $clock_name"
+    }
+    set root [[lindex $loads 0] getInst]
+    set root_out [[$root findITerm Y] getNet]
+    if {[llength [$root_out getITerms]] > 2} {
+      break
+    }
+    set net $root_out
+  }
+  set root_net $net
+  lassign [$root getLocation] root_x root_y
+  puts "Tree root [$root getName] on [$root_net getName]"
+
+  set insertion {}
+  foreach lib $block_libs {
+    set name [regsub {_slow\.lib$} [file tail $lib] ""]
+    dict set insertion $name [view_insertion $lib]
+    puts [format "%s: mean register arrival %.1f ps behind its clock pin (slow view)" $name [dict get $insertion $name]]
+  }
+
+  set partitions {}
+  foreach entry $partition_clock_pins {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    lappend partitions [$inst getName]
+    $iterm connect $root_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/clk] \
+      -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0 - 3.0}]] \
+      -buffer_name clkbranch_[$inst getName] -net_name clkbranch_[$inst getName]
+  }
+  repair_clock_nets
+
+  set stage_cell [lindex $cts_buffers 0]
+  proc add_top_stage {} {
+    upvar #0 root root root_x root_x root_y root_y stage_cell stage_cell stages stages
+    insert_buffer -buffer_cell $stage_cell -load_pins [get_pins [$root getName]/A] \
+      -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] \
+      -buffer_name clkdelay_top_$stages -net_name clkdelay_top_$stages
+    incr stages
+  }
+  proc add_branch_stages {inst count first} {
+    upvar #0 block block stage_cell stage_cell
+    for {set index $first} {$index < $first + $count} {incr index} {
+      set pin_net [[[$block findInst $inst] findITerm clk] getNet]
+      lassign [[[$pin_net getFirstOutput] getInst] getLocation] x y
+      insert_buffer -buffer_cell $stage_cell -load_pins [get_pins $inst/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkdelay_${inst}_$index -net_name clkdelay_${inst}_$index
+    }
+  }
+  proc report_balance {top_mean arrivals} {
+    puts [format "Top registers' mean clock arrival %.1f ps at the slow corner" $top_mean]
+    dict for {inst arrival} $arrivals {
+      puts [format "  %s registers' mean arrival %.1f ps (%+.1f)" $inst $arrival [expr {$arrival - $top_mean}]]
+    }
+  }
+
+  # One stage measures the stage delay; the chain then takes as many as the latest
+  # partition needs, and each branch as many as bring it nearest the top's mean.
+  set stages 0
+  set tolerance 8.0
+  lassign [branch_latencies $clock_name slow $partitions $insertion] top_mean arrivals
+  report_balance $top_mean $arrivals
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  if {$latest > $top_mean} {
+    add_top_stage
+    set before $top_mean
+    lassign [branch_latencies $clock_name slow $partitions $insertion] top_mean arrivals
+    set stage_delay [expr {$top_mean - $before}]
+    puts [format "Delay stage %s: %.1f ps" $stage_cell $stage_delay]
+    set count [expr {int(ceil(($latest - $top_mean) / $stage_delay))}]
+    for {set index 0} {$index < $count} {incr index} {
+      add_top_stage
+    }
+    lassign [branch_latencies $clock_name slow $partitions $insertion] top_mean arrivals
+    report_balance $top_mean $arrivals
+  }
+  set initial $arrivals
+  set added {}
+  foreach inst $partitions {
+    dict set added $inst 0
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {inst arrival} $arrivals {
+      set added_here [dict get $added $inst]
+      if {$top_mean - $arrival <= $tolerance} {
+        continue
+      }
+      if {$added_here == 0} {
+        set count 1
+      } else {
+        set per_stage [expr {($arrival - [dict get $initial $inst]) / $added_here}]
+        set count [expr {int(round(($top_mean - $arrival) / $per_stage))}]
+      }
+      if {$count > 0} {
+        add_branch_stages $inst $count $added_here
+        dict incr added $inst $count
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    lassign [branch_latencies $clock_name slow $partitions $insertion] top_mean arrivals
+    report_balance $top_mean $arrivals
+  }
+  puts "Delay stages ahead of the root: $stages"
+}
+
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed. At the top, where
+# a chain spans the whole south strip, neighbours then hang on different leaves and
+# gated branches, and their skew cost most shift paths a hold repair. Each chain is
+# put in order again leaf by leaf, visiting leaves and flops nearest first. A
+# synchronizer's first stage stays with its second, and the last flop stays last.
+proc scan_loads {net} {
+  # The SI pins that a net reaches directly or through buffers.
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_first {items position} {
+  # items: {key {x y}} pairs; returns the keys in nearest-neighbour order.
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach item $items {
+      set d [distance [lindex $item 1] $position]
+      if {$d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order [lindex $item 0]
+    set position [lindex $item 1]
+  }
+  return $order
+}
+
+if {[info exists scan_reorder] && $scan_reorder} {
+  set total_before 0
+  set total_after 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in\[*\]} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set head [$bterm getNet]
+    set loads [scan_loads $head]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set head [[lindex $loads 0] getNet]
+
+    # Chain as stitched
+    set chain {}
+    set net $head
+    while 1 {
+      set loads [scan_loads $net]
+      if {[llength $loads] == 0} {
+        break
+      }
+      if {[llength $loads] > 1} {
+        error "[$net getName] feeds [llength $loads] scan inputs"
+      }
+      set flop [[lindex $loads 0] getInst]
+      lappend chain $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+
+    # Units: a flop whose output feeds the next flop's D stays in front of it.
+    set units {}
+    set index 0
+    while {$index < [llength $chain]} {
+      set flop [lindex $chain $index]
+      set next [lindex $chain [expr {$index + 1}]]
+      if {$next ne "" && [[$next findITerm D] getNet] eq [[$flop findITerm QN] getNet]} {
+        lappend units [list $flop $next]
+        incr index 2
+      } else {
+        lappend units [list $flop]
+        incr index
+      }
+    }
+    set last [lindex $units end]
+    set units [lrange $units 0 end-1]
+
+    # Leaves with their flops' centre
+    set leaves {}
+    foreach unit $units {
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      dict lappend leaves [$leaf getName] $unit
+    }
+    set items {}
+    dict for {leaf members} $leaves {
+      set sx 0.0
+      set sy 0.0
+      foreach unit $members {
+        lassign [[lindex $unit 0] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      lappend items [list $leaf [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}]]]
+    }
+    set position [[lindex $units 0 0] getLocation]
+    set order {}
+    foreach leaf [nearest_first $items $position] {
+      set members {}
+      foreach unit [dict get $leaves $leaf] {
+        lappend members [list $unit [[lindex $unit 0] getLocation]]
+      }
+      foreach unit [nearest_first $members $position] {
+        lappend order $unit
+        set position [[lindex $unit end] getLocation]
+      }
+    }
+    lappend order $last
+
+    # Rewiring
+    set before 0
+    set after 0
+    set previous ""
+    foreach flop $chain {
+      if {$previous ne ""} {
+        set before [expr {$before + [distance [$previous getLocation] [$flop getLocation]]}]
+      }
+      set previous $flop
+    }
+    set old_nets {}
+    set net $head
+    set previous ""
+    foreach unit $order {
+      foreach flop $unit {
+        set si [$flop findITerm SI]
+        set old [$si getNet]
+        if {$old ne $net} {
+          lappend old_nets $old
+          $si disconnect
+          $si connect $net
+        }
+        if {$previous ne ""} {
+          set after [expr {$after + [distance [$previous getLocation] [$flop getLocation]]}]
+        }
+        set previous $flop
+        set net [[$flop findITerm QN] getNet]
+      }
+    }
+
+    # Buffers left without loads
+    set pending $old_nets
+    while {[llength $pending]} {
+      set pending [lassign $pending old]
+      if {[llength [$old getBTerms]]} {
+        continue
+      }
+      set used 0
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          set used 1
+        }
+      }
+      set driver [$old getFirstOutput]
+      if {$used || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      lappend pending $input
+    }
+    set total_before [expr {$total_before + $before}]
+    set total_after [expr {$total_after + $after}]
+    puts [format "%s: %d flops on %d leaves, flop-to-flop distance %.0f um, was %.0f um" \
+      [$bterm getName] [llength $chain] [dict size $leaves] [expr {$after / 1000.0}] [expr {$before / 1000.0}]]
+  }
+  puts [format "Scan order by leaf: %.0f um of flop-to-flop distance, was %.0f um" \
+    [expr {$total_after / 1000.0}] [expr {$total_before / 1000.0}]]
+}
+
 # TIMING REPAIR AT BOTH CORNERS
 # The SDC is read again with the tree in place, so that port budgets count from the
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The partitions' timing views give their input pins no slew limit, while the
+# cells behind them have Liberty's 320 ps.
+if {[info exists block_input_max_slew]} {
+  set_max_transition $block_input_max_slew [current_design]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 estimate_parasitics -placement
 report_clock_skew

@@ -9,6 +9,10 @@ source flow/settings/$level.tcl
 read_db $out_dir/[dict get {global 4_cts detail 5_1_grt fill 5_2_route} $stage].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The partitions' timing views give their input pins no slew limit (see cts.tcl).
+if {[info exists block_input_max_slew]} {
+  set_max_transition $block_input_max_slew [current_design]
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -54,6 +58,48 @@ if {$stage eq "global"} {
 
 # DETAILED ROUTE
 if {$stage eq "detail"} {
+  # An output port that carries a constant has its buffer wherever the placer
+  # left it, since no timing path pulls it there (ahb_hresp had 436 um of wire at
+  # the top). The buffer is moved beside its port, with its tie cell if the tie
+  # feeds nothing else, and their nets are routed again.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved {}
+  global_route -start_incremental
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set tie [[[$input getNet] getFirstOutput] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+    set cells [list $buffer]
+    if {[llength [[$input getNet] getITerms]] == 2} {
+      lappend cells $tie
+    }
+    foreach cell $cells {
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+    }
+    lappend moved [$bterm getName]
+  }
+  if {[llength $moved]} {
+    puts "Constant outputs with their buffers moved beside them: $moved"
+    detailed_placement
+    check_placement -verbose
+  }
+  global_route -end_incremental
+
   detailed_route -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/5_2_route.odb
   exit

@@ -30,12 +30,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# In shift every port gets 4 ns outside. In func the scan ports carry no data
-# and get the partitions' 60% of the period.
+# In shift every port gets 4 ns outside. In func the scan ports carry no data,
+# since scan_en holds every flop on D. Their 20% of the period keeps them timed
+# and leaves the wires from the north edge to the farthest partition inside it.
 source /opt/signoff/sdc.tcl
 set budget [dict get {
-  func  {quad 400 res 450 l2req 550 fill 550 ahb 1000 scan 600}
-  shift {quad 4000 res 4000 l2req 4000 fill 4000 ahb 4000 scan 4000}
+  func  {quad 400 res 450 l2req 550 fill 550 ahb 1000 scan 200 scan_hclk 400}
+  shift {quad 4000 res 4000 l2req 4000 fill 4000 ahb 4000 scan 4000 scan_hclk 4000}
 } $mode]
 
 proc port_budget {outside delay inputs outputs} {
@@ -65,7 +66,7 @@ set outside [at_mean_arrival hclk]
 port_budget $outside [dict get $budget ahb] \
   [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] \
   [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-port_budget $outside [dict get $budget scan] [get_ports {scan_in[22]}] [get_ports {scan_out[22]}]
+port_budget $outside [dict get $budget scan_hclk] [get_ports {scan_in[22]}] [get_ports {scan_out[22]}]
 
 # ASYNCHRONOUS INPUTS
 # rst_n is asserted and released with no relation to clk and reaches only the

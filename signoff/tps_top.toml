@@ -8,12 +8,12 @@ gds = "build/tps_top/final.gds"
 
 # PORT BUDGETS IN FUNC
 # Shift budgets and the functional interfaces come from the limits. In func
-# the scan ports carry no data and get the partitions' 60% of the period.
+# the scan ports carry no data and get 20% of their clock's period.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_pct = [0, 20]
+output_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

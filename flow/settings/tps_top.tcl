@@ -41,6 +41,7 @@ set max_routing_layer M7
 
 # SCAN
 set scan_chains {clk 2 hclk 1}
+set scan_reorder 1                   ;# chains put in order again by clock leaf after the tree (cts.tcl)
 
 # PLACEMENT
 set place_density 0.55
@@ -52,6 +53,13 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_cluster_size 12
 set cts_cluster_diameter 20
 set hold_margin 15
+# The partitions' clock pins get branches of their own after the tree, with a
+# delay chain ahead of the top's tree for their insertion delay (cts.tcl).
+set cts_partition_branches 1
+
+# TIMING REPAIR
+# Slew limit on the partitions' input pins, whose views carry none.
+set block_input_max_slew 320
 
 # ROUTING
 set routing_adjustment 0.25
