@@ -100,6 +100,22 @@ if {$stage eq "detail"} {
   }
   global_route -end_incremental
 
+  # Block pins are 18 nm wide on M3, narrower than the clock rule's wires, so
+  # the router finds no access point for a clock net that reaches one under the
+  # rule (DRT-0073 at the partitions' clk pins). Such nets route at default width.
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "Default rule on [$net getName], which reaches [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
   detailed_route -output_drc $out_dir/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $out_dir/5_2_route.odb
   exit

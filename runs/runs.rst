@@ -166,3 +166,53 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - not run
      - 68,685 (with partitions)
      - ``placement_timing.rst``
+   * - first full pass, routed
+     - bank
+     - sign-off (extracted)
+     - +14.1
+     - 0
+     - +2.7 ps at FF
+     - 0
+     - 0
+     - 5,852 (8,938 with macros)
+     - ``first_full_pass.rst``
+   * - first full pass, routed
+     - sequencer
+     - sign-off (extracted)
+     - -3.1
+     - -0.003
+     - +7.4 ps at FF
+     - 0
+     - 0
+     - 4,345
+     - ``first_full_pass.rst``
+   * - stock clock tree
+     - top
+     - clock tree
+     - -336.9
+     - -3.87
+     - +8.3 ps at FF, 10,497 hold buffers
+     - global route not converged
+     - not run
+     - 69,867 (with partitions)
+     - ``top_clock_tree.rst``
+   * - partition branches
+     - top
+     - clock tree
+     - -289.4
+     - -3.63
+     - +1.7 ps at FF, 8,524 hold buffers
+     - not run
+     - not run
+     - 69,857 (with partitions)
+     - ``top_clock_tree.rst``
+   * - branches, scan order by leaf, scan budget
+     - top
+     - global route
+     - -30.5
+     - -0.03
+     - -12.9 ps at FF, 7,134 + 2,064 hold buffers
+     - 0
+     - DRT-0073 at two clk pins
+     - 69,954 (with partitions)
+     - ``top_clock_tree.rst``

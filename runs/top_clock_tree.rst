@@ -69,3 +69,15 @@ Results
      - 7,134
      - +3.7 ps (hclk -26.7 ps)
      - no overflow, 667 mm of wire
+
+After global routing the setup slack stood at -30.5 ps at SS and hold at -12.9 ps at FF, with no overflow.
+Detailed routing then stopped at pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_bank0/clk (tps_bank).
+   [ERROR DRT-0073] No access point for u_bank1/clk (tps_bank).
+
+The partitions' pins lie on their own M3 tracks (0.036 um pitch). The macro placement snapped the partitions to the site grid (0.054 um) only, so ``u_bank0`` and ``u_bank1`` stood half a track off the top's M3 grid, while ``u_bank2``, ``u_bank3`` and ``u_seq`` stood on it.
+Taking the clock rule off the nets at the partition pins did not help, and neither did a plain signal type on them.
+The partitions now go on a 0.108 um grid, a multiple of both pitches (``scripts/place_macros.py``), which moved ``u_bank0`` and ``u_bank1`` 54 nm east and left every channel at 11.988 um. The top was placed again from its floorplan.

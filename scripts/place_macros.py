@@ -6,6 +6,10 @@ from physical import Level, snap
 # M4 pin tracks of the SRAMs repeat every 0.048 um, so macro rows snap to that pitch.
 MACRO_Y_STEP = 0.048
 MACRO_X_STEP = 0.054
+# A partition's pins sit on its own M3 tracks, so at the top each partition also
+# goes on the M3 track grid (0.036 um) as well as the site grid. A bank half a
+# track off left the router no access point on its clk pin (DRT-0073).
+PARTITION_X_STEP = 0.108
 
 
 def place(level, inst, x, y, orient):
@@ -80,7 +84,7 @@ def place_top(level):
     x = (x0 + x1 - sum(widths) - channel * (len(row) - 1)) / 2
     strip = float(level.setting("logic_strip"))
     for inst, width in zip(row, widths):
-        place(level, inst, x, y0 + strip, "R0")
+        place(level, inst, round(x / PARTITION_X_STEP) * PARTITION_X_STEP, y0 + strip, "R0")
         x += width + channel
     print(f"channels {channel:.2f} um")
 

@@ -1,5 +1,7 @@
 include = ["signoff/tps_top.limits.toml", "signoff/tps_top.power.toml"]
 design = "designs/tps_top.json"
+# The top is read flat with all five partitions, about 230,000 cells.
+patience = 4
 
 [files]
 synth = "build/tps_top/synth.v"
