@@ -96,3 +96,17 @@ The misses that stand, each in ``signoff/pending``:
 - ``slack`` (sequencer): setup -3.1 ps at SS on ``pos_pv[22]_reg/D``.
 
 Not run in this pass: the top's routing, GDS and sign-off, flat timing, the scan shift and reset simulations on the final netlists (both pass on netlists written from the placed databases), and the target figures that need the top.
+
+Second sign-off runs of the partitions
+--------------------------------------
+
+The bench now turns the design's assertions off until both power-on resets are released (``$assertoff`` and ``$asserton`` in ``tb/tps_tb.sv``), since a gate-level run starts every register random or at all ones.
+On the same layouts, with the gatesim rows removed from ``signoff/pending``, whole ``signoff run --record`` runs gave:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 2274 s
+   SIGNOFF OPEN tps_bank (not signed off): 24 passed; open: ir, clocks, electrical; ...
+   SIGNOFF OPEN tps_seq (not signed off): 25 passed; open: slack; ...
+
+Every other figure is unchanged from the first runs.

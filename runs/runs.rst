@@ -216,3 +216,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - DRT-0073 at two clk pins
      - 69,954 (with partitions)
      - ``top_clock_tree.rst``
+   * - partitions on the M3 track grid, placed again
+     - top
+     - detailed route, first iteration
+     - +5.2
+     - 0
+     - -4.1 ps at FF, 6,923 + 493 hold buffers
+     - 0
+     - 20,668 router violations after iteration 0
+     - 69,883 (with partitions)
+     - ``top_clock_tree.rst``

@@ -81,3 +81,44 @@ Detailed routing then stopped at pin access:
 The partitions' pins lie on their own M3 tracks (0.036 um pitch). The macro placement snapped the partitions to the site grid (0.054 um) only, so ``u_bank0`` and ``u_bank1`` stood half a track off the top's M3 grid, while ``u_bank2``, ``u_bank3`` and ``u_seq`` stood on it.
 Taking the clock rule off the nets at the partition pins did not help, and neither did a plain signal type on them.
 The partitions now go on a 0.108 um grid, a multiple of both pitches (``scripts/place_macros.py``), which moved ``u_bank0`` and ``u_bank1`` 54 nm east and left every channel at 11.988 um. The top was placed again from its floorplan.
+
+On the new placement the flow reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, SS
+     - hold, FF
+     - hold buffers
+     - overflow
+   * - clock tree
+     - +3.6 ps (hclk -26.9 ps)
+     - -0.4 ps
+     - 6,923
+     -
+   * - global route, after repair
+     - +5.2 ps (hclk +10.6 ps)
+     - -4.1 ps
+     - 493 more
+     - 0
+
+The balance at the tree came out within -7.7 and +12.3 ps of the top's mean, as before, with two stages in the common chain.
+Pin access then passed at every partition pin, and the first iteration of detailed routing ended with 20,668 violations after 32 minutes on 14 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0078]   Complete 5198 pins.
+   [INFO DRT-0199]   Number of violations = 20668.
+
+The second iteration had reached 60% with 11,353 violations after about 31 minutes when this pass ended, so the top has no final database, GDS or sign-off run yet.
+
+The scan shift and reset simulations ran on the top's netlist written from the global-routed database, with the partitions' final netlists, which checks the chains as reordered, the hold buffers on them and the partition clock branches:
+
+.. code-block:: text
+
+   SCAN-SIM PASS: 23 chains, 31697 flops, 144006 scan_out bits compared over 7673 cycles with one capture
+   RESET-SIM PASS: 24 control outputs known in 300 samples over 300 clk cycles after reset
+
+Not run in this pass: the top's detailed route to completion, its fill, extraction, GDS and sign-off, flat timing and the target figures across the levels.
+The hold buffers stay many (7,416 at the top) because a flop's clock-to-output at FF, about 30 ps, is short of the 10 ps hold uncertainty, the 15 ps repair margin and the hold time even between two flops on one leaf.

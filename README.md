@@ -8,33 +8,35 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The routed bank partition: the two data macros in the north corners, the tag macros and FIFO above the south pin edge, M5 wiring in orange.
 
-Both partitions are routed to GDS and have whole `signoff run`s on record, each SIGNOFF OPEN with its misses listed in `signoff/pending` (bank: gatesim, ir, clocks, electrical; sequencer: gatesim, slack). The top has reached its clock tree; its routing, GDS and sign-off are still open, so the design is **not signed off**. RTL freeze is not declared.
-Partition figures come from the `signoff run --record` runs of commit `bd711bf` (`runs/signoff.csv`, `runs/first_full_pass.rst`); the bench and mutant figures from the coverage and mutant runs of the same RTL (`cee98a1`).
+Both partitions are routed to GDS and have whole `signoff run`s on record, each SIGNOFF OPEN with its misses in `signoff/pending` (bank: ir, clocks, electrical; sequencer: slack).
+The top is placed, has its clock tree and global route (no overflow, setup +5.2 ps at SS, hold -4.1 ps at FF on the flow's estimate), and its first detailed route had 20,668 violations after the first iteration; its final database, GDS and sign-off run are still open, so the design is **not signed off**.
+RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
+Partition figures come from the `signoff run --record` runs on the layouts of commit `bd711bf`, repeated with the bench of `f375c05` (`runs/signoff.csv`, `runs/first_full_pass.rst`). Top figures come from the flow of commit `ae2a440` (`runs/top_clock_tree.rst`). Bench and mutant figures come from runs of the frozen RTL.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | routed, signed off: bank +14.1 ps, sequencer -3.1 ps (one endpoint); top -336.9 ps at its clock tree (not routed) | `signoff run`, `runs/first_full_pass.rst` |
-| hold at FF | met | routed, signed off: bank +2.7 ps, sequencer +7.4 ps; top +8.3 ps at its clock tree | `signoff run` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | routed, signed off: bank +14.1 ps, sequencer -3.1 ps (one endpoint); top +5.2 ps at global route (flow's estimate) | `signoff run`, `runs/first_full_pass.rst`, `runs/top_clock_tree.rst` |
+| hold at FF | met | routed, signed off: bank +2.7 ps, sequencer +7.4 ps; top -4.1 ps at global route (flow's estimate) | `signoff run`, `runs/top_clock_tree.rst` |
 | clock-pin slew at TT | at most 60 ps | bank 67.5 ps (14 of 4,690 pins), sequencer 17.9 ps | `signoff run` |
-| router and DRC violations | none | bank 0 and 0, sequencer 0 and 0 | `signoff run` |
+| router and DRC violations | none | bank 0 and 0, sequencer 0 and 0; top 20,668 router violations after its first iteration (stopped) | `signoff run`, top detailed route |
 | coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run --only coverage` (in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
 | 1:1 stream | recorded | 2.16 cycles a quad | bench `test=workload` |
 | `PROBES` | 2 to 4, nearest 120,000 placed cells | 2 | `runs/synth_probes.rst` |
-| placed cells | about 120,000 | 235,479 (bank 42,003 x 4, sequencer 31,416, top 36,051) | placement |
+| placed cells | about 120,000 | 259,708 (bank 45,601 x 4, sequencer 32,890, top 44,414 at global route) | `signoff run`, top global route |
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 28,560, 31,310 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.8% | floorplan check |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
-| outline | about 2:1, long side south | 461.7 x 245.7 um (1.88:1) | top placement |
+| outline | about 2:1, long side south | 461.7 x 245.7 um (1.88:1), fixed at RTL freeze | top placement |
 | SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis) | `make synth` |
-| static IR drop | 3% per rail (2.4% top, 0.6% partitions) | bank 1.79% (over its 0.6%), sequencer 0.20%; top not measured | `signoff run` |
+| static IR drop | 3% per rail (2.4% top, 0.6% partitions) | bank 1.79% (over its 0.6%), sequencer 0.20%; top and the sum not measured | `signoff run` |
 | power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW | `signoff run` |
-| global-route overflow at placement | none | bank 0, sequencer 0, top 2 | congestion estimate |
-| bench | every run passes | 11 of 11 | `signoff run --only design,bench` |
+| global-route overflow | none | bank 0, sequencer 0, top 0 after the clock tree | global route |
+| bench | every run passes | 11 of 11; gatesim 22 of 22 at each partition | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff run --only bench,mutants` |
 
 ## Layout of the repository
@@ -70,10 +72,9 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top level: global routing of the top had not converged after 26 of its 30 extra iterations when the run was stopped, after 10,497 hold buffers at its tree, and its setup stood at -336.9 ps there. Its routing, GDS and whole sign-off run, and with them flat timing, the scan shift and reset simulations on the final netlists, and the target figures across the levels, are still to run. `make signoff` runs them all in order.
-- Function: gatesim fails at both partitions, because the sequencer's credit assertions fire from random and all-ones starts before the reset reaches its counters.
+- Top level (21 rows): the first detailed route of the top was stopped with 20,668 violations after its first iteration, which alone took 32 minutes on 14 threads. Its final database, GDS and whole sign-off run are still to come, and with them flat timing and the target figures across the levels. `make signoff` runs them all in order.
 - Timing: the sequencer misses setup by 3.1 ps on one endpoint. The bank has 14 clock pins at 67.5 ps of slew and 28 data pins over the 320 ps slew limit.
 - Power: the bank's IR drop is 1.79% against its 0.6% share.
-- The scan shift and four-state reset simulations (`make scan-sim reset-sim`) pass on netlists written from the placed databases and have self-tests; flat timing and the target figures (`make flat-timing target-figures`) have self-tests and ran on placed data only.
-- RTL freeze and the die outline are not declared. The outline from placement is 461.7 x 245.7 um (1.88:1).
-- The placed cell count is about 1.9 times the planned 120,000.
+- The scan shift and four-state reset simulations (`make scan-sim reset-sim`) pass on the top's global-routed netlist with the partitions' final netlists; they have self-tests. Flat timing and the target figures (`make flat-timing target-figures`) have self-tests and have not run on final data.
+- The top still needs 7,416 hold buffers (6,923 at the tree and 493 at global route), most on shift paths: with 10 ps of hold uncertainty and a 15 ps repair margin, a flop's clock-to-output at FF (about 30 ps) leaves even a shift path within one clock leaf short of hold.
+- The cell count is about 2.2 times the planned 120,000.
