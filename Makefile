@@ -26,7 +26,7 @@ include flow/gate_sims.mk
 # The bank is placed in CI up to its stitched scan chains.
 PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb
 
-.PHONY: FORCE synth bench function model signoff ci early test
+.PHONY: FORCE synth bench function model signoff ci early test front-equiv
 .SECONDARY:
 
 # CONTENT STAMPS
@@ -115,7 +115,13 @@ signoff-%: FORCE
 	$(PIN) $(SIGNOFF) signoff/$*.toml
 
 # CONTINUOUS INTEGRATION
-ci: test function synth early check-floorplan-tps_bank
+ci: test function front-equiv synth early check-floorplan-tps_bank
+
+# Sequencer mutant 25 of the sign-off draw changes no output. Yosys proves the
+# mutated front equal to the original, and must find the m = 8 change different.
+front-equiv:
+	python3 scripts/front_mutant_equiv.py --out $(BUILD)/front_equiv
+	python3 scripts/front_mutant_equiv.py --term 8 --expect different --out $(BUILD)/front_equiv_selftest
 
 # Reference model and floorplan check self-tests; the second corrupts the placed bank
 test: gpl-tps_bank

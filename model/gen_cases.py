@@ -358,6 +358,19 @@ def directed_case():
     for point in (points[8][32][0], x, y, x):
         case.add(point_quad(*point, desc=8), drain=True)
 
+    # lock count of a line with several requests waiting: a miss in another set holds the FIFO,
+    # so X's requests and W's wait behind it while Z waits for a way of their set
+    mark("lock")
+    if not sets_empty(case, 0, LOCK_SETS + LOCK_HOLD_SETS):
+        raise SystemExit("directed: the lock sets of bank 0 are in use before the lock quads")
+    for way, (held, hold) in enumerate(zip(LOCK_SETS, LOCK_HOLD_SETS)):
+        x, w, z = points[8][held]
+        for point in ((x, w) if way == 0 else (w, x)):
+            case.add(point_quad(*point, desc=8), drain=True)
+        case.add(point_quad(*points[8][hold][0], desc=8), drain=True)
+        for point in [x] * LOCK_REQUESTS + [w, z]:
+            case.add(point_quad(*point, desc=8))
+
     # level choice at exact powers of two of the major length and one step above them
     mark("levels")
     descriptors[10] = LEVEL_LADDER
@@ -376,6 +389,12 @@ def sets_empty(case, bank, sets):
     unit = Unit(case.descriptors)
     unit.run(case.quads)
     return all(way is None for index in sets for way in unit.cache.banks[bank].tags[index])
+
+
+# X sits in way 0 of the first set and in way 1 of the second.
+LOCK_SETS = (38, 39)
+LOCK_HOLD_SETS = (40, 41)
+LOCK_REQUESTS = 5
 
 
 # A 32768 x 32768 texture leaves levels 0 to 12 free, so every step of the level shows.
@@ -431,7 +450,9 @@ def stall_case():
 
 # CONFLICT CASE
 
-CONFLICT_BATCH = 16   # blocks per batch: 32 misses per bank, the bank's miss slots
+# Sets per batch. The issue-order FIFO holds 16 of these two-group quads, so a batch keeps
+# at most 16 misses of a bank in flight, half its miss slots. The slot burst fills them all.
+CONFLICT_BATCH = 16
 
 
 def conflict_quad(rng, desc, block):
@@ -663,7 +684,8 @@ The ``directed`` case runs these sequences in order. The quad numbers are those 
 - Quads {segments['mask0']} to {segments['corner'] - 1}: one 4:1 quad sent six times back to back, with masks 1111, 0000, 1111, 0000, 0000 and 1111.
 - Quads {segments['corner']} to {segments['traces'] - 1}: one 1:1 quad whose footprints straddle a tile corner, on descriptors 1 and 2, which share a base and are 64 and 128 texels wide.
 - Quads {segments['traces']} to {segments['lru'] - 1}: the counterexample traces of the protocol models (``doc/protocol_models.rst``), as single-texel quads on 1024 x 1024 textures. Each run uses lines B, C and A of a new set of bank 0 and starts into an empty unit. F is a quad that hits a line of bank 1 and only spaces the run out, H a quad that hits a line of bank 0 in another set, and a bar a wait for all earlier results. The runs on descriptor 8 fetch every line once, and the bench fails a second miss for any line of that texture. The trace 2 runs are on descriptor 9, where B is fetched twice.
-- Quads {segments['lru']} to {segments['levels'] - 1}: single-texel quads on descriptor 8, one at a time, on two sets of bank 0 that no earlier quad uses: one line of set 32, which points that set's LRU bit at way 1, then lines X and Y of set 48, which fill ways 0 and 1, and X again, which must hit.
+- Quads {segments['lru']} to {segments['lock'] - 1}: single-texel quads on descriptor 8, one at a time, on two sets of bank 0 that no earlier quad uses: one line of set 32, which points that set's LRU bit at way 1, then lines X and Y of set 48, which fill ways 0 and 1, and X again, which must hit.
+- Quads {segments['lock']} to {segments['levels'] - 1}: single-texel quads on descriptor 8 in sets {LOCK_SETS[0]} and {LOCK_SETS[1]} of bank 0, which no earlier quad uses. Lines X and W are loaded one at a time, X into way 0 of set {LOCK_SETS[0]} and into way 1 of set {LOCK_SETS[1]}. Then a miss M in set {LOCK_HOLD_SETS[0]} or {LOCK_HOLD_SETS[1]} is sent and, right behind it, X {LOCK_REQUESTS} times, W and a third line Z of the set. The requests for X and W wait in the bank's FIFO behind M until its fill, so that X's lock count rises to {LOCK_REQUESTS} and Z finds both ways locked. Z must evict X only after the last request for X has read the line.
 - Quads {segments['levels']} to {len(directed.quads) - 1}: a ladder of major lengths on descriptor 10, a 32768 x 32768 texture with ``max_lod`` 15: 1:1 and 2:1 quads of 1 to 16 texels and 16:1 quads of 32 to 32768 texels, each power of two exact and one step above it (the larger of an FP16 ulp and 1/256 texel), each along u and then along v. The level steps up between the two lengths of a pair wherever the level is above 0.
 
 The trace runs, each as its quads in order with the number of its first quad:

@@ -69,10 +69,45 @@ Mutant 4 now fails ``test=stall`` (a miss slot of bank 0 reused while its fill i
 Gate-level runs of the bench on the routed partitions (``signoff run --only gatesim``) passed with the new cases: 22 of 22 at the bank and at the sequencer.
 At the top, ``make function`` (lock, design, bench, coverage and mutants) passed with the new cases: bench 15 of 15, 30 of 30 and 20 of 20 mutants caught, 100% of 1,011 lines and 407 branches.
 
+Lock segment and the front proof
+--------------------------------
+
+A ``lock`` segment in ``directed`` (after the LRU quads) loads lines X and W into sets 38 and 39 of bank 0, X into way 0 of set 38 and way 1 of set 39. A miss M in another set then holds the bank's FIFO while X is requested five times, then W and a third line Z of the same set, so that X's lock count rises to 5 and Z finds both ways locked. ``directed`` now has 328 quads.
+Mutant 19 then fails ``test=directed`` at the bank: quads 230 and 231 return Z's data in place of X's.
+
+Sequencer mutant 25 sets the lower-bits test of ``ceil_log2`` for ``m = 7``, so a major length of exactly 128 texels reads as 8 where it was 7. Both values clamp the level to 0.
+``scripts/front_mutant_equiv.py`` (``make front-equiv``, in CI) builds a Yosys miter of ``tps_seq_front`` against a copy with that change, on the ``len_x2`` call, the ``len_y2`` call and both, and proves each equivalent by induction from reset (``sat -tempinduct``). The same script with ``m = 8``, which moves a 1-texel length from level 0 to 1, reports all three copies different, with a counterexample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - bench
+     - caught, all
+     - caught, control
+     - survivors left
+   * - bank
+     - 14 of 14
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - sequencer
+     - 14 of 14
+     - 29 of 30
+     - 20 of 20
+     - 25 (proved to change no output)
+   * - top
+     - 15 of 15
+     - 30 of 30
+     - 20 of 20
+     - none
+
+Runs: ``signoff run --only lock,design,bench,mutants`` at each partition and ``--only lock,design,bench,coverage,mutants`` at the top, each in its own output folder, with the cases of this segment. Top coverage stayed at 100% of 1,011 lines and 407 branches.
+
 Open
 ----
 
-- Sequencer mutant 25 changes ``major_log3`` for a major length of exactly 128/256 texel only, from 7 to 8. Both values clamp the level to 0, and ``major_log3`` feeds nothing else, so no input appears to reach an output. The tool's prover gave up after 500 conflicts, so this reading of the netlist is not proved.
-- Bank mutant 19 needs three or more requests for one line waiting in the FIFO while results are held back, so that the line looks unlocked early, and then a third line of the set evicting it. No case does that yet.
-- The comment on ``CONFLICT_BATCH`` in the generator says a batch reaches the bank's 32 miss slots. The conflict batches reach fewer than 31 busy slots, which is why mutant 4 survived. The cause (two requests a line in the 32-entry FIFO ahead of the tags) is not checked.
-- The bench's message and comment for a second miss on descriptor 8 (``tb/tps_tb.sv``) still speak of the trace runs only, though the LRU segment relies on the same check.
+- Mutant 19 sits on one line of bank 0 (set 38, way 0). The segment covers that line and its mirror in set 39 only. A counter fault on another line would need the same pattern in its own set.
+- The sign-off command still counts sequencer mutant 25 as a survivor, since its own prover gives up on it. Only the project's proof settles it, and that proof covers ``tps_seq_front`` alone with ``IDX_W`` = 3, the value that ``tps_seq`` uses.
+- A conflict batch keeps at most 16 misses of a bank in flight, because the issue-order FIFO holds 16 of its two-group quads. This was read from a scratch copy of the bench with internal probes, which is not part of the repository. The slot burst fills all 32 miss slots.
+- The gate-level bench at the partitions has not been run with the lock segment.

@@ -329,7 +329,8 @@ module tps_tb;
   bit directed_table = 1'b0;
   bit directed_seen [8];
 
-  // Lines of descriptor 8 of the directed case, the trace runs, are fetched once.
+  // Lines of descriptor 8 of the directed case are fetched once: the trace runs, the LRU
+  // quads and the lock quads rely on it.
   logic [DESC_W-1:0] trace_desc;
   bit trace_fetched [logic [LINE_W-1:0]];
 
@@ -430,7 +431,7 @@ module tps_tb;
         end
     if (directed_table && line_in_texture(line, trace_desc)) begin
       if (trace_fetched.exists(line))
-        report_error($sformatf("second miss for line %09h of the trace runs, which is fetched once", line));
+        report_error($sformatf("second miss for line %09h of descriptor 8, which is fetched once", line));
       trace_fetched[line] = 1'b1;
     end
     if (rr_watch) rr_banks.push_back(int'(bank));
@@ -1080,7 +1081,7 @@ module tps_tb;
     for (int i = 0; i < 8; i++)
       if (!directed_seen[i]) report_error($sformatf("no miss for line %09h of the directed table", DIRECTED_LINE[i]));
     $display("directed: %0d miss requests, model count for a quiet in-order run %0d", l2_requests, case_misses[c]);
-    $display("directed: %0d lines of the trace runs fetched once", trace_fetched.size());
+    $display("directed: %0d lines of descriptor 8 fetched once", trace_fetched.size());
   endtask
 
   // Misses of all banks wait from rst_n on, first behind the fill window and then behind
