@@ -271,6 +271,7 @@ Clock pins may see at most 60 ps of slew at the typical corner, which sets the s
 - At the top, the partitions' clock pins are taken off the net before the tree is built, and the tree serves the top's own registers and clock gates. Each partition pin then gets a branch of its own from the net that feeds the tree's first branching buffer. Delay stages go into a common chain ahead of that buffer until no partition's registers arrive after the top's mean, and into each early partition's branch. A partition's register arrival is its pin's latency plus the midpoint of the ``min_clock_tree_path`` and ``max_clock_tree_path`` of its timing view. Left to the tree builder, the partitions got a macro tree of their own, and the top's registers and gates separate chains of delay buffers from the root. Two top registers then shared only the first 75 ps of their clock paths, and the 5% derates on the rest cost most short paths a hold repair.
 - At the top, each chain is put in order again after the tree, leaf by leaf, visiting leaves and flops nearest first. Stitched by location before the tree, neighbours in a chain hung on different leaves and gated branches of the wide south strip, so that most shift paths needed hold buffers, and the chains held 230 mm of flop-to-flop wire.
 - Hold is repaired at both corners with a margin of 15 ps, and with ``scan_en`` left free, so that shift paths are repaired as well. Flat timing reads hold inside a partition a few picoseconds worse than the partition alone, and the margin covers that.
+- Slew that only extraction shows is mended on the routed bank before fill (``flow/slew_eco.tcl``). A clock driver whose pins exceed 55 ps at TT moves one size up its family, data nets over the SS slew limit are buffered with a 20% margin, and hold is repaired to 8 ps at FF, since flat timing reads hold inside a bank a few picoseconds worse than the bank alone. Only the nets whose pins changed are routed again. The routed bank had 150 um runs from its south fill pins to their input registers, and a FIFO clock leaf with both macro clock pins on one BUFx8.
 - Setup misses left after routing are mended on the routed database by moving the data-path cells of each path under 5 ps of slack at SS to the SLVT flavour of the same cell. Clock cells and registers keep their flavour, so clock arrival and hold times do not move, and no wire is touched.
 - Timing views are written in one session per corner, from the final database and its extracted parasitics, and from the SDC without a driving cell on ``clk``. Loaded together, corners would give the fast view the slow clock-to-output, and a driving cell would be counted into every arc.
 

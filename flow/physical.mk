@@ -75,7 +75,7 @@ $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
   $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
-  $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_route.odb \
+  $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_slew.odb $(BUILD)/%/5_route.odb \
   $(BUILD)/%/5_eco.odb
 
 # CLOCK TREE
@@ -97,7 +97,14 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/route.tcl
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_1_grt.odb
 	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=detail)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_2_route.odb
+# Slew misses that only extraction shows are mended on the routed database
+# (flow/slew_eco.tcl), at the levels whose settings ask for it.
+$(BUILD)/%/5_3_slew.odb: $(BUILD)/%/5_2_route.odb flow/slew_eco.tcl
+	$(stage_env) CORNERS="slow typical fast" STAGE=extract $(OPENROAD_TCL) flow/slew_eco.tcl > $(BUILD)/$*/5_3_slew_extract.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/5_3_slew_extract.log; exit 1)
+	$(call tcl_step,flow/slew_eco.tcl,CORNERS="slow typical fast" STAGE=repair)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_3_slew.odb
 	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=fill)
 
 # SETUP ECO

@@ -49,3 +49,10 @@ set hold_margin 15
 
 # ROUTING
 set routing_adjustment 0.25
+
+# SLEW ECO
+# The fill inputs run up to 150 um from their pins to their registers, and one
+# clock leaf also drives the FIFO macro's two clock pins. Both read over their
+# slew limits only once extracted (flow/slew_eco.tcl).
+set slew_eco 1
+set eco_hold_margin 8                ;# flat timing at the top reads hold inside a bank a few ps worse

@@ -1,0 +1,186 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
+source flow/platform.tcl
+source flow/settings/$level.tcl
+
+# SLEW ECO ON THE ROUTED DATABASE
+# Slew is judged on extracted wiring, which the flow's estimates undercount on
+# long nets. Clock leaves whose pins exceed the clock slew target at TT get a
+# stronger driver of the same family, data nets over the SS limit are buffered
+# by repair_design, hold is repaired to the level's margin, and only the nets
+# whose pins changed are routed again.
+read_db $out_dir/5_2_route.odb
+if {![info exists slew_eco] || !$slew_eco} {
+  puts "Slew ECO: not enabled for $level"
+  if {$::env(STAGE) ne "extract"} {
+    write_db $out_dir/5_3_slew.odb
+  }
+  exit
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Extraction changes the database's wiring, which the router then cannot use,
+# so the parasitics come from a session of their own.
+define_process_corner -ext_model_index 0 X
+if {$::env(STAGE) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/5_3_slew_before.spef
+  exit
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_3_slew_before.spef
+}
+
+proc report_state {label} {
+  foreach corner $::corners {
+    puts "$label: corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+}
+
+# Worst slew at the clock pins of registers and macros on each clock net, at one corner.
+proc slew_at {pin scene} {
+  array set keys [list -scenes $scene]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+# Worst clock-pin slew under each clock driver, keyed by the driving instance.
+proc clock_leaf_slews {scene} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [slew_at $pin $scene]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+      dict set leaves $name $slew
+    }
+  }
+  return $leaves
+}
+
+report_state "Before slew ECO"
+report_check_types -max_slew -violators -scenes slow
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# CLOCK LEAVES
+# The target keeps 5 ps below the 60 ps limit at TT. A driver moves one step up
+# its family, which changes its leaf's arrival by a few ps only.
+set clock_slew_target [expr {[info exists eco_clock_slew_target] ? $eco_clock_slew_target : 55.0}]
+set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set resized {}
+dict for {name slew} [clock_leaf_slews typical] {
+  if {$slew <= $clock_slew_target} {
+    continue
+  }
+  set driver [$block findInst $name]
+  set master [$driver getMaster]
+  set step [lsearch $ladder [$master getName]]
+  if {$step < 0 || $step == [llength $ladder] - 1} {
+    puts "Slew ECO: $name drives [format %.1f $slew] ps as a [$master getName], not resized"
+    continue
+  }
+  set new [lindex $ladder [expr {$step + 1}]]
+  puts [format "Slew ECO: %s drives %.1f ps, %s -> %s" $name $slew [$master getName] $new]
+  $driver swapMaster [[ord::get_db] findMaster $new]
+  lappend resized $name
+}
+
+# DATA SLEW
+repair_design -slew_margin 20 -cap_margin 10
+
+# HOLD
+# Hold inside a partition reads a few ps worse in flat timing at the top than
+# alone, so a level may ask for a margin here. Shift paths are repaired too.
+if {[info exists eco_hold_margin]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
+    -max_utilization [expr {100 * $utilization_placed_max}] -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "Slew ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] clock drivers resized, [dict size $changed] nets routed again"
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -verbose 1
+write_db $out_dir/5_3_slew.odb
+
+# RESULT ON NEW EXTRACTION
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_slew.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_3_slew.spef
+}
+report_state "After slew ECO"
+report_check_types -max_slew -violators -scenes slow
+dict for {name slew} [clock_leaf_slews typical] {
+  if {$slew > $clock_slew_target} {
+    puts [format "Slew ECO: %s still drives %.1f ps at TT" $name $slew]
+  }
+}
