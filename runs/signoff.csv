@@ -5,18 +5,18 @@ tps_bank,bench_aniso16v_cycles,48
 tps_bank,bench_hit_latency_cycles,28
 tps_bank,bench_one11_cycles,2.16
 tps_bank,bench_probes_per_cycle,2
-tps_bank,cell_area_um2,5851.64
+tps_bank,cell_area_um2,5864.75
 tps_bank,core_area_um2,13416.8
 tps_bank,die_area_um2,13958
 tps_bank,excepted_endpoints,0
 tps_bank,exceptions,1
-tps_bank,hold_slack_ns,0.00273
+tps_bank,hold_slack_ns,0.010833
 tps_bank,period_ns,1
-tps_bank,power_mw,40.2021
-tps_bank,setup_slack_ns,0.014141
+tps_bank,power_mw,40.2113
+tps_bank,setup_slack_ns,0.0142
 tps_bank,synth_cells,39662
 tps_bank,timed_endpoints,20028
-tps_bank,wire_length_um,245074
+tps_bank,wire_length_um,245482
 tps_seq,bench_aniso16_cycles,32
 tps_seq,bench_aniso16d_cycles,42.05
 tps_seq,bench_aniso16v_cycles,48
