@@ -63,8 +63,11 @@ The bank's final database, views, LEF and GDS were written again from this stage
    PASS  electrical   13 of 13 items passed, 181 s
    PASS  slack        36 of 36 items passed, 183 s
    OPEN  ir           0 of 2 items passed, 1122 s
-   PASS  clocks ...   slew/func/TT pass 54.48 ps (at most 60), u_tag.line_valid[116]_reg/CLK; 0 of 4690 pins over
+   PASS  clocks       10 of 10 items passed, 812 s
    SIGNOFF OPEN tps_bank (not signed off): 26 passed; open: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   clocks slew/func/TT: 54.48 ps (at most 60), u_tag.line_valid[116]_reg/CLK; 0 of 4690 pins over
+   electrical slew/func/SS: 0 pins over; worst fill_data_in[88]_reg/D 0.2704 ns (at most 0.32)
 
 .. list-table::
    :header-rows: 1
