@@ -66,7 +66,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into three top chains on the placed database"
 
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the AHB-Lite slave never signals an error, so HRESP stays OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] decides whether a transfer is valid"
+
 # CROSSINGS
+# The final netlist names the launching registers with a _reg suffix.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -74,15 +86,15 @@ reason = "rst_n clears the two-flop reset synchronizer asynchronously and is rel
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cmd_req"]
+from = ["cmd_req*"]
 reason = "the command request from the hclk side enters the clk domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cmd_ack"]
+from = ["cmd_ack*"]
 reason = "the command acknowledge from the clk side enters the hclk domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["descriptors*", "cmd_inv"]
+from = ["descriptors*", "cmd_inv*"]
 reason = "descriptors and the command bit are held while the request is up, and the clk side samples them only while its synchronized request is high"
