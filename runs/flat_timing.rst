@@ -1,0 +1,59 @@
+Flat timing and target figures
+==============================
+
+``make flat-timing target-figures`` ran after the whole sign-off runs of all three levels: one ``sta`` session per mode and corner, with the final netlists of the top, the bank and the sequencer, each bank copy's and the sequencer's SPEF by ``read_spef -path``, and the top's SDC. The four sessions took 30 minutes on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - hold WNS
+     - hold endpoints failing
+   * - func, SS
+     - +5.4 ps
+     - +0.8 ps
+     - 0
+   * - func, FF
+     - +148.6 ps
+     - -15.1 ps
+     - 37
+   * - shift, SS
+     - +593.3 ps
+     - +0.8 ps
+     - 0
+   * - shift, FF
+     - +806.7 ps
+     - -15.1 ps
+     - 37
+
+.. code-block:: text
+
+   MISS  hold func/FF WNS: -15.1 ps (at least 0)
+   MISS  hold func/FF across u_bank1 to tps_top: -15.1 ps (at least 0)
+   MISS  unannotated drivers func/SS: 1145 drivers (at most 0)
+   Hold buffers (instances named hold[0-9]*): tps_bank 4888, tps_seq 2230, tps_top 8715
+
+Inside the partitions, hold at FF is +11.1 ps (banks) and +12.7 ps (sequencer), so the bank's 8 ps ECO margin held in flat timing.
+Every hold miss lies on the return data of bank 1 into the accumulator's receive buffer: the bank's output registers are clocked at 301 ps, the receiving top registers at 381 ps, and a flop, an inverter and an output buffer give 73 ps.
+Sign-off, which times the partitions by their views, reads the same paths at -5.5 ps.
+The 1,145 unannotated drivers are the clock-tree load cells (``clkload*``), which drive no wire, and the unread input ``ahb_htrans[0]``; the check counts them as misses.
+
+Target figures (``build/figures/target_figures.txt``):
+
+.. code-block:: text
+
+   PASS  utilization_tps_bank: 60.89 % (limit 72 %)
+   PASS  utilization_tps_seq: 64.51 % (limit 72 %)
+   PASS  slvt_share_tps_bank: 14.12 % (limit 35 %); 6462 of 45778 standard cells
+   PASS  slvt_share_tps_seq: 12.01 % (limit 35 %); 3951 of 32890 standard cells
+   PASS  slvt_share_tps_top: 12.83 % (limit 35 %); 5698 of 44414 standard cells
+   MISS  ir_drop_levels_VDD: 15.624 % (limit 3 %); tps_top 13.959% plus tps_bank 1.665%
+   MISS  ir_drop_levels_VSS: 19.032 % (limit 3 %); tps_top 17.240% plus tps_bank 1.792%
+   INFO  clock_skew_clk_SS: 101.6 ps; register clock pins over all levels in func: 30655 pins, arrival 423.6 to 525.2 ps
+   INFO  clock_insertion_clk_SS: 456.7 ps; mean register arrival over all levels, latest 525.2 ps
+   PASS  clock_balance_clk_u_bank0_SS: 20.4 ps (limit 50 ps); mean register arrival in u_bank0 less that in tps_top
+   PASS  clock_balance_clk_u_seq_SS: -20.6 ps (limit 50 ps); mean register arrival in u_seq less that in tps_top
+   INFO  clock_slew_clk_func_SS: 195 ps; worst of 41486 clock-tree pins at clkbranch_u_bank37291/A; the SDC sets no clock-path max_transition for clk, so the slew is not judged
+
+The IR figure of the levels adds the top's sign-off drop, which is taken at the one node where each partition's current is drawn (``runs/top_signoff.rst``), to the bank's own. The clock slew is not judged by the script, since the SDC sets no clock-path limit; sign-off judges the clock pins at TT (the top's 103.3 ps).
