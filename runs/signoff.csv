@@ -23,18 +23,18 @@ tps_seq,bench_aniso16v_cycles,48
 tps_seq,bench_hit_latency_cycles,28
 tps_seq,bench_one11_cycles,2.16
 tps_seq,bench_probes_per_cycle,2
-tps_seq,cell_area_um2,4195.5
+tps_seq,cell_area_um2,4200.24
 tps_seq,core_area_um2,6735.96
 tps_seq,die_area_um2,7119.71
 tps_seq,excepted_endpoints,0
 tps_seq,exceptions,1
-tps_seq,hold_slack_ns,-0.000657
+tps_seq,hold_slack_ns,0.00677
 tps_seq,period_ns,1
-tps_seq,power_mw,11.0513
-tps_seq,setup_slack_ns,0.005332
+tps_seq,power_mw,11.0528
+tps_seq,setup_slack_ns,0.00578
 tps_seq,synth_cells,28560
 tps_seq,timed_endpoints,18136
-tps_seq,wire_length_um,150922
+tps_seq,wire_length_um,151255
 tps_top,aniso16_probe_cycles,64
 tps_top,bench_aniso16_cycles,32
 tps_top,bench_aniso16d_cycles,42.05
