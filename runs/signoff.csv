@@ -5,18 +5,18 @@ tps_bank,bench_aniso16v_cycles,48
 tps_bank,bench_hit_latency_cycles,28
 tps_bank,bench_one11_cycles,2.16
 tps_bank,bench_probes_per_cycle,2
-tps_bank,cell_area_um2,5639.15
+tps_bank,cell_area_um2,5638.96
 tps_bank,core_area_um2,13416.8
 tps_bank,die_area_um2,13958
 tps_bank,excepted_endpoints,0
 tps_bank,exceptions,1
-tps_bank,hold_slack_ns,-0.006981
+tps_bank,hold_slack_ns,0.003516
 tps_bank,period_ns,1
-tps_bank,power_mw,40.1545
-tps_bank,setup_slack_ns,0.013227
+tps_bank,power_mw,40.1498
+tps_bank,setup_slack_ns,0.013187
 tps_bank,synth_cells,39662
 tps_bank,timed_endpoints,20028
-tps_bank,wire_length_um,237954
+tps_bank,wire_length_um,237948
 tps_seq,bench_aniso16_cycles,32
 tps_seq,bench_aniso16d_cycles,42.05
 tps_seq,bench_aniso16v_cycles,48
