@@ -444,7 +444,7 @@ Top grid
 ~~~~~~~~
 
 The top's cells sit in the south strip (50 um tall) and the north strip (20 um). With M7 at 21.6 um and M8 at 40 um, the middle of the south strip reached the M8 straps at the strip's edges through M7 runs of up to 20 um (0.74 ohm/um), and its own cells read 14.8 mV (2.1%) on VSS with no partition current.
-M8 carries no signals and M7 carried only 8,800 um of them, so both now run at 10.8 um, like M5 and M6:
+M8 carries no signals and M7 carried only 8,800 um of them, so M7 now runs at 10.8 um, like M5 and M6, and M8 at 5.4 um:
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +462,8 @@ M8 carries no signals and M7 carried only 8,800 um of them, so both now run at 1
      - 0.544
      - 10.8
    * - M8
-     - 1.6
-     - 10.8
+     - 2.0
+     - 5.4
    * - M9
      - 1.6
      - 40, under the pads
@@ -471,7 +471,35 @@ M8 carries no signals and M7 carried only 8,800 um of them, so both now run at 1
 In the grid analysis of the placed top with the power of its own cells (``scripts/grid_probe.tcl``, ``runs/power_grid.rst``), the worst VSS drop fell from 8.5 mV on the old grid to 2.6 mV on this one, for the 7.6 mW of cells whose names matched the routed design's. Scaled to 12.8 mW, the top's own cells should read about 4.4 mV (0.63%).
 M6 and M7 straps and their vias keep 1.5 um clear of every partition pin row, found from the partitions' pin boxes when the grid is built.
 The partitions draw most of the current through the top's M6 to M9 straps over them, and their share is judged flat (``make ir-levels``), since the sign-off's top analysis draws each partition's whole current at one node (``runs/ir_levels.rst``).
-Flat, with the bank at 2.7 um and the top as above, the worst drop is 4.73% on VDD and 4.80% on VSS, at a bank's FIFO macro, of which up to 3.28% is at the bank's pins, where its current crosses from the M5 straps into the top's M6 through two-cut vias every 10.8 um. With M6 at 5.4 um the pins read 2.37% and 2.56% and the whole 3.40% and 3.55% (``runs/closure_layouts.rst``). Neither meets the 1.5% share at the pins, so the hand-over between the levels needs more vias near the FIFO macros, and this grid is not final.
+Flat, with the bank at 2.7 um and the top's M6 to M8 at 10.8 um, the worst drop was 4.73% on VDD at a bank's FIFO macro, with 3.28% at the bank's pins against the top's 1.5%.
+Probes on every grid via over bank 1 traced that 3.3% from the bumps down (worst on each layer, VDD): 0.75% on M9, 1.54% on M8, 1.82% on M7, 3.08% on M6 and 3.32% at the M5 side of the hand-over vias.
+Most of it is on M6. The FIFO macro's 10 mA leaves the bank through the few two-cut vias over it and runs up to 5.4 um along 0.288 um of M6 (1.32 ohm/um) to the nearest M7 strap, and from there along M8 (0.25 ohm/um at 1.6 um) to the pad columns 20 um away.
+
+The grid over the partitions is therefore denser than the core's, and M8 is wider, since it carries no signals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch over the partitions (um)
+     - pitch elsewhere (um)
+   * - M6
+     - 0.288
+     - 2.7
+     - 10.8
+   * - M7
+     - 0.544
+     - 5.4
+     - 10.8
+   * - M8
+     - 2.0 (the layer's maximum)
+     - 5.4
+     - 5.4
+
+This gives 1,860 hand-over vias per rail on a bank (480 before), and halves the longest M6 run to the M7 straps.
+On the same placement and partition layouts, the flat analysis then read 1.72% on VDD and 1.78% on VSS, of which 0.90% and 0.94% at the bank pins, within the top's 1.5%. A lighter variant with M6 at 5.4 um over the partitions read 1.25% at the pins on VDD, which left too little margin for the final placement.
+The denser straps take 10% of the M6 and 7% of the M7 routing resources of the top, all of it over the partitions, where the top's wires only pass through.
 
 Timing budgets
 --------------

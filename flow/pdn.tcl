@@ -72,7 +72,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 if {$pdn_top} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 1.0
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $m8_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 0.4 -pitch $m8_pitch -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $m9_pitch -offset 2.0
   add_pdn_connect -grid core -layers {M5 M6}
   # Default via arrays break the V6 and V8 spacing rules, so cuts get an explicit pitch.
@@ -98,11 +98,18 @@ if {[llength $sram_masters] > 0} {
 }
 
 # PARTITION GRID
-# Partitions bring their supplies up as M5 straps, and the top's M6 straps cross them.
+# Partitions bring their supplies up as M5 straps, and the top's M6 straps cross
+# them. Over a partition, M6 and M7 are denser than the core's, so that a
+# macro's current leaves the partition through many two-cut vias and reaches M8
+# by short M6 runs (the bank's FIFO macro draws 10 mA on 6.1 um).
 if {$pdn_top} {
   define_pdn_grid -name partition -voltage_domains Core -macro \
     -cells [list $bank_block $seq_block] -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch $partition_m6_pitch -offset 0.5
+  add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch $partition_m7_pitch -offset 3.7
   add_pdn_connect -grid partition -layers {M5 M6}
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partition -layers {M7 M8}
 }
 
 pdngen

@@ -155,11 +155,63 @@ Self-test
 
 The drop rose from 10.86% to 129.31%, and ``make ir-levels-selftest`` passed. Since the base layout is already over the limit, the self-test shows the figure reacting to a cut grid, and not a pass turning into a fail.
 
+Sign-off 1.6d
+-------------
+
+The top's ``ir`` check ran again with signoff 1.6d on the same first-pass layout (``signoff run signoff/tps_top.toml --only ir -j 1 --out build/so_ir_top``). It still joins each partition's whole current at one node:
+
+.. code-block:: text
+
+   fail drop/VDD: 13.858 % (at most 1.5), 97 mV at u_bank1 (147.264, 137.718)
+   fail drop/VSS: 17.192 % (at most 1.5), 120 mV at u_bank3 (404.976, 137.714)
+
+The ``tps_top:ir`` row stays a ``tool:`` row.
+
+Grid over the partitions
+------------------------
+
+``scripts/ir_levels.py --layer-probes X0 Y0 X1 Y1`` also puts a probe on the upper layer of every grid via inside a box, which follows the drop from the bumps down to the pins. Over bank 1 (95 to 200 um by 30 to 245 um), with the bank's and the sequencer's final databases of this pass and their sign-off power, and the top placed on the bank's views (``build/topB/3_place.odb``) with the grid of the last landing (M6 to M8 at 10.8 um):
+
+.. code-block:: text
+
+   VDD top part 3.318%: partition pins up to 3.318% (u_bank1), top cells up to 0.586%, over the top's 1.5%
+   VDD   M6 in the box: 552 vias, worst 3.080% at 149.964 89.944 um, median 0.313%
+   VDD   M7 in the box: 200 vias, worst 1.824% at 144.232 68.344 um, median 0.241%
+   VDD   M8 in the box: 190 vias, worst 1.544% at 144.232 70.960 um, median 0.209%
+   VDD   M9 in the box: 38 vias, worst 0.750% at 166.160 70.960 um, median 0.084%
+
+The largest step is from M7 to M6 at the FIFO macro (x 145.6 to 151.7 um), midway between the M7 straps at 144.2 and 155.0 um: the macro's 10 mA runs along 0.288 um of M6 for up to 5.4 um. The next is along M8 (1.6 um wide, 0.25 ohm/um) to the M9 pad columns at 126.2 and 166.2 um.
+
+The grid commands alone were run again on the same placement (``pdngen -ripup`` and the grid of ``flow/pdn.tcl`` with other values, in ``build/topir/grid``), each variant analyzed on VDD first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - flat worst VDD / VSS
+     - at the pins VDD / VSS
+     - M6 / M7 / M8 / M9 worst, VDD
+   * - M6 to M8 at 10.8 um (last landing)
+     - 4.77% / 4.79%
+     - 3.32% / 3.21%
+     - 3.08 / 1.82 / 1.54 / 0.75%
+   * - M8 2.0 um at 5.4 um, over the partitions M6 at 5.4 and M7 at 5.4 um
+     - 2.23% / not run
+     - 1.25% / not run
+     - 1.11 / 0.79 / 0.69 / 0.31%
+   * - M8 2.0 um at 5.4 um, over the partitions M6 at 2.7 and M7 at 5.4 um
+     - 1.72% / 1.78%
+     - 0.90% / 0.94%
+     - 0.84 / 0.69 / 0.68 / 0.31%
+
+The second row's figures come from a copy of the script in which the sequencer drew no current (its sign-off folder had been emptied by a new run), which changes nothing over bank 1. The first and third rows are from the committed script with all inputs. M8 is at its widest strap (2.0 um; 4.0 um stopped pdngen with PDN-0107). Core M7 at 5.4 um everywhere gave the same figures as the third row, since over the partitions the partition grid's straps replace the core's, so M7 stays at 10.8 um over the strips.
+
+The third row is the grid of ``flow/pdn.tcl`` now. It meets the top's 1.5% at the pins with about 0.55% to spare, and 3% flat. The denser straps cut the top's global-routing resources on M6 from 2.01 to 1.81 million and on M7 from 2.77 to 2.59 million (``3_place.log`` of ``build/topB`` and ``build/topC``), all over the partitions.
+
 Not done
 --------
 
-- No row of ``signoff/pending`` was changed. The top's ``ir`` row should become a ``tool:`` row with the figures above, and ``ir_drop_levels`` should carry the flat figure (10.86% and 13.59% against 3%) instead of the sum of the sign-off figures.
-- The figure of ``scripts/target_figures.py`` is unchanged and still adds the levels' sign-off drops.
-- No grid was changed, and the flat figure fails. All figures are for the final databases of the top (written at 05:55 UTC), the bank (05:29) and the sequencer, and for their sign-off runs. The grid change that followed (bank M5 straps at 2.7 um, top M7 and M8 at 10.8 um) is not in them, so ``make ir-levels`` must run again on the rebuilt layouts.
+- The figures above are for the placed top. ``make ir-levels`` must run again on the routed top with this grid.
+- ``scripts/target_figures.py`` still adds the levels' sign-off drops, which carry the top's one-node figure.
 - Current density was not judged. The VSS source points were not checked against the pad plan.
-- All runs shared cores 12 to 14 with other jobs, a memory guard paused some of them, and the first ``make ir-levels`` was killed for memory and run again, so the run times in the logs say nothing about the tools.
+- All runs shared cores with other jobs, so the run times in the logs say nothing about the tools.

@@ -107,6 +107,8 @@ def main():
     parser.add_argument("--rails", nargs="+", default=list(RAILS), choices=RAILS)
     parser.add_argument("--cut-vias", metavar="INSTANCE",
                         help="remove the top's M5-M6 vias over this partition except its northmost row")
+    parser.add_argument("--layer-probes", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="also report the drop on M6 to M9 at the grid's vias inside this box (um)")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
@@ -262,6 +264,42 @@ def main():
         odb.dbBox.create(odb.dbMPin.create(term), top_tech.findLayer(PROBE_LAYER), 0, 0, PROBE_SIZE, PROBE_SIZE)
         master.setFrozen()
         probe_masters[rail] = master
+    # LAYER PROBES
+    # On request, a probe also sits on the upper layer of each grid via inside a
+    # box, so that the drop can be followed from the bumps down to the pins.
+    layer_probes = {}
+    if args.layer_probes:
+        box = [round(value * 1000) for value in args.layer_probes]
+        upper = {"via5_6": "M6", "via6_7": "M7", "via7_8": "M8", "via8_9": "M9"}
+        for rail, sig_type in (("VDD", "POWER"), ("VSS", "GROUND")):
+            for layer_name in upper.values():
+                master = odb.dbMaster.create(probe_lib, f"IR_PROBE_{rail}_{layer_name}")
+                master.setType("BLOCK")
+                master.setWidth(PROBE_SIZE)
+                master.setHeight(PROBE_SIZE)
+                term = odb.dbMTerm.create(master, rail, "INOUT", sig_type)
+                odb.dbBox.create(odb.dbMPin.create(term), top_tech.findLayer(layer_name), 0, 0, PROBE_SIZE, PROBE_SIZE)
+                master.setFrozen()
+                probe_masters[rail, layer_name] = master
+        for rail in RAILS:
+            for swire in nets[rail].getSWires():
+                for shape in list(swire.getWires()):
+                    via = shape.isVia() and (shape.getBlockVia() or shape.getTechVia())
+                    layer_name = via and next((layer for prefix, layer in upper.items()
+                                               if via.getName().startswith(prefix)), None)
+                    if not layer_name:
+                        continue
+                    x, y = shape.getViaXY()
+                    if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
+                        continue
+                    probe = odb.dbInst.create(block, probe_masters[rail, layer_name],
+                                              f"ir_layer_{rail}_{len(layer_probes)}")
+                    probe.setLocation(x - PROBE_SIZE // 2, y - PROBE_SIZE // 2)
+                    probe.setPlacementStatus("FIRM")
+                    connect_supplies(probe)
+                    layer_probes[probe.getName()] = layer_name
+        log(f"{len(layer_probes)} layer probes in {' '.join(f'{value:g}' for value in args.layer_probes)} um")
+
     probes = {}
     for rail in RAILS:
         for index, (name, x, y, _) in enumerate(hand_over[rail]):
@@ -321,7 +359,7 @@ def main():
             name = inst.getName()
             if name in copied:
                 value = copied[name][1]
-            elif name in probes:
+            elif name in probes or name in layer_probes:
                 value = 0.0
             else:
                 value = top_power.get(plain(name), 0.0)
@@ -353,6 +391,7 @@ close $table
             raise Unmeasured(f"analyze_power_grid wrote no voltages for {rail}")
         worst = {}
         pins = {}
+        layers = {}
         with open(voltage_file) as handle:
             for row in csv.DictReader(handle):
                 name = row["Instance"]
@@ -360,6 +399,10 @@ close $table
                 drop = (volts - value if rail == "VDD" else value) / volts * 100
                 if name in probes:
                     pins.setdefault(probes[name], []).append(drop)
+                    continue
+                if name in layer_probes:
+                    layers.setdefault(layer_probes[name], []).append(
+                        (drop, float(row["X location"]), float(row["Y location"])))
                     continue
                 level = copied[name][0] if name in copied else args.top
                 if level not in worst or drop > worst[level][0]:
@@ -370,14 +413,16 @@ close $table
         bare = set(levels) - set(pins)
         if bare:
             raise Unmeasured(f"{voltage_file} gives no pin probe of {', '.join(sorted(bare))}")
-        results[rail] = (worst, pins)
+        if layer_probes and not layers:
+            raise Unmeasured(f"{voltage_file} gives no layer probe")
+        results[rail] = (worst, pins, layers)
 
     # REPORT
     lines = [f"flat static IR drop of {args.top} with its partitions, {volts:g} V, "
              f"{(own_w + part_w) * 1e3:.2f} mW"]
     failed = False
     for rail in args.rails:
-        worst, pins = results[rail]
+        worst, pins, layers = results[rail]
         level, (drop, name, x, y) = max(worst.items(), key=lambda item: item[1][0])
         where = f"{level} ({levels[level]})" if level in levels else f"{args.top} cells"
         verdict = "PASS" if drop <= args.limit else "FAIL"
@@ -397,6 +442,11 @@ close $table
             lines.append(f"{rail}   {part:8s} pins {min(pins[part]):.3f}% to {max(pins[part]):.3f}% "
                          f"over {len(pins[part])} vias, cells up to {own:.3f}%, "
                          f"{own - max(pins[part]):.3f}% beyond its worst pin")
+        for layer_name in sorted(layers):
+            drops = sorted(layers[layer_name], reverse=True)
+            drop, x, y = drops[0]
+            lines.append(f"{rail}   {layer_name} in the box: {len(drops)} vias, worst {drop:.3f}% at {x:.3f} {y:.3f} um, "
+                         f"median {drops[len(drops) // 2][0]:.3f}%")
     summary = "\n".join(lines)
     print(summary, flush=True)
     (args.out / "ir_levels.txt").write_text(summary + "\n")

@@ -32,7 +32,10 @@ set m6_pitch 10.8
 # straps by M7 runs up to 20 um long and read 2.1% of drop on VSS from their own
 # current. M8 carries no signals, and M7 carried 8,800 um of them in all.
 set m7_pitch 10.8
-set m8_pitch 10.8
+set m8_width 2.0                     ;# the layer's widest strap
+set m8_pitch 5.4
+set partition_m6_pitch 2.7
+set partition_m7_pitch 5.4
 set m9_pitch 40.0                    ;# one VDD and one VSS strap under each rail's pads
 set pdn_pin_keepout 1.5              ;# M6 and M7 straps clear of partition pin rows, um
 
