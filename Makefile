@@ -118,9 +118,10 @@ early-tps_bank: gpl-tps_bank
 early: early-tps_bank early-tps_seq early-tps_top
 
 # Each level is built to GDS and signed off, partitions first, and the project's
-# own checks across the levels follow.
+# own checks across the levels follow. Each of them runs even when another fails,
+# and the target figures read the flat IR analysis.
 signoff: $(foreach level,$(LEVELS),signoff-$(level))
-	$(MAKE) flat-timing scan-sim reset-sim target-figures ir-levels views
+	$(MAKE) -k ir-levels flat-timing scan-sim reset-sim views target-figures
 
 signoff-tps_top: signoff-tps_bank signoff-tps_seq
 

@@ -29,7 +29,7 @@ FLAT_ARGS = --top $(FIGURE_TOP) $(foreach level,$(FIGURE_LEVELS),--level $(level
   --sdc $(FLAT_SDC) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --parasitics $(PARASITICS) \
   --clocks $(CLOCKS) --hold-pattern '$(HOLD_PATTERN)' --threads $(THREADS)
 FIGURE_ARGS = --top $(FIGURE_TOP) --flat $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-  --openroad '$(OPENROAD_PYTHON)' \
+  --openroad '$(OPENROAD_PYTHON)' --ir-levels $(IR_LEVELS_DIR)/ir_levels.txt \
   $(foreach level,$(FIGURE_LEVELS),--odb $(level)=$(FINAL_ODB_$(level)) --report $(level)=$(SIGNOFF_DIR_$(level))/report.json)
 
 .PHONY: flat-timing target-figures figures-selftest
@@ -41,7 +41,8 @@ flat-timing:
 	$(PIN) python3 scripts/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR)
 
 # TARGET FIGURES
-# Clock arrival and slew come from the flat sessions, so those run first.
+# Clock arrival and slew come from the flat sessions, so those run first. The
+# IR drop across the levels is the summary of make ir-levels.
 target-figures: flat-timing
 	$(PIN) python3 scripts/target_figures.py $(FIGURE_ARGS) --out $(FIGURES_DIR)
 
@@ -62,15 +63,25 @@ figures-selftest:
 	printf '{"checks": {"ir": {"status": "error", "items": [{"name": "drop/VDD", "status": "error", "text": "no voltages"}]}}}\n' \
 	  > $(SELFTEST_DIR)/unparsed.json
 	printf '{"verdict": "PASS", "checks"' > $(SELFTEST_DIR)/broken.json
+	printf 'VDD worst 1.2%% (8.40 mV)\n' > $(SELFTEST_DIR)/ir_levels_unparsed.txt
+	printf 'VDD worst 3.100%% (21.70 mV) at 1.000 2.000 um in u_bank1 (tps_bank), cell u_x: FAIL against 3%%\nVDD top part 0.900%%: partition pins up to 0.900%% (u_bank1), top cells up to 0.400%%, within the top'"'"'s 1.5%%\n' \
+	  > $(SELFTEST_DIR)/ir_levels_over.txt
 	! $(PIN) python3 scripts/target_figures.py --top tps_top --flat $(SELFTEST_DIR)/flat --modes func --corners SS \
 	  --report tps_top=$(SELFTEST_DIR)/unparsed.json --odb tps_top=$(SELFTEST_DIR)/missing.odb \
+	  --ir-levels $(SELFTEST_DIR)/ir_levels_unparsed.txt \
 	  --out $(SELFTEST_DIR)/unparsed > $(SELFTEST_DIR)/unparsed.log 2>&1
-	grep -q 'ERROR ir_drop_levels: .*drop/VDD gives no drop' $(SELFTEST_DIR)/unparsed.log
+	grep -q 'ERROR ir_drop_signoff_sum: .*drop/VDD gives no drop' $(SELFTEST_DIR)/unparsed.log
+	grep -q "ERROR ir_drop_levels_VDD: .*the VDD lines are not the analysis's summary" $(SELFTEST_DIR)/unparsed.log
 	grep -q 'ERROR utilization_tps_top: .*missing.odb is missing' $(SELFTEST_DIR)/unparsed.log
 	grep -q 'ERROR clock_func_SS: .*stops before the end of the session' $(SELFTEST_DIR)/unparsed.log
 	! $(PIN) python3 scripts/target_figures.py --top tps_top --flat $(SELFTEST_DIR)/flat --modes func --corners SS \
 	  --report tps_top=$(SELFTEST_DIR)/broken.json --odb tps_top=$(SELFTEST_DIR)/broken.json \
 	  --out $(SELFTEST_DIR)/broken > $(SELFTEST_DIR)/broken.log 2>&1
-	grep -q 'ERROR ir_drop_levels: .*is not JSON' $(SELFTEST_DIR)/broken.log
+	grep -q 'ERROR ir_drop_signoff_sum: .*is not JSON' $(SELFTEST_DIR)/broken.log
+	grep -q 'ERROR ir_drop_levels: no flat analysis given' $(SELFTEST_DIR)/broken.log
+	! $(PIN) python3 scripts/target_figures.py --top tps_top --flat $(SELFTEST_DIR)/flat --modes func --corners SS \
+	  --ir-levels $(SELFTEST_DIR)/ir_levels_over.txt --out $(SELFTEST_DIR)/over > $(SELFTEST_DIR)/over.log 2>&1
+	grep -q 'MISS  ir_drop_levels_VDD: 3.1 % (limit 3 %)' $(SELFTEST_DIR)/over.log
+	grep -q 'PASS  ir_drop_top_VDD: 0.9 % (limit 1.5 %)' $(SELFTEST_DIR)/over.log
 	grep -q 'ERROR utilization_tps_top: .*gave no figures' $(SELFTEST_DIR)/broken.log
 	@echo "figures self-test: every bad input failed with its own message"

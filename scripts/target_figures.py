@@ -9,7 +9,6 @@ from pathlib import Path
 from flat_timing import Unmeasured, read_figures
 
 SLVT_SHARE_MAX = 0.35                   # of the standard cells at each level
-IR_DROP_SUM_MAX = 3.0                   # percent of the supply, per rail, over the levels added
 # Each partition copy's mean register arrival against the top's, 5% of the
 # period (doc/specification.rst, Clock trees).
 BALANCE_SHARE_MAX = 0.05
@@ -99,22 +98,48 @@ def rail_drops(report_path):
     return drops
 
 
+# The sign-off's top analysis joins each partition's whole current at one node,
+# so the sum of the levels' sign-off drops is shown without a limit, and the
+# flat analysis of the assembled layout (make ir-levels) is judged instead.
 def ir_drop_sum(figures, top, reports):
     try:
         drops = {level: rail_drops(path) for level, path in reports.items()}
     except Unmeasured as error:
-        figures.error("ir_drop_levels", str(error))
+        figures.error("ir_drop_signoff_sum", str(error))
         return
     for rail in sorted(drops[top]):
         missing = [level for level, found in drops.items() if rail not in found]
         if missing:
-            figures.error(f"ir_drop_levels_{rail}", f"no drop for {rail} in {', '.join(missing)}")
+            figures.error(f"ir_drop_signoff_sum_{rail}", f"no drop for {rail} in {', '.join(missing)}")
             continue
         partitions = {level: found[rail] for level, found in drops.items() if level != top}
         worst = max(partitions, key=partitions.get) if partitions else None
         total = drops[top][rail] + (partitions[worst] if worst else 0.0)
-        figures.add(f"ir_drop_levels_{rail}", round(total, 3), "%", IR_DROP_SUM_MAX, total <= IR_DROP_SUM_MAX,
+        figures.add(f"ir_drop_signoff_sum_{rail}", round(total, 3), "%", None, None,
                     f"{top} {drops[top][rail]:.3f}%" + (f" plus {worst} {partitions[worst]:.3f}%" if worst else ""))
+
+
+def ir_drop_flat(figures, summary_path):
+    path = Path(summary_path)
+    if not path.is_file():
+        figures.error("ir_drop_levels", f"{path} is missing")
+        return
+    text = path.read_text()
+    rails = sorted(set(re.findall(r"^(\w+) worst ", text, re.M)))
+    if not rails:
+        figures.error("ir_drop_levels", f"{path} gives no worst drop")
+        return
+    for rail in rails:
+        worst = re.search(rf"^{rail} worst ([0-9.]+)% .* in (.*), cell (\S+): (PASS|FAIL) against ([0-9.]+)%$", text, re.M)
+        top = re.search(rf"^{rail} top part ([0-9.]+)%: (.*), (?:within|over) the top's ([0-9.]+)%$", text, re.M)
+        if not worst or not top:
+            figures.error(f"ir_drop_levels_{rail}", f"{path}: the {rail} lines are not the analysis's summary")
+            continue
+        drop, limit = float(worst.group(1)), float(worst.group(5))
+        figures.add(f"ir_drop_levels_{rail}", drop, "%", limit, drop <= limit,
+                    f"flat, worst in {worst.group(2)} at {worst.group(3)}")
+        part, share = float(top.group(1)), float(top.group(3))
+        figures.add(f"ir_drop_top_{rail}", part, "%", share, part <= share, top.group(2))
 
 
 # CLOCK ARRIVAL, SKEW AND SLEW
@@ -224,6 +249,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--openroad", default="openroad -python -exit")
+    parser.add_argument("--ir-levels", type=Path, help="the summary of make ir-levels")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -233,9 +259,13 @@ def main():
         cells_and_utilization(figures, level, odb, args.openroad)
     reports = dict(entry.split("=", 1) for entry in args.report)
     if args.top not in reports:
-        figures.error("ir_drop_levels", f"no sign-off report given for the top {args.top}")
+        figures.error("ir_drop_signoff_sum", f"no sign-off report given for the top {args.top}")
     else:
         ir_drop_sum(figures, args.top, reports)
+    if args.ir_levels:
+        ir_drop_flat(figures, args.ir_levels)
+    else:
+        figures.error("ir_drop_levels", "no flat analysis given (--ir-levels)")
     clock_figures(figures, args.flat, args.modes, args.corners, args.top)
 
     # REPORT
@@ -250,7 +280,7 @@ def main():
     print("\n".join(text))
     if figures.errors:
         sys.exit(2)
-    if figures.slew_over:
+    if figures.slew_over or any(line["verdict"] == "MISS" for line in figures.lines):
         sys.exit(1)
 
 
