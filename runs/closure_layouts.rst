@@ -55,7 +55,47 @@ The second sign-off run (``signoff run signoff/tps_bank.toml -j 9 --record``) sa
 
 Both come from the split of ``clkbuf_leaf_247_clk_regs``: the FIFO macro's clock pins moved to the copy, whose slow edge reaches them later, and the ECO's hold repair had timed them on the parasitics from before the split, so 14 writes into the FIFO lost up to 7 ps of hold.
 
-The ECO now upsizes a driver below BUFx12 and splits only from BUFx12 up, which gives each of the two leaves the fix that cleared it in one of the two runs. That rule has not yet run as a whole.
+The ECO now upsizes a driver below BUFx12 and splits only from BUFx12 up, which gives each of the two leaves the fix that cleared it in one of the two runs.
+
+The third run of the slew ECO, with that rule (flow of commit ``3d04009``), went from the same routed database on 8 threads:
+
+.. code-block:: text
+
+   Slew ECO: clkbuf_leaf_247_clk_regs drives 70.1 ps, BUFx8_ASAP7_75t_SL -> BUFx12_ASAP7_75t_SL
+   Slew ECO: clkbuf_4_6__f_u_return.g_entry\[0\].entry_clock drives 67.5 ps on 11 sinks, 6 moved to clkbuf_4_6__f_u_return.g_entry\[0\].entry_clock_split
+   Slew ECO: 320 cells added, 2 clock drivers resized, 570 nets routed again
+
+The router reached 0 markers in five iterations (2,557, 315, 274, 4, 0), and no leaf was left over 55 ps at TT. The sign-off run (``signoff run signoff/tps_bank.toml -j 8 --record``) said **SIGNOFF PASS**, 27 passed:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 153 s
+   PASS  clocks       10 of 10 items passed, 612 s
+   PASS  ir           2 of 2 items passed, 963 s
+   SIGNOFF PASS tps_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup at SS
+     - +13.2 ps
+     - +13.2 ps
+   * - hold at FF
+     - -7.0 ps (14 FIFO writes)
+     - +3.5 ps (``fill_data_in[39]_reg`` into the even data macro)
+   * - clock-pin slew at TT
+     - 81.3 ps on 5 pins
+     - 52.0 ps, none over 60
+   * - port skew at SS
+     - not read
+     - 16.2 ps against 50 ps
+   * - IR drop
+     - 0.83% / 0.82%
+     - 0.83% / 0.82%
+
 
 Sequencer
 ---------
@@ -85,7 +125,14 @@ Its sign-off run (``signoff run signoff/tps_seq.toml -j 6 --record``) said SIGNO
 
 With the margin at 5 ps, nothing repaired hold on the extracted wiring, since the sequencer had no slew ECO.
 A second run that gave the sequencer's data inputs a 20 ps minimum, the least that the routed top delivers, was stopped: the sign-off's ``sdc`` check holds a partition's minimum input delay at 0 or below (``fail input_delay/func: bank_credit[0], ... [0.02, 0.6] ns as written at SS (min at most 0, max at least 0.6)``, from ``signoff run --early`` on the same SDC).
-The sequencer then ran the slew ECO with its 8 ps hold repair: 65 cells added, 62 of them hold buffers, 129 nets routed again to 0 markers (278, 56, 52, 1, 1, 0). The session then stopped at its ``write_db`` with ``invalid command name "write_dbct"``, since ``flow/slew_eco.tcl`` had been edited while it ran and OpenROAD reads its script as it goes, so the database was lost. Started again at 13:47 on 9 threads, it repeated the same counts to 0 markers, wrote its database and read +6.8 ps of hold at FF on the flow's extraction after the ECO. Its final database, views and sign-off run had not finished when this landing was made.
+The sequencer then ran the slew ECO with its 8 ps hold repair: 65 cells added, 62 of them hold buffers, 129 nets routed again to 0 markers (278, 56, 52, 1, 1, 0). The session then stopped at its ``write_db`` with ``invalid command name "write_dbct"``, since ``flow/slew_eco.tcl`` had been edited while it ran and OpenROAD reads its script as it goes, so the database was lost. Started again at 13:47 on 9 threads, it repeated the same counts to 0 markers, wrote its database and read +6.8 ps of hold at FF on the flow's extraction after the ECO. Its final database, views and GDS were then written again from that database (the stop had ended the first attempt), one session a corner for the views.
+
+The sign-off run (``signoff run signoff/tps_seq.toml -j 6 --record``) said **SIGNOFF PASS**, 26 passed, with setup +5.8 ps at SS and hold +6.8 ps at FF:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 350 s
+   SIGNOFF PASS tps_seq: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Top
 ---
