@@ -170,7 +170,7 @@ The ``tps_top:ir`` row stays a ``tool:`` row.
 Grid over the partitions
 ------------------------
 
-``scripts/ir_levels.py --layer-probes X0 Y0 X1 Y1`` also puts a probe on the upper layer of every grid via inside a box, which follows the drop from the bumps down to the pins. Over bank 1 (95 to 200 um by 30 to 245 um), with the bank's and the sequencer's final databases of this pass and their sign-off power, and the top placed on the bank's views (``build/topB/3_place.odb``) with the grid of the last landing (M6 to M8 at 10.8 um):
+``scripts/ir_levels.py --layer-probes X0 Y0 X1 Y1`` also puts a probe on the upper layer of every grid via inside a box, which follows the drop from the bumps down to the pins. Over bank 1 (95 to 200 um by 30 to 245 um), with the sequencer's signed-off database, the bank's database before its last slew ECO (the same grid; ``build/irdiag/bank.odb``), their sign-off power, and the top placed on the bank's views (``build/topB/3_place.odb``) with the grid of the last landing (M6 to M8 at 10.8 um):
 
 .. code-block:: text
 
