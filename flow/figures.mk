@@ -41,9 +41,10 @@ flat-timing:
 	$(PIN) python3 scripts/flat_timing.py $(FLAT_ARGS) --out $(FLAT_DIR)
 
 # TARGET FIGURES
-# Clock arrival and slew come from the flat sessions, so those run first. The
-# IR drop across the levels is the summary of make ir-levels.
-target-figures: flat-timing
+# Clock arrival and slew come from the flat sessions and the IR drop across the
+# levels from make ir-levels, so make signoff runs both first. A miss in flat
+# timing fails that target and still leaves its sessions to read here.
+target-figures:
 	$(PIN) python3 scripts/target_figures.py $(FIGURE_ARGS) --out $(FIGURES_DIR)
 
 # SELF-TEST

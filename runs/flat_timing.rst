@@ -57,3 +57,19 @@ Target figures (``build/figures/target_figures.txt``):
    INFO  clock_slew_clk_func_SS: 195 ps; worst of 41486 clock-tree pins at clkbranch_u_bank37291/A; the SDC sets no clock-path max_transition for clk, so the slew is not judged
 
 The IR figure of the levels adds the top's sign-off drop, which is taken at the one node where each partition's current is drawn (``runs/top_signoff.rst``), to the bank's own. The clock slew is not judged by the script, since the SDC sets no clock-path limit; sign-off judges the clock pins at TT (the top's 103.3 ps).
+
+Unannotated drivers by class
+----------------------------
+
+``scripts/flat_timing.tcl`` now reads the names of the drivers that ``report_parasitic_annotation`` finds without parasitics and writes each with its class to ``MODE_CORNER/unannotated.txt``. A driver whose net has no load has no wire to annotate, and is listed as a clock load cell (its name holds ``clkload``) or as driving no load; these count as ``unloaded`` and are shown, not judged. Every other unannotated driver stays a miss. The script now also exits with 1 on any miss and 2 on an error.
+
+Run on the sign-off folders of the signed-off bank and sequencer and the first-pass top (``make flat-timing FIGURES_DIR=build/figures_class``, slack not meaningful on that mix), every session read 0 unannotated drivers and 1,145 unloaded ones: 1,144 clock load cells and ``ahb_htrans[0]``.
+
+As a bad input, the top's SS SPEF was copied without the ``*D_NET`` of net ``_00000_`` (``build/ftbad``), and the func SS session read:
+
+.. code-block:: text
+
+   MISS  unannotated drivers func/SS: 1 drivers (at most 0)
+   INFO  unloaded drivers func/SS: 1145 drivers with no load and so no wire, by class in func/SS/unannotated.txt
+
+with ``unannotated	u_accumulator.u_order.read_ptr\[0\]_reg/QN`` in its class list, and the script exited with 1.

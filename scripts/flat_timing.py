@@ -431,6 +431,10 @@ def main():
                 for field in ("unannotated", "partial"):
                     entry[f"{field}_drivers"] = number(rows, ("parasitics", "all", field), path)
                     judge(lines, f"{field} drivers {session}", entry[f"{field}_drivers"], "drivers", 0)
+                entry["unloaded_drivers"] = number(rows, ("parasitics", "all", "unloaded"), path)
+                lines.append(("INFO", f"unloaded drivers {session}",
+                              f"{entry['unloaded_drivers']:g} drivers with no load and so no wire, by class in "
+                              f"{session}/unannotated.txt"))
             entry["instances"] = {}
             entry["boundary"] = {}
             for kind, target in (("instance", entry["instances"]), ("boundary", entry["boundary"])):
@@ -499,7 +503,7 @@ def main():
         text.append(f"ERROR {error}")
     (args.out / "flat_timing.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
-    sys.exit(1 if errors else 0)
+    sys.exit(2 if errors else 1 if any(verdict == "MISS" for verdict, _, _ in lines) else 0)
 
 
 if __name__ == "__main__":

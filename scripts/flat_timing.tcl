@@ -171,7 +171,40 @@ if {$parasitics} {
     if {![regexp "Found (\\d+) $words" $text -> count]} {
       error "$out/annotation.txt gives no count of $words"
     }
-    figure parasitics all $field $count
+    if {$field eq "partial"} {
+      figure parasitics all $field $count
+      continue
+    }
+
+    # A driver whose net has no load has no wire to annotate: the clock tree's
+    # load cells and unread inputs. They are listed by class and not counted.
+    set section [lindex [regexp -inline "Found $count $words\\.\n((?: \[^\n\]*\n)*)" $text] 1]
+    set names [lmap line [split [string trimright $section \n] \n] {string trim $line}]
+    if {[llength $names] != $count} {
+      error "$out/annotation.txt lists [llength $names] unannotated drivers, not $count"
+    }
+    set classes [open $out/unannotated.txt w]
+    set unloaded 0
+    foreach name $names {
+      set object [get_pins -quiet $name]
+      if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+      } else {
+        set object [get_ports -quiet $name]
+        set net [expr {$object eq "" ? "" : [get_nets -quiet $name]}]
+      }
+      set loads [expr {$net in {"" NULL} ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+      if {$object ne "" && [llength $loads] == 0} {
+        set class [expr {[string match "*clkload*" $name] ? "clock load cell, drives no wire" : "drives no load"}]
+        incr unloaded
+      } else {
+        set class "unannotated"
+      }
+      puts $classes "$class\t$name"
+    }
+    close $classes
+    figure parasitics all unannotated [expr {$count - $unloaded}]
+    figure parasitics all unloaded $unloaded
   }
 }
 foreach clock [all_clocks] {
