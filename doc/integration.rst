@@ -901,7 +901,7 @@ The static drop limit of 3% of 0.7 V per rail (21 mV) is shared as 1.5% from the
      - ``make ir-levels`` on the placed top
 
 Power is from each level's sign-off run on the bench's workload test at TT, with ``clk`` at 1.0 ns and ``hclk`` at 2.0 ns.
-The sign-off's own top analysis draws each partition's whole current at one node, which gives 13.86% and 17.19% whatever the grid, so the top and the sum are measured flat on the assembled layout, with every partition cell drawing its own current (``runs/ir_levels.rst``). The flat figures above are for the top placed with its final grid, on the sequencer's signed-off layout and the bank's layout before its last slew ECO, which has the same grid. The routed top has not been measured yet.
+The sign-off's own top analysis draws each partition's whole current at one node, which gives 13.86% and 17.19% whatever the grid, so the top and the sum are measured flat on the assembled layout, with every partition cell drawing its own current (``runs/ir_levels.rst``). The flat figures above are for the top placed with its final grid, on the sequencer's signed-off layout and the bank's layout before its last slew ECO, which has the same grid. On the routed top before its slew ECO the figures are the same (1.72% and 1.78% in all, 0.90% and 0.94% at the pins, ``runs/ir_levels.rst``).
 The worst place on both rails is each bank's FIFO macro (10 mA on 6.1 um).
 
 SRAMs

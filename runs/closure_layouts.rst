@@ -148,6 +148,26 @@ Detailed routing on 8 threads ended its first iteration with 20,335 violations a
 
 The top was then placed again on the new bank's views (``build/topB``) for the flat IR figure below.
 
+The top was built again (``build/topC``) with the grid over the partitions of ``runs/ir_levels.rst`` (M6 at 2.7 um and M7 at 5.4 um over the partitions, M8 2.0 um at 5.4 um), from its floorplan to GDS, on the partitions' signed-off views. Floorplan and placement ran on 6 threads, the tree and global route on 6, and everything from detailed route on 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement
+     - M6 and M7 global-route resources 1.81 and 2.59 million (2.01 and 2.77 million on the old grid), placement's routing check overflow 33 (29 on the old grid)
+   * - clock tree
+     - 20 outlying registers moved, 2,153 hold buffers
+   * - global route
+     - no overflow; setup +5.6 ps at SS after repair; 1,442 hold buffers more (31 in the trial above)
+   * - detailed route
+     - 0 markers after 9 iterations (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0) in 2 h 19 min
+   * - extracted, before the slew ECO
+     - setup -26.0 ps at SS, hold -2.8 ps at FF (``clk``)
+   * - slew ECO
+     - one gated leaf split and one leaf upsized, 198 slew buffers, 238 hold buffers, 936 nets routed again
+
 Flat IR drop of the new grids
 -----------------------------
 

@@ -208,10 +208,24 @@ The second row's figures come from a copy of the script in which the sequencer d
 
 The third row is the grid of ``flow/pdn.tcl`` now. It meets the top's 1.5% at the pins with about 0.55% to spare, and 3% flat. The denser straps cut the top's global-routing resources on M6 from 2.01 to 1.81 million and on M7 from 2.77 to 2.59 million (``3_place.log`` of ``build/topB`` and ``build/topC``), all over the partitions.
 
+Routed top
+----------
+
+The top was then routed with this grid (``build/topC``, router at 0 markers). ``scripts/ir_levels.py`` on its routed database before the slew ECO (``5_2_route.odb``), with the signed-off bank and sequencer and their sign-off power, and the top's own power from its first-pass sign-off run (its cells matched by name; cells added since draw nothing), with ``--layer-probes 95 30 200 245``:
+
+.. code-block:: text
+
+   VDD worst 1.718% (12.03 mV) at 148.624 86.736 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VDD top part 0.898%: partition pins up to 0.898% (u_bank1), top cells up to 0.780%, within the top's 1.5%
+   VSS worst 1.782% (12.47 mV) at 148.624 85.968 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VSS top part 0.942%: partition pins up to 0.942% (u_bank1), top cells up to 0.680%, within the top's 1.5%
+
+Both rails meet 3% flat and the top's 1.5% at the pins, as on the placed top.
+
 Not done
 --------
 
-- The figures above are for the placed top. ``make ir-levels`` must run again on the routed top with this grid.
+- The routed top was measured before its slew ECO and with its first-pass power. ``make ir-levels`` on the final top, with the top's new sign-off power, is not run.
 - ``scripts/target_figures.py`` still adds the levels' sign-off drops, which carry the top's one-node figure.
 - Current density was not judged. The VSS source points were not checked against the pad plan.
 - All runs shared cores with other jobs, so the run times in the logs say nothing about the tools.
