@@ -6,29 +6,29 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top as last routed, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top as routed in the first pass, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-The design is **not signed off**. This landing carries a second pass at closure: new power grids designed from their currents, hold margins cut at their cause, clock fixes at the top, content-based restarts for every stage, the hand-off views and the integration notes. The new bank and sequencer layouts were built and run through sign-off, and neither passes yet; the new top was routed only in part, so the top's sign-off on record is still that of the first pass.
+The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS on their layouts of this landing; the top was routed again on them, with a new power grid, and its sign-off is the open part.
 
-- `tps_bank`: SIGNOFF FAIL on its new layout, 25 passed, failed slack (hold -7.0 ps at FF on 14 writes into the FIFO macro) and clocks (81.3 ps at TT on 5 pins), both from a clock leaf that the slew ECO split; its IR drop now passes at 0.83% (`runs/closure_layouts.rst`).
-- `tps_seq`: SIGNOFF FAIL on its new layout, 25 passed, failed slack (hold -0.66 ps at FF on two input paths), since hold was repaired at 5 ps on estimates only. Its slew ECO with that repair, run again after a first attempt lost its database to a script edit made while it ran, routed to 0 markers and read +6.8 ps of hold at FF on the flow's extraction; its sign-off run had not finished at this landing (`runs/closure_layouts.rst`).
-- `tps_top`: the first pass's run stands (SIGNOFF FAIL, 21 passed, `runs/top_signoff.rst`). A run of the new top flow on the partitions' earlier views reached global route with no overflow and 2,212 hold buffers (8,715 before), and its detailed route was stopped in its second iteration to free the machine (`runs/closure_layouts.rst`).
+- `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`).
+- `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
+- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions. Global route had no overflow and the router reached 0 markers (the first pass left 5 at the sequencer's pin row). On the flow's extraction before its ECOs, setup read -26.0 ps at SS and hold -2.8 ps at FF. Its slew ECO (hold repair at 8 ps, slew buffers) was still routing when this landing was made, so the setup ECO, final database, GDS and sign-off of the new top have not run, and the first pass's sign-off (SIGNOFF FAIL, 21 passed, `runs/top_signoff.rst`) is the last on record.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's `signoff run --record` on its layout of the flow of commit `d457420` (the slew ECO that split every wide clock leaf), the sequencer's on its layout of the flow of commit `b85d19f` (`runs/closure_layouts.rst`), and the top's run on the layout of the flow of commit `ca1c2ad` with the configuration of `cce4e5a` (`runs/top_signoff.rst`). Flat timing and the target figures ran on the first pass's final data (commit `af1c6f0`, `runs/flat_timing.rst`). The flat IR figure ran on the new bank, the sequencer of record and the new top grid on a placed top (`runs/closure_layouts.rst`).
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the new top's flow logs and its flat IR run on the flow of commit `f393fa3` (`build/topC`, `runs/closure_layouts.rst`, `runs/ir_levels.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` with the configuration of `cce4e5a` (`runs/top_signoff.rst`). Flat timing and the placed-cell count ran on the first pass's final data (commit `af1c6f0`, `runs/flat_timing.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank met; sequencer met; top met on the first pass (+5.4 ps on the flow's extraction after 161 cells moved to SLVT) | `signoff run`, `runs/closure_layouts.rst`, `runs/top_route.rst` |
-| hold at FF | met | bank -7.0 ps on 14 of 9,829 endpoints (FIFO macro writes); sequencer -0.66 ps on 2 of 8,698 endpoints; top -5.5 ps on 10 of 18,082 endpoints (first pass) | `signoff run` |
-| clock-pin slew at TT | at most 60 ps | bank 81.3 ps on 5 of 4,690 pins; sequencer met; top 103.3 ps on 6 of 8,590 pins (first pass) | `signoff run` |
-| data slew at SS | at most 320 ps | bank and sequencer met; top 409 ps on 64 pins (first pass) | `signoff run` |
-| router and DRC violations | none | bank 0, sequencer 0; top 5 router markers at the sequencer's pin row under the M7 straps (first pass; the new grid keeps M6 and M7 off every pin row, not yet routed through) | `signoff run`, `runs/top_route.rst` |
-| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS (1.79% before the new grid); sequencer met; top: the sign-off draws each partition's current at one node (`tool:` row); flat, the new grids read 4.73% and 4.80%, up to 3.28% at the bank pins, the top's own cells 0.59% | `signoff run`, `make ir-levels`, `runs/ir_levels.rst`, `runs/closure_layouts.rst` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top met on the first pass (+5.4 ps on the flow's extraction after 161 cells moved to SLVT), new route -26.0 ps before its setup ECO | `signoff run`, `runs/closure_layouts.rst`, `runs/top_route.rst` |
+| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on the new route before its ECOs (flow's extraction; -5.5 ps on 10 endpoints in the first pass's sign-off) | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top not yet measured on the new route (103.3 ps on 6 of 8,590 pins in the first pass) | `signoff run` |
+| data slew at SS | at most 320 ps | bank and sequencer met; top not yet measured on the new route (409 ps on 64 pins in the first pass) | `signoff run` |
+| router and DRC violations | none | bank 0, sequencer 0 (sign-off); top: the router reached 0 markers in 9 iterations with M6 and M7 kept off every pin row (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0; 2 h 19 min on 14 threads); DRC and LVS of the new top not run (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
+| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: the sign-off draws each partition's current at one node (`tool:` row, still so in signoff 1.6d); flat on the placed top with the new grid over the partitions, 1.72% and 1.78% in all, 0.90% and 0.94% at the bank pins (4.77% and 3.32% on the grid of the last landing); on the routed top (before its slew ECO, with the top's first-pass power) the same 1.72% and 1.78%, 0.90% and 0.94% at the pins | `signoff run`, `scripts/ir_levels.py`, `runs/ir_levels.rst` |
 | die area | at most 113,440 um2 | 113,440 um2 (461.7 x 245.7 um) | top floorplan |
-| hold buffers | recorded | bank 1,391 at the tree, 1,779 final (4,888 in the first pass); sequencer 160 (2,230); top 2,212 at global route (8,715) | `runs/hold_buffers.rst` |
+| hold buffers | recorded | bank 1,391 at the tree, 1,779 final (4,888 in the first pass); sequencer 160 (2,230); top 2,153 at the tree, 1,442 more at global route and 238 in the slew ECO (8,715 in the first pass) | `runs/hold_buffers.rst`, flow logs of the top |
 | coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run` (top; in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
@@ -87,12 +87,12 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Bank (2 rows, slack and clocks): the slew ECO's split of the leaf that clocks the FIFO macro left its pins at 81.3 ps and 14 macro writes 7 ps short of hold. That leaf met the limit as a BUFx12 in the first ECO, so the ECO now upsizes drivers below BUFx12 and splits only larger ones. The bank needs its slew ECO and sign-off run again (about 1.5 hours).
-- Sequencer (1 row, slack): hold -0.66 ps at FF on two input paths. The fix is the slew ECO's 8 ps repair on the extracted wiring, now enabled for the sequencer.
-- Power: the top's sign-off draws each partition's whole current at one node whatever the top's grid, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). Flat, the new grids read 4.73% on VDD and 4.80% on VSS against 3%, with up to 3.28% at the bank pins against the top's 1.5%, worst over each bank's FIFO macro. M6 at 5.4 um gave 3.40% and 3.55%. The hand-over between the levels needs more vias over the FIFO macros, and the top grid is not final.
-- Top (first-pass rows: routing, drc, lvs, slack, electrical, clocks, levels): the new top flow keeps M6 and M7 off the pin rows, moves outlying registers, buffers the partition trunk, repairs hold at 5 ps and again on extracted wiring, and was routed only to its second iteration. Its detailed route takes about 5 hours on 8 shared threads and 3.5 hours on 14, so one `make signoff` of all levels in one piece needs about 7 hours.
-- Own figures: flat timing of the first pass (hold -15.1 ps at FF, and 1,145 drivers without parasitics, which still count as misses; classing the clock load cells and unread inputs apart is written but not yet run, so it is not in), and the flat IR figure above.
+- Top sign-off: the new route is at 0 markers, but its slew ECO, setup ECO (setup -26.0 ps at SS before it), final database, GDS and sign-off had not finished at this landing. Hold, clock and data slew, DRC, LVS and levels of the new top are therefore not measured by sign-off, and the top's rows in `signoff/pending` carry the first pass's figures with that note.
+- Power: the top's sign-off draws each partition's whole current at one node whatever the grid, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The top's grid over the partitions was designed from a layer-by-layer trace of the drop and meets both shares on the placed top; on the routed top (before its slew ECO) the flat figure is 1.72% on VDD and 1.78% on VSS, 0.90% and 0.94% at the bank pins. It has not been measured on the final top with the top's new power.
+- Hold buffers at the top: 1,442 were added at global route (31 in the earlier trial on the older partition views and grid). 1,028 of them drive another buffer, so most lengthen chains built at the tree; of the registers they reach directly, the request registers of `g_request[1]` (65), the accumulator's receive buffers (67) and bank 0's inputs (30) lead. Why global route moved hold this much was not found.
+- Flat timing: not run on the new set of layouts. The unannotated drivers are now classed, and only the clock load cells and `ahb_htrans[0]` drive no wire (`runs/flat_timing.rst`).
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, since a first `make` on the existing build folder would have rebuilt each level from its floorplan after the settings changed. `make signoff` has not yet run from a clean checkout in one piece.
+- Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, since a `make` on the existing build folder would have rebuilt each level from its floorplan after the settings changed. `make signoff` has not yet run from a clean checkout in one piece; the top's detailed route took 2 h 19 min on 14 threads, so a run needs `THREADS=14` and about 6 hours.
+- Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passed on the sequencer (27 passed); the bank's release run had not finished at this landing.
