@@ -168,6 +168,8 @@ The top was built again (``build/topC``) with the grid over the partitions of ``
    * - slew ECO
      - one gated leaf split and one leaf upsized, 198 slew buffers, 238 hold buffers, 936 nets routed again
 
+The slew ECO's routing of the 936 nets left 8,153 violations after its first iteration and 1,045 after its second, and stood at 935 at 60% of its third after 80 minutes in all. It was stopped there to leave the machine to the landing's checks, so the new top has no final database, GDS or sign-off run. Its flat IR drop was measured on the routed database before the ECO (``runs/ir_levels.rst``).
+
 Flat IR drop of the new grids
 -----------------------------
 

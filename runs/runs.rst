@@ -306,3 +306,43 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 4.73% VDD, 4.80% VSS flat (3% limit)
      -
      - ``closure_layouts.rst``
+   * - bank slew ECO, upsize below BUFx12 and split above, sign-off
+     - bank
+     - GDS, SIGNOFF PASS
+     - +13.2
+     - 0
+     - +3.5 ps at FF
+     - 0
+     - 0 router markers
+     - 5,639
+     - ``closure_layouts.rst``
+   * - sequencer final, views and sign-off after its slew ECO
+     - sequencer
+     - GDS, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +6.8 ps at FF
+     - 0
+     - 0 router markers
+     - 4,200
+     - ``closure_layouts.rst``
+   * - top grid variants on the placed top (layer probes)
+     - all
+     - placement (top), routed partitions
+     -
+     -
+     -
+     -
+     - 1.72% VDD, 1.78% VSS flat with M6 2.7 / M7 5.4 um over the partitions (4.77% before)
+     -
+     - ``ir_levels.rst``
+   * - top with the new grid on the signed-off partition views
+     - top
+     - slew ECO, stopped in its third routing iteration
+     - -26.0 (extracted, before the ECOs)
+     -
+     - 3,595 hold buffers to global route, -2.8 ps at FF before the ECOs
+     - 0
+     - 0 router markers after 9 iterations
+     -
+     - ``closure_layouts.rst``

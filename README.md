@@ -12,7 +12,7 @@ The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS o
 
 - `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`).
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions. Global route had no overflow and the router reached 0 markers (the first pass left 5 at the sequencer's pin row). On the flow's extraction before its ECOs, setup read -26.0 ps at SS and hold -2.8 ps at FF. Its slew ECO (hold repair at 8 ps, slew buffers) was still routing when this landing was made, so the setup ECO, final database, GDS and sign-off of the new top have not run, and the first pass's sign-off (SIGNOFF FAIL, 21 passed, `runs/top_signoff.rst`) is the last on record.
+- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions. Global route had no overflow and the router reached 0 markers (the first pass left 5 at the sequencer's pin row). On the flow's extraction before its ECOs, setup read -26.0 ps at SS and hold -2.8 ps at FF. Its slew ECO (hold repair at 8 ps, slew buffers) was stopped in its third routing iteration (8,153, 1,045, then 935 at 60%) to leave the machine to the landing's checks, so the setup ECO, final database, GDS and sign-off of the new top have not run, and the first pass's sign-off (SIGNOFF FAIL, 21 passed, `runs/top_signoff.rst`) is the last on record.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
 Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the new top's flow logs and its flat IR run on the flow of commit `f393fa3` (`build/topC`, `runs/closure_layouts.rst`, `runs/ir_levels.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` with the configuration of `cce4e5a` (`runs/top_signoff.rst`). Flat timing and the placed-cell count ran on the first pass's final data (commit `af1c6f0`, `runs/flat_timing.rst`). The README's figures are those of its own commit's records.
@@ -87,7 +87,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top sign-off: the new route is at 0 markers, but its slew ECO, setup ECO (setup -26.0 ps at SS before it), final database, GDS and sign-off had not finished at this landing. Hold, clock and data slew, DRC, LVS and levels of the new top are therefore not measured by sign-off, and the top's rows in `signoff/pending` carry the first pass's figures with that note.
+- Top sign-off: the new route is at 0 markers, but its slew ECO was stopped in its third routing iteration, and its setup ECO (setup -26.0 ps at SS before it), final database, GDS and sign-off have not run. Hold, clock and data slew, DRC, LVS and levels of the new top are therefore not measured by sign-off, and the top's rows in `signoff/pending` carry the first pass's figures with that note.
 - Power: the top's sign-off draws each partition's whole current at one node whatever the grid, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The top's grid over the partitions was designed from a layer-by-layer trace of the drop and meets both shares on the placed top; on the routed top (before its slew ECO) the flat figure is 1.72% on VDD and 1.78% on VSS, 0.90% and 0.94% at the bank pins. It has not been measured on the final top with the top's new power.
 - Hold buffers at the top: 1,442 were added at global route (31 in the earlier trial on the older partition views and grid). 1,028 of them drive another buffer, so most lengthen chains built at the tree; of the registers they reach directly, the request registers of `g_request[1]` (65), the accumulator's receive buffers (67) and bank 0's inputs (30) lead. Why global route moved hold this much was not found.
 - Flat timing: not run on the new set of layouts. The unannotated drivers are now classed, and only the clock load cells and `ahb_htrans[0]` drive no wire (`runs/flat_timing.rst`).
