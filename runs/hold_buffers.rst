@@ -130,3 +130,44 @@ Counts from the logs of the layouts built with the new settings (``runs/closure_
 
 The sequencer's first sign-off on its new layout read -0.66 ps of hold at FF on two input paths (``in_data[249]`` to ``quad_derivs[57]_reg/D``), since the sequencer had no hold repair on extracted wiring.
 The top delivers those inputs at least 20.3 ps after the reference register, but a partition's minimum input delay must stay at 0 or below (the sign-off's ``sdc`` check: "min at most 0"), so the sequencer now runs the slew ECO with its 8 ps hold repair on the extracted wiring, as the bank does.
+
+Top: why global route adds hold buffers
+---------------------------------------
+
+The new top (``build/topC``, flow of commit ``f393fa3``) met hold at FF with +3.5 ps after its tree (2,153 buffers, placement estimate), and read -37.6 ps at FF (-25.7 ps at SS, TNS -7.4 ns) once global route gave the nets routes, so its global-route stage added 1,442 more.
+``scripts/clock_estimate_probe.tcl`` timed the tree database both ways in one session (log ``build/holddiag/diag.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - FF, path ``u_seq/grp_req[177]`` to ``g_request[1].u_request.req_data[88]_reg/D``
+     - placement estimate
+     - global-route estimate
+   * - launch clock at ``u_seq/clk`` (branch of delay stages)
+     - 207.4 ps
+     - 203.4 ps
+   * - capture clock at the register (top tree, gated)
+     - 339.8 ps
+     - 393.0 ps
+   * - of which ``clkbuf_2_3_0_g_request[1]`` (wire ``clknet_0_...data_clk`` and cell)
+     - 18.3 ps
+     - 42.6 ps
+   * - of which the ICG output
+     - 17.9 ps
+     - 32.7 ps
+   * - hold slack
+     - +20.1 ps
+     - -37.6 ps
+   * - clock arrival at the launch register of the worst skew pair (``report_clock_skew``, clk)
+     - 359.0 ps
+     - 395.5 ps
+
+The partition branches are chains of buffers with short wires and hardly move; the top's own tree ends in gated sub-trees whose wires cross the south strip, and those move by up to 53 ps.
+The tree is built and timed with clock wires at M5's resistance (``set_wire_rc -clock -layer M5`` in ``flow/cts.tcl``), while the router puts them on M2 to M4.
+``scripts/net_layers.py --clock-nets`` on the routed top (``5_2_route.odb``): 1,735 clock nets with 38,736 um of wire, of which M2 16,546 um, M3 12,147 um, M4 8,548 um and M5 to M7 1,494 um.
+M2 and M3 have 2.4 and 1.9 times M5's resistance per micron (the platform's ``setRC.tcl``), and the nets of the gated sub-trees detour in the busy strip: ``clknet_0_g_request[1].u_request.data_clk`` has a 42.7 um pin box and 105.4 um of wire (61.8 um of it on M3).
+So the tree is balanced against wiring about half as resistive as what it gets, the capture side of the partition-to-top paths arrives later than estimated, and hold repair at global route makes up the difference with buffers.
+
+A global route with the clock nets' layers set to M4 to M7 (``CLOCK_LAYERS=M4-M7``, ``build/holddiag/diag2.log``) left them mostly on M2 and M3 (36,139 and 18,902 um of guides) and hold at -36.6 ps, so that setting does not steer them.
+Not yet tried, and each needs the top built again from its tree: timing the tree at the resistance of the layers the clock gets (M3's), or routing the clock nets on M4 and above before the signal nets.
+The count stays open at 1,442 on this layout.
