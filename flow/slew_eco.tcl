@@ -225,7 +225,28 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
+# At the top the incremental route stopped twice, in its third iteration, on
+# DRT-1231 (no access point) at the SE pin of a register that the ECO had not
+# moved, on a net it had not changed. Its iterations took as long as those of
+# a whole route, so there every signal net is routed again on its global
+# route, as the detailed-route stage does.
+if {[info exists slew_eco_full_route] && $slew_eco_full_route} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "Slew ECO: wiring of all $cleared signal nets cleared for a whole route"
+}
 detailed_route -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  write_db $out_dir/5_3_slew_unfinished.odb
+  puts "ERROR: $markers router markers left after the slew ECO's route"
+  exit 1
+}
 write_db $out_dir/5_3_slew.odb
 
 # RESULT ON NEW EXTRACTION

@@ -80,3 +80,4 @@ set droute_end_iter 16
 # FF on partition outputs, both seen only once extracted (flow/slew_eco.tcl).
 set slew_eco 1
 set eco_hold_margin 8
+set slew_eco_full_route 1           ;# the incremental route fails on DRT-1231 here (slew_eco.tcl)
