@@ -97,6 +97,13 @@ The router reached 0 markers in five iterations (2,557, 315, 274, 4, 0), and no 
      - 0.83% / 0.82%
 
 
+The bank's release run (``signoff run signoff/tps_bank.toml --release -j 1``, on one core beside the top's routing, on the same database and GDS) said **SIGNOFF PASS**, 28 passed, the figures the same as above:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tps_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Sequencer
 ---------
 
@@ -168,7 +175,51 @@ The top was built again (``build/topC``) with the grid over the partitions of ``
    * - slew ECO
      - one gated leaf split and one leaf upsized, 198 slew buffers, 238 hold buffers, 936 nets routed again
 
-The slew ECO's routing of the 936 nets left 8,153 violations after its first iteration and 1,045 after its second, and stood at 935 at 60% of its third after 80 minutes in all. It was stopped there to leave the machine to the landing's checks, so the new top has no final database, GDS or sign-off run. Its flat IR drop was measured on the routed database before the ECO (``runs/ir_levels.rst``).
+The slew ECO's routing of the 936 nets left 8,153 violations after its first iteration and 1,045 after its second, and ended at 60% of its third, after 80 minutes, on an error, not on a stop as the record of that landing said:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_command.g_shadow\[6\].value_n\[9\]_reg/SE does not have access point
+       Completing 60% with 935 violations.
+   Error: slew_eco.tcl, 228 DRT-1231
+
+Run again from the same database on 14 threads (20:19), it repeated the same counts and ended on the same error at 21:58.
+The register's placement and neighbours are the same before and after the ECO's legalization, and its ``SE`` net (``net7183``, 48 pins) is not among the nets the ECO routes again (``build/topE``, a copy of the ECO's repair that writes the database before routing).
+The router's pin access had passed at the start of the run, so the pin lost its access point only once a worker ripped up that untouched net. The iterations of this incremental route each took as long as those of the whole route (27 to 28 minutes).
+The top's slew ECO now clears every signal net's wiring after the ECO and routes the whole design again on its global routes (``slew_eco_full_route`` in ``flow/settings/tps_top.tcl``, ``flow/slew_eco.tcl``), as the detailed-route stage does, and fails when router markers remain.
+
+Sign-off of the new top without its slew ECO
+--------------------------------------------
+
+While the slew ECO with a whole route runs (``build/topC``, 10 threads), the routed database of 0 markers went through the rest of the flow without it (``build/topN``: ``5_3_slew.odb`` a link to ``topC/5_2_route.odb``; then fill, setup ECO and final of the flow of commit ``f393fa3``; GDS merged with the partitions' signed-off GDS) and was copied to ``build/tps_top`` for its sign-off.
+The setup ECO moved 49 cells to SLVT (14.3% SLVT) and took setup at SS from -26.0 to +6.7 ps on the flow's extraction. Hold at FF stayed at -2.8 ps in func and -9.4 ps in shift there.
+
+``signoff run signoff/tps_top.toml -j 5 --record`` (on 5 cores beside the routing, 1 h 45 min, the DRC windows most of it) said SIGNOFF OPEN, 25 passed:
+
+.. code-block:: text
+
+   OPEN  electrical   5 of 13 items passed, 938 s
+   OPEN  slack        34 of 36 items passed, 941 s
+   PASS  routing      6 of 6 items passed, 1247 s
+   PASS  lvs          7 of 7 items passed, 1651 s
+   OPEN  clocks       13 of 16 items passed, 1652 s
+   OPEN  ir           0 of 2 items passed, 1947 s
+   PASS  drc          3 of 3 items passed, 6307 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN tps_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+   fail slew/func/SS: 67 pins over; worst place4890/A 0.3776 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst _33952_/Y 24.54 fF (at most 23.04)
+   fail hold/func/FF: -0.002786 ns (at least 0), bank_fill_data[173]_reg/QN to g_request[0].u_request.req_data[84]_reg/SI; 5 of 18082 endpoints miss
+   fail port_skew/func/SS/clk: 0.064862 ns (at most 0.05), bank_fill_data[207]_reg/CLK at 0.4102, mean 0.475; 162 of 1186 port registers over
+   fail slew/func/TT: 66.626 ps (at most 60), descriptors[870]_reg/CLK; 3 of 8590 pins over
+   fail drop/VDD: 2.0066 % (at most 1.5), 14 mV at u_bank3 (406.518, 137.718)
+   fail drop/VSS: 1.6399 % (at most 1.5), 11.5 mV at u_bank3 (406.326, 137.714)
+
+Routing, DRC, LVS and levels pass for the first time at the top: keeping M6 and M7 off the partitions' pin rows removed the 5 markers and 3 shorts of the first pass.
+Setup is +6.7 ps at SS and power 184.2 mW.
+What stays open: the hold, data-slew and clock-slew items that the slew ECO repairs; the port skew of the top's port registers at SS (64.9 ps against 50 ps, new in this layout, not touched by the ECO, cause not yet traced); and the one-node IR figure, which falls from 13.86% and 17.19% on the first-pass grid to 2.01% and 1.64% on the new grid.
+``make ir-levels`` on this top with its own sign-off power (184.24 mW): 1.715% VDD and 1.789% VSS in all, 0.894% and 0.950% at the partition pins, both within their limits (``runs/ir_levels.rst``).
 
 Flat IR drop of the new grids
 -----------------------------

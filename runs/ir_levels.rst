@@ -222,10 +222,24 @@ The top was then routed with this grid (``build/topC``, router at 0 markers). ``
 
 Both rails meet 3% flat and the top's 1.5% at the pins, as on the placed top.
 
+Signed-off top
+--------------
+
+``make ir-levels`` (``IR_SIGNOFF_tps_top`` pointed at a copy of the ``ir`` folder of the top's sign-off run, 1 thread) on the top signed off without its slew ECO (``runs/closure_layouts.rst``), with its own sign-off power (184.24 mW):
+
+.. code-block:: text
+
+   VDD worst 1.715% (12.01 mV) at 148.624 86.736 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VDD top part 0.894%: partition pins up to 0.894% (u_bank1), top cells up to 0.816%, within the top's 1.5%
+   VSS worst 1.789% (12.52 mV) at 148.624 85.968 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VSS top part 0.950%: partition pins up to 0.950% (u_bank1), top cells up to 0.862%, within the top's 1.5%
+
+The same sign-off run's one-node figure on this grid is 2.01% VDD and 1.64% VSS at u_bank3 (13.86% and 17.19% on the first-pass grid): the node and its current stay where they were, and the drop to it follows the grid.
+
 Not done
 --------
 
-- The routed top was measured before its slew ECO and with its first-pass power. ``make ir-levels`` on the final top, with the top's new sign-off power, is not run.
+- The top's slew ECO adds 437 cells; the flat figure is not yet measured with them.
 - ``scripts/target_figures.py`` still adds the levels' sign-off drops, which carry the top's one-node figure.
 - Current density was not judged. The VSS source points were not checked against the pad plan.
 - All runs shared cores with other jobs, so the run times in the logs say nothing about the tools.

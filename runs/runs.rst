@@ -338,7 +338,7 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - ``ir_levels.rst``
    * - top with the new grid on the signed-off partition views
      - top
-     - slew ECO, stopped in its third routing iteration
+     - slew ECO, ended on DRT-1231 in its third routing iteration (twice)
      - -26.0 (extracted, before the ECOs)
      -
      - 3,595 hold buffers to global route, -2.8 ps at FF before the ECOs
