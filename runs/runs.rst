@@ -346,3 +346,53 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0 router markers after 9 iterations
      -
      - ``closure_layouts.rst``
+   * - bank release run
+     - bank
+     - GDS, SIGNOFF PASS with the release bars (28 passed)
+     - +13.2
+     - 0
+     - +3.5 ps at FF
+     - 0
+     - 0
+     - 5,639
+     - ``closure_layouts.rst``
+   * - top tree database timed on placement and global-route estimates
+     - top
+     - clock tree (diagnostic)
+     -
+     -
+     - +3.5 ps at FF on placement, -37.6 ps on global route
+     - 0
+     -
+     -
+     - ``hold_buffers.rst``
+   * - top slew ECO from the routed database, again
+     - top
+     - slew ECO, ended on DRT-1231 in its third routing iteration
+     -
+     -
+     -
+     -
+     - 8,153, 1,045, 935 at 60%
+     -
+     - ``closure_layouts.rst``
+   * - top without its slew ECO: fill, setup ECO, final, GDS, sign-off
+     - top
+     - GDS, SIGNOFF OPEN (25 passed; open ir, slack, clocks, electrical)
+     - +6.7 (sign-off)
+     - 0
+     - -2.8 ps at FF on 5 endpoints
+     - 0
+     - 0 (routing, DRC and LVS pass)
+     - 6,460
+     - ``closure_layouts.rst``
+   * - flat IR on the signed-off top
+     - all
+     - GDS
+     -
+     -
+     -
+     -
+     - 1.715% VDD, 1.789% VSS flat; 0.894% and 0.950% at the pins
+     -
+     - ``ir_levels.rst``

@@ -6,29 +6,30 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top as routed in the first pass, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top of this landing drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS on their layouts of this landing; the top was routed again on them, with a new power grid, and its sign-off is the open part.
+The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, and both pass `signoff run --release`; the top says SIGNOFF OPEN.
 
-- `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`).
+- `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`). `signoff run --release` on the same layout: SIGNOFF PASS, 28 passed.
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions. Global route had no overflow and the router reached 0 markers (the first pass left 5 at the sequencer's pin row). On the flow's extraction before its ECOs, setup read -26.0 ps at SS and hold -2.8 ps at FF. Its slew ECO (hold repair at 8 ps, slew buffers) was stopped in its third routing iteration (8,153, 1,045, then 935 at 60%) to leave the machine to the landing's checks, so the setup ECO, final database, GDS and sign-off of the new top have not run, and the first pass's sign-off (SIGNOFF FAIL, 21 passed, `runs/top_signoff.rst`) is the last on record.
+- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions and M6 and M7 kept off the partitions' pin rows, to 0 router markers. Its slew ECO's incremental route ended twice on a router error (DRT-1231, no access point at a pin the ECO had not touched), so the top was finished and signed off **without its slew ECO**: SIGNOFF OPEN, 25 passed. Routing, DRC, LVS and levels pass at the top for the first time, and setup is met (+6.7 ps at SS). Open: hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). The slew ECO now routes the whole top again after its changes; that run was still routing at this landing (`build/topC`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the new top's flow logs and its flat IR run on the flow of commit `f393fa3` (`build/topC`, `runs/closure_layouts.rst`, `runs/ir_levels.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` with the configuration of `cce4e5a` (`runs/top_signoff.rst`). Flat timing and the placed-cell count ran on the first pass's final data (commit `af1c6f0`, `runs/flat_timing.rst`). The README's figures are those of its own commit's records.
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top met on the first pass (+5.4 ps on the flow's extraction after 161 cells moved to SLVT), new route -26.0 ps before its setup ECO | `signoff run`, `runs/closure_layouts.rst`, `runs/top_route.rst` |
-| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on the new route before its ECOs (flow's extraction; -5.5 ps on 10 endpoints in the first pass's sign-off) | `signoff run` |
-| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top not yet measured on the new route (103.3 ps on 6 of 8,590 pins in the first pass) | `signoff run` |
-| data slew at SS | at most 320 ps | bank and sequencer met; top not yet measured on the new route (409 ps on 64 pins in the first pass) | `signoff run` |
-| router and DRC violations | none | bank 0, sequencer 0 (sign-off); top: the router reached 0 markers in 9 iterations with M6 and M7 kept off every pin row (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0; 2 h 19 min on 14 threads); DRC and LVS of the new top not run (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
-| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: the sign-off draws each partition's current at one node (`tool:` row, still so in signoff 1.6d); flat on the placed top with the new grid over the partitions, 1.72% and 1.78% in all, 0.90% and 0.94% at the bank pins (4.77% and 3.32% on the grid of the last landing); on the routed top (before its slew ECO, with the top's first-pass power) the same 1.72% and 1.78%, 0.90% and 0.94% at the pins | `signoff run`, `scripts/ir_levels.py`, `runs/ir_levels.rst` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +6.7 ps after 49 cells moved to SLVT (-26.0 ps before) | `signoff run`, `runs/closure_layouts.rst` |
+| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on 5 of 18,082 endpoints, without the slew ECO whose hold repair did not land (-5.5 ps on 10 endpoints in the first pass) | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 66.6 ps on 3 of 8,590 pins without the slew ECO, which splits that leaf (103.3 ps on 6 pins in the first pass) | `signoff run` |
+| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 64.9 ps at SS on 162 of 1,186 port registers (`bank_fill_data[207]_reg` early), 44.7 ps at TT, 39.6 ps at FF | `signoff run` |
+| data slew at SS | at most 320 ps | bank and sequencer met; top 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF, without the slew ECO (409 ps on 64 pins in the first pass) | `signoff run` |
+| router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in 9 iterations (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0; 2 h 19 min on 14 threads), DRC and LVS pass (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
+| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.894% and 0.950% at the partition pins (`make ir-levels` on the signed-off levels, standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row) | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
 | die area | at most 113,440 um2 | 113,440 um2 (461.7 x 245.7 um) | top floorplan |
-| hold buffers | recorded | bank 1,391 at the tree, 1,779 final (4,888 in the first pass); sequencer 160 (2,230); top 2,153 at the tree, 1,442 more at global route and 238 in the slew ECO (8,715 in the first pass) | `runs/hold_buffers.rst`, flow logs of the top |
+| hold buffers | recorded | bank 1,391 at the tree, 1,779 final (4,888 in the first pass); sequencer 160 (2,230); top 2,153 at the tree and 1,442 more at global route, traced to clock wires timed at M5's resistance while 97% of them route on M2 to M4 (8,715 in the first pass) | `runs/hold_buffers.rst` |
 | coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run` (top; in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
@@ -39,8 +40,8 @@ Figures in the table come from: the bank's and the sequencer's `signoff run --re
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 28,560, 31,310 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.8% | floorplan check |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
-| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 12.8% (first pass) | `make synth`, `flow/eco.tcl` |
-| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.7 mW in all | `signoff run` |
+| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 14.3% | `make synth`, `flow/eco.tcl` |
+| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.2 mW in all | `signoff run` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
 | bench | every run passes | top 15 of 15, gatesim 22 of 22 on the flat routed netlist; partitions 14 of 14 and gatesim 22 of 22 each | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
@@ -87,12 +88,12 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top sign-off: the new route is at 0 markers, but its slew ECO was stopped in its third routing iteration, and its setup ECO (setup -26.0 ps at SS before it), final database, GDS and sign-off have not run. Hold, clock and data slew, DRC, LVS and levels of the new top are therefore not measured by sign-off, and the top's rows in `signoff/pending` carry the first pass's figures with that note.
-- Power: the top's sign-off draws each partition's whole current at one node whatever the grid, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The top's grid over the partitions was designed from a layer-by-layer trace of the drop and meets both shares on the placed top; on the routed top (before its slew ECO) the flat figure is 1.72% on VDD and 1.78% on VSS, 0.90% and 0.94% at the bank pins. It has not been measured on the final top with the top's new power.
-- Hold buffers at the top: 1,442 were added at global route (31 in the earlier trial on the older partition views and grid). 1,028 of them drive another buffer, so most lengthen chains built at the tree; of the registers they reach directly, the request registers of `g_request[1]` (65), the accumulator's receive buffers (67) and bank 0's inputs (30) lead. Why global route moved hold this much was not found.
-- Flat timing: not run on the new set of layouts. The unannotated drivers are now classed, and only the clock load cells and `ahb_htrans[0]` drive no wire (`runs/flat_timing.rst`).
+- Top slew ECO: its incremental route ended twice, in its third iteration, on DRT-1231 at the `SE` pin of a register that the ECO had not moved, on a net it had not changed (`runs/closure_layouts.rst`). The ECO now clears every signal net's wiring and routes the whole top again (`slew_eco_full_route`). That run (10 threads) was in its detailed route at this landing, so the hold, data-slew and clock-slew items that it repairs stay open, with the figures of the top signed off without it.
+- Top port-register skew: 64.9 ps at SS against 50 ps on 162 of 1,186 port registers (`bank_fill_data[207]_reg` at 410 ps against a mean of 475 ps); met at TT and FF. New in this layout; the cause in the tree is not yet traced.
+- Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). On the new grid the one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the signed-off top is 1.715% and 1.789%, 0.894% and 0.950% at the partition pins. The flat figure with the slew ECO's 437 cells is not measured.
+- Hold buffers at the top: global route adds 1,442, since the tree is built and timed with clock wires at M5's resistance while 97% of its wire routes on M2 to M4, so gated sub-trees in the south strip arrive up to 53 ps later than estimated (`runs/hold_buffers.rst`). Setting the clock nets' layers to M4 to M7 did not steer them; timing the tree at the routed layers' resistance, or routing the clock nets on M4 and above first, is not yet tried and needs the top built again from its tree.
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, since a `make` on the existing build folder would have rebuilt each level from its floorplan after the settings changed. `make signoff` has not yet run from a clean checkout in one piece; the top's detailed route took 2 h 19 min on 14 threads, so a run needs `THREADS=14` and about 6 hours.
-- Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passed on the sequencer (27 passed); the bank's release run had not finished at this landing.
+- Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, and the top was finished without its slew ECO by linking its routed database in its place, so they are not the output of one `make signoff`. `make signoff` has not yet run from a clean checkout in one piece; the top's detailed route alone takes 2 h 19 min on 14 threads, so a run needs `THREADS=14` and about 6 to 7 hours. `make views` did not run on this set of layouts.
+- Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed).
