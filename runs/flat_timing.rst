@@ -73,3 +73,76 @@ As a bad input, the top's SS SPEF was copied without the ``*D_NET`` of net ``_00
    INFO  unloaded drivers func/SS: 1145 drivers with no load and so no wire, by class in func/SS/unannotated.txt
 
 with ``unannotated	u_accumulator.u_order.read_ptr\[0\]_reg/QN`` in its class list, and the script exited with 1.
+
+Signed-off levels of this landing
+---------------------------------
+
+``make flat-timing CPUS=0-3,14 THREADS=5`` on the sign-off folders of the signed-off bank and sequencer and of the top signed off without its slew ECO (``runs/closure_layouts.rst``), four sessions in 28 minutes beside the top's routing:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0        0.2         0.0        0
+   func/FF           151.0         0.0        0       -2.8       -30.0       34
+   shift/SS          589.8         0.0        0        0.2         0.0        0
+   shift/FF          810.4         0.0        0       -2.8       -30.0       34
+
+   MISS  hold func/FF WNS: -2.8 ps (at least 0)
+   MISS  hold func/FF across u_bank1 to tps_top: -1.9 ps (at least 0)
+   PASS  unannotated drivers func/SS: 0 drivers (at most 0)
+   INFO  unloaded drivers func/SS: 1150 drivers with no load and so no wire, by class in func/SS/unannotated.txt
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - this landing
+   * - setup at SS, worst
+     - +5.4 ps
+     - +5.8 ps (u_seq), top +6.7 ps, banks +13.2 ps
+   * - hold at FF, worst
+     - -15.1 ps on 37 endpoints
+     - -2.8 ps on 34 endpoints, TNS -30.0 ps
+   * - hold at FF inside the banks and the sequencer
+     - +11.1 and +12.7 ps
+     - +3.5 and +6.8 ps
+   * - hold at FF from bank 1 into the top
+     - -15.1 ps
+     - -1.9 ps
+   * - unannotated drivers
+     - 1,145 (counted)
+     - 0; 1,150 unloaded, listed by class
+   * - hold buffers (final databases)
+     - bank 4,888, sequencer 2,230, top 8,715
+     - bank 1,778, sequencer 222, top 3,595
+
+The worst hold path runs from ``bank_fill_data[173]_reg`` through three hold buffers into the scan input of ``g_request[0].u_request.req_data[84]_reg``: the launch register's clock arrives at 271.6 ps and the capture register's at 346.0 ps at FF.
+The ``bank_fill_data`` registers are also the early end of the port-register skew that sign-off fails at SS (``bank_fill_data[207]_reg`` at 410 ps against a mean of 475 ps), so both misses point at where those registers sit in the top's tree. Both are on the top's own endpoints, which the slew ECO's 8 ps hold repair on extracted wiring covers; that ECO had not landed.
+
+``make target-figures`` on the same sessions and ``make ir-levels`` of the same layouts (``IR_LEVELS_DIR=build/ir_levels_topN``) passed every judged figure. Clock balance of each copy against the top's own registers (mean register arrival, limit 50 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - SS
+     - FF
+   * - ``u_bank0``
+     - +41.2 ps
+     - +47.8 ps
+   * - ``u_bank1``
+     - -0.8 ps
+     - +13.7 ps
+   * - ``u_bank2``
+     - +7.3 ps
+     - +16.0 ps
+   * - ``u_bank3``
+     - +46.7 ps
+     - +49.4 ps
+   * - ``u_seq``
+     - -5.7 ps
+     - +2.7 ps
+
+Clock skew over all levels is 128.1 ps at SS (410.2 to 538.2 ps) and insertion 488.6 ps. The sign-off sum of IR drops, shown without a limit, is 2.836% on VDD and 2.464% on VSS (the top's one-node figure plus the bank's).
+The bank copies at the ends (``u_bank0`` and ``u_bank3``) sit within 3 ps of the balance limit at FF.

@@ -45,7 +45,7 @@ Figures in the table come from: the bank's and the sequencer's `signoff run --re
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
 | bench | every run passes | top 15 of 15, gatesim 22 of 22 on the flat routed netlist; partitions 14 of 14 and gatesim 22 of 22 each | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
-| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,006 `scan_out` bits; 24 control outputs known after reset (first pass's final netlists) | `make scan-sim reset-sim` |
+| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the three signed-off levels) | `make scan-sim reset-sim` |
 | flat timing | met | first pass: setup met at SS (+5.4 ps); hold at FF -15.1 ps on 37 endpoints (bank 1 return data into the accumulator); clk skew over all levels 101.6 ps, insertion 456.7 ps at SS | `make flat-timing` |
 
 ## Layout of the repository
