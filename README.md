@@ -46,7 +46,7 @@ Figures in the table come from: the bank's and the sequencer's `signoff run --re
 | bench | every run passes | top 15 of 15, gatesim 22 of 22 on the flat routed netlist; partitions 14 of 14 and gatesim 22 of 22 each | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
 | scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the three signed-off levels) | `make scan-sim reset-sim` |
-| flat timing | met | first pass: setup met at SS (+5.4 ps); hold at FF -15.1 ps on 37 endpoints (bank 1 return data into the accumulator); clk skew over all levels 101.6 ps, insertion 456.7 ps at SS | `make flat-timing` |
+| flat timing | met | setup met in every session (worst +5.8 ps at SS); hold at FF -2.8 ps on 34 of the top's endpoints (TNS -30.0 ps) and -1.9 ps from bank 1 into the top, without the top's slew ECO; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +49.4 ps, u_bank3 at FF); skew over all levels 128.1 ps, insertion 488.6 ps at SS (first pass: hold -15.1 ps on 37 endpoints) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
 
 ## Layout of the repository
 
@@ -95,5 +95,6 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
+- Flat timing: hold at FF -2.8 ps on 34 of the top's endpoints and -1.9 ps across bank 1 to the top, both on paths that the slew ECO's hold repair covers (`runs/flat_timing.rst`).
 - Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, and the top was finished without its slew ECO by linking its routed database in its place, so they are not the output of one `make signoff`. `make signoff` has not yet run from a clean checkout in one piece; the top's detailed route alone takes 2 h 19 min on 14 threads, so a run needs `THREADS=14` and about 6 to 7 hours. `make views` did not run on this set of layouts.
 - Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed).
