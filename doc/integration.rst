@@ -6,10 +6,9 @@ It holds one sequencer partition (``u_seq``) and four copies of one bank partiti
 These notes give what the shader cluster, the L2 and the chip's clock, reset, scan and supply networks must provide, and what we measured at those boundaries.
 
 The design is not signed off. Every figure below names the run that made it.
-Sign-off figures come from the ``signoff run --record`` runs that the README names: the top on the layout of the flow of commit ``ca1c2ad`` (``runs/top_signoff.rst``), the bank on its layout after the slew ECO of commit ``ca1c2ad`` (``runs/slew_eco.rst``) and the sequencer on its layout after the setup ECO of commit ``726af0e`` (``runs/setup_eco.rst``).
-Flat timing figures come from ``make flat-timing`` on the final data of those layouts (commit ``af1c6f0``, ``runs/flat_timing.rst``).
-Figures marked *flat run* come from the functional sessions (SS and FF) of ``make flat-timing`` run again for these notes on the same data, with the port budget table that the script now writes. They match the figures of ``af1c6f0`` and add the budget table. Its shift sessions were not run.
-All of these come from the layouts that the README names and will be refreshed after the next layout.
+Sign-off figures come from the ``signoff run --record`` runs of ``runs/closure_layouts.rst``: the top on the layout of the flow of commit ``f393fa3`` without its slew ECO (SIGNOFF OPEN), and the bank and the sequencer on their closure layouts (SIGNOFF PASS).
+Figures marked *flat run* come from ``make flat-timing`` on the final data of those three layouts, with four sessions (func and shift at SS and FF) on 5 threads.
+All of these will be refreshed after the next layout.
 
 Neighbours
 ----------
@@ -25,7 +24,7 @@ Clocks
 Both clocks enter as plain pins and are asynchronous to each other.
 The constraints drive each clock pin from a ``BUFx4_ASAP7_75t_R`` and count insertion from the pin.
 Uncertainty is 30 ps for setup and 10 ps for hold in every mode.
-The insertion delay below is the mean clock arrival at the top's own registers, from the top's sign-off run.
+The insertion delay below is the mean clock arrival at the top's own registers, from the top's sign-off run of this landing (without its slew ECO).
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +38,18 @@ The insertion delay below is the mean clock arrival at the top's own registers, 
    * - ``clk``
      - 1.000 ns
      - 10.0 ns
-     - 453.8 ps
-     - 359.5 ps
-     - 309.0 ps
+     - 475.0 ps
+     - 367.3 ps
+     - 308.6 ps
    * - ``hclk``
      - 2.000 ns
      - 10.0 ns
-     - 230.7 ps
-     - 176.8 ps
-     - 148.8 ps
+     - 235.7 ps
+     - 181.2 ps
+     - 152.1 ps
 
 The top's tree feeds each partition's clock pin from a branch of its own, delayed so that every partition's mean register arrival lies near the top's (``runs/top_clock_tree.rst``).
-In the flat run, the mean register arrival of each instance is:
+In the flat run, the mean register arrival of each instance, and its offset from the top's own registers (at most 50 ps, ``clock_balance`` in ``scripts/target_figures.py``), is:
 
 .. list-table::
    :header-rows: 1
@@ -58,28 +57,42 @@ In the flat run, the mean register arrival of each instance is:
    * - instance
      - ``clk`` at SS
      - at FF
+     - offset at SS
+     - at FF
    * - top's own registers
-     - 453.8 ps
-     - 309.0 ps
+     - 475.0 ps
+     - 308.6 ps
+     -
+     -
    * - ``u_bank0``
-     - 474.2 ps
-     - 345.5 ps
+     - 516.2 ps
+     - 356.4 ps
+     - +41.2 ps
+     - +47.8 ps
    * - ``u_bank1``
-     - 449.5 ps
-     - 322.6 ps
+     - 474.2 ps
+     - 322.3 ps
+     - -0.8 ps
+     - +13.7 ps
    * - ``u_bank2``
-     - 452.8 ps
-     - 325.8 ps
+     - 482.3 ps
+     - 324.6 ps
+     - +7.3 ps
+     - +16.0 ps
    * - ``u_bank3``
-     - 476.8 ps
-     - 348.1 ps
+     - 521.7 ps
+     - 358.1 ps
+     - +46.7 ps
+     - +49.4 ps
    * - ``u_seq``
-     - 433.2 ps
-     - 296.1 ps
+     - 469.3 ps
+     - 311.4 ps
+     - -5.7 ps
+     - +2.7 ps
 
-Over all levels, register clock pins see ``clk`` between 423.6 and 525.2 ps at SS (101.6 ps of skew) and between 285.6 and 363.0 ps at FF (77.4 ps) in the flat run.
-The SRAM clock pins arrive 18.5 ps after their bank's registers at SS and 14.1 ps at FF, by design.
-Clock-pin slew at TT is 54.5 ps in the bank and 17.9 ps in the sequencer, against 60 ps. The top reads 103.3 ps on 6 of its 8,590 clock pins, which is open (see below).
+Over all levels, register clock pins see ``clk`` between 410.2 and 538.2 ps at SS (128.1 ps of skew, mean 488.6 ps) and between 275.0 and 370.8 ps at FF (95.8 ps, mean 328.4 ps) in the flat run.
+The SRAM clock pins arrive 18.7 ps after their bank's registers at SS and 14.2 ps at FF, by design.
+Clock-pin slew at TT is 54.5 ps in the bank and 17.9 ps in the sequencer, against 60 ps. The top reads 66.6 ps on 3 of its 8,590 clock pins without its slew ECO, which splits that leaf, and is open (see below).
 
 Resets
 ------
@@ -290,6 +303,7 @@ The flat slack is the outside share left plus the inside share left, so where th
 A group is one port of the partition, a bus or a single bit. ``clk`` and ``scan_en`` have no budget and are left out, since ``scan_en`` is constant in each mode.
 
 Flat slack through each port group of the bank in func, setup at SS / hold at FF (ps, flat run):
+The table is generated by ``scripts/integration_tables.py --table bank-slack`` from the flat run's folder (``build/figures/flat``).
 
 .. list-table::
    :header-rows: 1
@@ -304,124 +318,125 @@ Flat slack through each port group of the bank in func, setup at SS / hold at FF
    * - ``fill_beat``
      - in
      - 1
-     - +494.1 / +118.7
-     - +506.0 / +115.8
-     - +344.5 / +211.9
-     - +309.2 / +232.0
+     - +541.8 / +98.8
+     - +555.4 / +93.3
+     - +431.8 / +169.7
+     - +399.0 / +189.1
    * - ``fill_data``
      - in
      - 256
-     - +374.7 / +57.5
-     - +297.2 / +108.5
-     - +36.6 / +218.0
-     - +21.0 / +217.2
+     - +388.7 / +6.5
+     - +338.7 / +68.8
+     - +107.6 / +167.2
+     - +93.1 / +158.4
    * - ``fill_slot``
      - in
      - 5
-     - +340.9 / +104.0
-     - +358.1 / +103.2
-     - +317.9 / +173.5
-     - +280.0 / +164.4
+     - +530.4 / +70.0
+     - +540.7 / +81.3
+     - +369.9 / +154.4
+     - +363.2 / +142.2
    * - ``fill_valid``
      - in
      - 1
-     - +573.0 / +73.7
-     - +630.1 / +61.4
-     - +419.9 / +161.6
-     - +440.5 / +182.3
+     - +727.6 / +13.5
+     - +645.0 / +64.7
+     - +435.0 / +151.3
+     - +511.6 / +142.4
    * - ``inv``
      - in
      - 1
-     - +540.0 / +102.8
-     - +526.7 / +114.8
-     - +293.8 / +260.3
-     - +286.8 / +260.9
+     - +682.8 / +30.7
+     - +656.8 / +50.2
+     - +378.8 / +195.2
+     - +378.6 / +186.1
    * - ``miss_credit``
      - in
      - 1
-     - +354.6 / +243.4
-     - +234.4 / +282.0
-     - +622.8 / +84.4
-     - +621.1 / +71.0
+     - +262.7 / +268.1
+     - +317.6 / +199.7
+     - +680.9 / +60.8
+     - +577.9 / +82.2
    * - ``miss_data``
      - out
      - 44
-     - +269.8 / +182.0
-     - +423.6 / +127.5
-     - +698.2 / +24.3
-     - +677.7 / +38.8
+     - +280.4 / +207.1
+     - +468.7 / +114.7
+     - +716.8 / +21.2
+     - +690.8 / +34.2
    * - ``miss_valid``
      - out
      - 1
-     - +124.1 / +292.5
-     - +237.7 / +204.3
-     - +506.4 / +39.2
-     - +396.1 / +86.7
+     - +85.1 / +309.8
+     - +313.4 / +191.3
+     - +523.4 / +37.8
+     - +410.1 / +110.7
    * - ``req_credit``
      - out
      - 1
-     - +540.7 / +135.6
-     - +686.1 / +52.6
-     - +618.5 / +91.8
-     - +365.8 / +230.8
+     - +431.7 / +166.5
+     - +687.4 / +55.8
+     - +516.7 / +113.5
+     - +314.3 / +250.0
    * - ``req_data``
      - in
      - 89
-     - +490.8 / +69.6
-     - +369.8 / +81.8
-     - +370.5 / +56.7
-     - +301.8 / +44.1
+     - +442.9 / +13.3
+     - +337.1 / +72.0
+     - +402.6 / +54.5
+     - +329.2 / +13.3
    * - ``req_valid``
      - in
      - 1
-     - +505.7 / +97.1
-     - +586.3 / +84.0
-     - +456.1 / +126.3
-     - +590.0 / +77.9
+     - +648.4 / +44.3
+     - +665.1 / +58.7
+     - +545.3 / +105.3
+     - +687.3 / +40.1
    * - ``ret_credit``
      - in
      - 1
-     - +492.4 / +148.3
-     - +645.3 / +62.4
-     - +494.7 / +129.3
-     - +493.9 / +116.5
+     - +555.3 / +119.7
+     - +701.0 / +41.2
+     - +596.9 / +94.4
+     - +558.0 / +84.6
    * - ``ret_data``
      - out
      - 134
-     - +305.1 / +108.9
-     - +468.4 / -15.1
-     - +537.2 / +14.7
-     - +548.3 / +46.4
+     - +259.5 / +89.3
+     - +517.1 / -1.9
+     - +542.7 / +1.6
+     - +505.8 / +44.9
    * - ``ret_valid``
      - out
      - 1
-     - +115.7 / +268.6
-     - +309.2 / +171.1
-     - +377.7 / +129.8
-     - +351.9 / +125.8
+     - +90.6 / +248.1
+     - +263.6 / +155.0
+     - +368.7 / +137.6
+     - +340.6 / +142.6
    * - ``rst_n``
      - in
      - 1
-     - +517.5 / +107.5
-     - +547.7 / +83.1
-     - +254.8 / +249.8
-     - +229.8 / +261.1
+     - +417.2 / +157.3
+     - +417.6 / +162.6
+     - +356.1 / +215.2
+     - +336.4 / +220.9
    * - ``scan_in``
      - in
      - 4
-     - +342.2 / +75.7
-     - +225.2 / +94.4
-     - +159.7 / +177.4
-     - +93.4 / +171.7
+     - +347.8 / +41.4
+     - +281.7 / +121.8
+     - +160.0 / +197.8
+     - +160.4 / +156.1
    * - ``scan_out``
      - out
      - 4
-     - +113.9 / +291.4
-     - +214.6 / +218.4
-     - +322.6 / +147.4
-     - +285.9 / +170.4
+     - +75.2 / +284.9
+     - +203.0 / +228.9
+     - +317.9 / +153.4
+     - +263.0 / +188.5
 
 Outside share left by the top for each bank copy, setup at SS / hold at FF (ps, flat run):
+The table is generated by ``scripts/integration_tables.py --table bank-outside`` from the flat run's folder (``build/figures/flat``).
 
 .. list-table::
    :header-rows: 1
@@ -436,124 +451,125 @@ Outside share left by the top for each bank copy, setup at SS / hold at FF (ps, 
    * - ``fill_beat``
      - in
      - 1
-     - +363.3 / +64.0
-     - +359.9 / +68.2
-     - +207.8 / +154.1
-     - +193.3 / +165.6
+     - +387.1 / +52.2
+     - +379.0 / +57.2
+     - +258.7 / +129.7
+     - +252.3 / +136.1
    * - ``fill_data``
      - in
      - 256
-     - +217.3 / -1.4
-     - +173.5 / +57.4
-     - -110.8 / +154.6
-     - -131.2 / +143.6
+     - +200.3 / -37.4
+     - +179.7 / +20.7
+     - -70.5 / +141.1
+     - -86.8 / +126.4
    * - ``fill_slot``
      - in
      - 5
-     - +239.3 / +63.6
-     - +249.9 / +66.3
-     - +171.8 / +134.4
-     - +157.2 / +121.9
+     - +383.9 / +36.2
+     - +369.7 / +54.1
+     - +203.5 / +115.0
+     - +215.5 / +104.2
    * - ``fill_valid``
      - in
      - 1
-     - +348.3 / +48.7
-     - +428.6 / +27.5
-     - +213.4 / +128.7
-     - +238.8 / +136.9
+     - +518.2 / -20.9
+     - +447.8 / +25.3
+     - +233.6 / +112.4
+     - +312.2 / +92.8
    * - ``inv``
      - in
      - 1
-     - +370.7 / +49.4
-     - +356.9 / +62.6
-     - +152.6 / +171.8
-     - +156.8 / +166.6
+     - +484.7 / -9.6
+     - +458.8 / +11.6
+     - +218.9 / +145.8
+     - +233.8 / +133.7
    * - ``miss_credit``
      - in
      - 1
-     - +200.6 / +160.0
-     - +71.4 / +213.2
-     - +410.5 / +52.2
-     - +405.8 / +39.9
+     - +89.3 / +192.4
+     - +124.8 / +173.4
+     - +446.6 / +36.1
+     - +344.1 / +57.5
    * - ``miss_data``
      - out
      - 44
-     - +172.7 / +125.3
-     - +244.3 / +75.4
-     - +526.9 / -4.4
-     - +521.1 / +12.1
+     - +154.6 / +155.0
+     - +271.8 / +51.3
+     - +538.2 / -5.4
+     - +519.9 / +8.5
    * - ``miss_valid``
      - out
      - 1
-     - -59.6 / +257.6
-     - +157.9 / +119.0
-     - +341.3 / -5.3
-     - +258.4 / +31.1
+     - -1.5 / +228.6
+     - +220.0 / +112.8
+     - +350.8 / -3.9
+     - +264.6 / +61.6
    * - ``req_credit``
      - out
      - 1
-     - +492.7 / +43.0
-     - +572.8 / -16.4
-     - +496.9 / +26.5
-     - +309.0 / +139.1
+     - +370.0 / +78.4
+     - +554.9 / -5.8
+     - +447.0 / +25.6
+     - +258.1 / +160.4
    * - ``req_data``
      - in
      - 89
-     - +334.8 / +16.2
-     - +271.7 / +49.2
-     - +249.2 / +21.8
-     - +179.7 / +6.1
+     - +289.6 / -13.4
+     - +217.3 / +45.4
+     - +272.7 / +24.4
+     - +164.3 / -13.9
    * - ``req_valid``
      - in
      - 1
-     - +323.0 / +54.1
-     - +413.0 / +38.7
-     - +311.3 / +70.2
-     - +408.1 / +36.8
+     - +442.9 / +6.7
+     - +442.5 / +30.2
+     - +357.8 / +62.3
+     - +461.5 / +14.1
    * - ``ret_credit``
      - in
      - 1
-     - +294.9 / +104.9
-     - +442.4 / +28.3
-     - +300.1 / +92.2
-     - +324.0 / +70.2
+     - +326.5 / +85.7
+     - +472.6 / +15.6
+     - +371.2 / +66.1
+     - +370.2 / +44.0
    * - ``ret_data``
      - out
      - 134
-     - +170.5 / +79.4
-     - +429.8 / -62.6
-     - +444.5 / -28.2
-     - +400.8 / +14.9
+     - +148.4 / +65.3
+     - +418.5 / -31.3
+     - +444.1 / -34.1
+     - +374.8 / +17.8
    * - ``ret_valid``
      - out
      - 1
-     - +36.9 / +186.3
-     - +216.5 / +91.6
-     - +275.7 / +60.0
-     - +246.8 / +58.2
+     - +0.6 / +171.0
+     - +163.3 / +81.1
+     - +254.8 / +72.5
+     - +229.3 / +78.6
    * - ``rst_n``
      - in
      - 1
-     - +392.7 / +51.4
-     - +411.5 / +38.5
-     - +97.6 / +202.8
-     - +92.3 / +206.3
+     - +280.3 / +105.3
+     - +264.6 / +116.8
+     - +221.3 / +159.1
+     - +219.4 / +161.9
    * - ``scan_in``
      - in
      - 4
-     - +160.2 / +47.8
-     - +77.8 / +60.0
-     - +51.0 / +134.9
-     - -44.4 / +133.7
+     - +183.4 / +10.3
+     - +112.4 / +91.2
+     - +22.9 / +163.6
+     - -4.9 / +122.6
    * - ``scan_out``
      - out
      - 4
-     - -20.9 / +226.5
-     - +63.5 / +180.4
-     - +192.8 / +124.7
-     - +160.7 / +150.3
+     - -46.9 / +253.1
+     - +64.8 / +187.6
+     - +194.6 / +128.5
+     - +137.7 / +165.9
 
 The sequencer in func, setup at SS / hold at FF (ps, flat run):
+The table is generated by ``scripts/integration_tables.py --table sequencer`` from the flat run's folder (``build/figures/flat``).
 
 .. list-table::
    :header-rows: 1
@@ -566,79 +582,153 @@ The sequencer in func, setup at SS / hold at FF (ps, flat run):
    * - ``bank_credit``
      - in
      - 4
-     - +461.3 / +96.9
-     - +280.0 / +64.9
+     - +347.4 / +61.5
+     - +173.0 / +46.7
    * - ``grp_last``
      - out
      - 1
-     - +545.6 / +34.4
-     - +424.0 / -34.0
+     - +533.7 / +51.8
+     - +413.1 / -16.6
    * - ``grp_nlog``
      - out
      - 3
-     - +470.8 / +36.2
-     - +398.9 / -35.2
+     - +487.1 / +53.7
+     - +407.9 / -17.4
    * - ``grp_req``
      - out
      - 356
-     - +368.8 / +4.5
-     - +357.6 / -82.8
+     - +388.6 / +4.4
+     - +386.9 / -59.0
    * - ``grp_req_valid``
      - out
      - 4
-     - +354.7 / +50.8
-     - +195.1 / +5.0
+     - +359.1 / +48.4
+     - +225.2 / -14.0
    * - ``grp_valid``
      - out
      - 1
-     - +182.9 / +69.1
-     - +5.6 / +29.3
+     - +244.5 / +66.6
+     - +111.8 / +5.1
    * - ``in_credit``
      - out
      - 1
-     - +526.0 / +54.6
-     - +378.7 / -1.1
+     - +457.3 / +91.9
+     - +312.0 / +35.3
    * - ``in_data``
      - in
      - 324
-     - +369.6 / +58.9
-     - +230.0 / +31.7
+     - +437.5 / +20.9
+     - +254.9 / -1.1
    * - ``in_valid``
      - in
      - 1
-     - +385.9 / +89.4
-     - +367.9 / +72.5
+     - +444.6 / +63.5
+     - +422.1 / +44.0
    * - ``order_credit``
      - in
      - 1
-     - +633.7 / +87.0
-     - +405.7 / +63.7
+     - +696.8 / +51.9
+     - +448.2 / +38.1
    * - ``rst_n``
      - in
      - 1
-     - +389.5 / +191.8
-     - +193.3 / +160.5
+     - +531.6 / +110.9
+     - +344.0 / +82.9
    * - ``scan_in``
      - in
      - 4
-     - +357.4 / +104.4
-     - +209.4 / +66.9
+     - +317.4 / +89.7
+     - +170.8 / +61.0
    * - ``scan_out``
      - out
      - 4
-     - +263.3 / +184.7
-     - +103.0 / +148.8
+     - +268.1 / +206.4
+     - +88.5 / +180.1
 
-The scan ports in shift are not in the tables, since the shift sessions were not run for these notes. The script gives them when it runs both modes, as ``make flat-timing`` does by default.
+The scan ports in shift, with a 6.0 ns outside and 4.0 ns inside budget, setup at SS / hold at FF (ps, flat run):
+The table is generated by ``scripts/integration_tables.py --table scan-shift`` from the flat run's folder (``build/figures/flat``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - port
+     - dir
+     - bits
+     - flat slack
+     - outside share left
+   * - ``u_bank0``
+     - ``scan_in``
+     - in
+     - 4
+     - +5547.8 / +41.4
+     - +1783.4 / +10.3
+   * - ``u_bank0``
+     - ``scan_out``
+     - out
+     - 4
+     - +5275.2 / +284.9
+     - +1553.1 / +253.1
+   * - ``u_bank1``
+     - ``scan_in``
+     - in
+     - 4
+     - +5481.7 / +121.8
+     - +1712.4 / +91.2
+   * - ``u_bank1``
+     - ``scan_out``
+     - out
+     - 4
+     - +5403.0 / +228.9
+     - +1664.8 / +187.6
+   * - ``u_bank2``
+     - ``scan_in``
+     - in
+     - 4
+     - +5360.0 / +197.8
+     - +1622.9 / +163.6
+   * - ``u_bank2``
+     - ``scan_out``
+     - out
+     - 4
+     - +5517.9 / +153.4
+     - +1794.6 / +128.5
+   * - ``u_bank3``
+     - ``scan_in``
+     - in
+     - 4
+     - +5360.4 / +156.1
+     - +1595.1 / +122.6
+   * - ``u_bank3``
+     - ``scan_out``
+     - out
+     - 4
+     - +5463.0 / +188.5
+     - +1737.7 / +165.9
+   * - ``u_seq``
+     - ``scan_in``
+     - in
+     - 4
+     - +5517.4 / +89.7
+     - +1770.8 / +61.0
+   * - ``u_seq``
+     - ``scan_out``
+     - out
+     - 4
+     - +5468.1 / +206.4
+     - +1688.5 / +180.1
 
 What the tables show:
 
-- At SS the top took more than its 600 ps on five groups: ``fill_data`` into ``u_bank2`` (710.8 ps) and ``u_bank3`` (731.2 ps), which run from the fill pins at the west end of the south edge to the two east banks, ``scan_in`` into ``u_bank3`` (644.4 ps), and ``miss_valid`` (659.6 ps) and ``scan_out`` (620.9 ps) out of ``u_bank0``. These paths meet in the flat run only because the bank's side of each is shorter than its 400 ps.
-- At FF the top captures several outputs later than the partition's reference edge: ``ret_data`` of ``u_bank1`` by 62.6 ps, which is the flat hold miss of -15.1 ps, ``ret_data`` of ``u_bank2`` (28.2 ps), ``req_credit`` of ``u_bank1`` (16.4 ps), ``miss_data`` and ``miss_valid`` of ``u_bank2`` (4.4 and 5.3 ps), and the sequencer's ``grp_req`` (82.8 ps), ``grp_nlog`` (35.2 ps), ``grp_last`` (34.0 ps) and ``in_credit`` (1.1 ps). ``fill_data`` reaches ``u_bank0`` 1.4 ps before its reference edge. All but ``u_bank1``'s ``ret_data`` still meet, on the partitions' own hold margin.
-- Taken bit by bit from the same run (``ports.tsv``), the partitions' side keeps within its 40% on every input of every copy at SS (least 0.0 ps, ``fill_data[98]`` of ``u_bank3``) and on every port at FF (least +16.9 ps, ``in_valid`` of the sequencer, and +17.7 ps in the banks).
-- On outputs at SS, where the top's wire from the pin counts on the partition's side, two bits exceed the 40%: ``ret_data[22]`` of ``u_bank1`` by 17.5 ps and the sequencer's ``grp_req[305]`` by 122.6 ps. Their own sign-off runs gave these outputs 5 fF. Reading outputs at their driver would move the top's wire to the outside share and needs another run.
+- At SS the top took more than its 600 ps on five groups: ``fill_data`` into ``u_bank2`` (670.5 ps) and ``u_bank3`` (686.8 ps), which run from the fill pins at the west end of the south edge to the two east banks, ``scan_in`` into ``u_bank3`` (604.9 ps), and ``miss_valid`` (601.5 ps) and ``scan_out`` (646.9 ps) out of ``u_bank0``. These paths meet in the flat run only because the bank's side of each is shorter than its 400 ps. Every group of the sequencer leaves part of its outside share at SS.
+- At FF the top captures several outputs later than the partition's reference edge: ``ret_data`` of ``u_bank1`` by 31.3 ps, which is the flat hold miss of -1.9 ps across ``u_bank1`` to ``tps_top``, ``ret_data`` of ``u_bank2`` (34.1 ps), ``req_credit`` of ``u_bank1`` (5.8 ps), ``miss_data`` and ``miss_valid`` of ``u_bank2`` (5.4 and 3.9 ps), and the sequencer's ``grp_req`` (59.0 ps), ``grp_nlog`` (17.4 ps), ``grp_last`` (16.6 ps) and ``grp_req_valid`` (14.0 ps).
+- At FF some inputs reach their partition before its reference edge: ``fill_data`` (37.4 ps), ``fill_valid`` (20.9 ps), ``req_data`` (13.4 ps) and ``inv`` (9.6 ps) of ``u_bank0``, ``req_data`` of ``u_bank3`` (13.9 ps) and the sequencer's ``in_data`` (1.1 ps). ``u_bank0`` and ``u_bank3`` are the two copies with the latest mean register arrival (see Clocks).
+- All of these but ``u_bank1``'s ``ret_data`` still meet, on the partitions' own hold margin.
+- In shift every scan port leaves at least 1,553.1 ps of the top's 6.0 ns at SS and 10.3 ps at FF.
 
-So the bank's single set of constraints holds inside each of its four copies on every input and, at FF, on every port. Where a copy's flat slack is thin, the top has taken more than its share: long fill wires to the east banks for setup, and receive registers clocked late for hold.
+The bit-by-bit check of the partitions' side against its 400 ps (``ports.tsv``) was not repeated on this run.
+
+So every port group of every copy meets in the flat run but ``u_bank1``'s ``ret_data`` at FF. Where a copy's flat slack is thin, the top has taken more than its share: long fill wires to the east banks for setup, and for hold at FF receive registers clocked late and inputs arriving early at the copies whose clocks arrive latest.
 
 The whole table stands in ``budgets.tsv`` in the flat run's folder (``build/figures/flat/`` by default), with the worst bit of each group, the reference registers and the mean arrivals, and each mode and corner has its own table in its folder.
 
@@ -647,9 +737,10 @@ Flat timing
 
 ``make flat-timing`` times the whole design flat: the final netlists of the top, the bank and the sequencer, each bank copy's and the sequencer's SPEF read into its instance, the top's SDC, propagated clocks and 5% derates (10% on the SRAMs). One ``sta`` session runs for each mode and corner.
 The tables give WNS / TNS / failing endpoints (ps) for all endpoints, for the endpoints in each instance, and for the paths that cross each boundary.
-They come from ``make flat-timing`` on the final data of commit ``af1c6f0`` (four sessions on 8 threads, ``runs/flat_timing.rst``). The flat run for these notes gave the same func figures.
+They come from ``make flat-timing`` on the final data of the three signed-off levels of this landing, the bank and the sequencer at SIGNOFF PASS and the top, signed off without its slew ECO, at SIGNOFF OPEN. Its four sessions (func and shift at SS and FF) ran on 5 threads.
 
 Setup:
+The table is generated by ``scripts/integration_tables.py --table setup`` from the flat run's folder (``build/figures/flat``).
 
 .. list-table::
    :header-rows: 1
@@ -660,92 +751,93 @@ Setup:
      - shift, SS
      - shift, FF
    * - all endpoints
-     - +5.4 / 0.0 / 0
-     - +148.6 / 0.0 / 0
-     - +593.3 / 0.0 / 0
-     - +806.7 / 0.0 / 0
+     - +5.8 / 0.0 / 0
+     - +151.0 / 0.0 / 0
+     - +589.8 / 0.0 / 0
+     - +810.4 / 0.0 / 0
    * - endpoints in the top's own logic
-     - +5.4 / 0.0 / 0
-     - +148.6 / 0.0 / 0
-     - +593.3 / 0.0 / 0
-     - +806.7 / 0.0 / 0
+     - +6.7 / 0.0 / 0
+     - +151.0 / 0.0 / 0
+     - +589.8 / 0.0 / 0
+     - +810.4 / 0.0 / 0
    * - endpoints in ``u_bank0``
-     - +14.2 / 0.0 / 0
-     - +426.2 / 0.0 / 0
-     - +5542.2 / 0.0 / 0
-     - +5733.2 / 0.0 / 0
+     - +13.2 / 0.0 / 0
+     - +428.0 / 0.0 / 0
+     - +5547.8 / 0.0 / 0
+     - +5724.3 / 0.0 / 0
    * - endpoints in ``u_bank1``
-     - +14.2 / 0.0 / 0
-     - +416.3 / 0.0 / 0
-     - +5425.2 / 0.0 / 0
-     - +5616.3 / 0.0 / 0
+     - +13.2 / 0.0 / 0
+     - +428.0 / 0.0 / 0
+     - +5481.7 / 0.0 / 0
+     - +5666.4 / 0.0 / 0
    * - endpoints in ``u_bank2``
-     - +14.2 / 0.0 / 0
-     - +399.0 / 0.0 / 0
-     - +5359.7 / 0.0 / 0
-     - +5599.0 / 0.0 / 0
+     - +13.2 / 0.0 / 0
+     - +389.6 / 0.0 / 0
+     - +5360.0 / 0.0 / 0
+     - +5589.6 / 0.0 / 0
    * - endpoints in ``u_bank3``
-     - +14.2 / 0.0 / 0
-     - +354.3 / 0.0 / 0
-     - +5293.4 / 0.0 / 0
-     - +5554.3 / 0.0 / 0
+     - +13.2 / 0.0 / 0
+     - +397.3 / 0.0 / 0
+     - +5360.4 / 0.0 / 0
+     - +5597.3 / 0.0 / 0
    * - endpoints in ``u_seq``
-     - +7.1 / 0.0 / 0
-     - +394.3 / 0.0 / 0
-     - +5557.4 / 0.0 / 0
-     - +5710.4 / 0.0 / 0
+     - +5.8 / 0.0 / 0
+     - +398.8 / 0.0 / 0
+     - +5517.4 / 0.0 / 0
+     - +5671.8 / 0.0 / 0
    * - ``tps_top`` to ``u_bank0``
-     - +340.9 / 0.0 / 0
-     - +533.2 / 0.0 / 0
-     - +5542.2 / 0.0 / 0
-     - +5733.2 / 0.0 / 0
+     - +262.7 / 0.0 / 0
+     - +524.3 / 0.0 / 0
+     - +5547.8 / 0.0 / 0
+     - +5724.3 / 0.0 / 0
    * - ``tps_top`` to ``u_bank1``
-     - +225.2 / 0.0 / 0
-     - +416.3 / 0.0 / 0
-     - +5425.2 / 0.0 / 0
-     - +5616.3 / 0.0 / 0
+     - +281.7 / 0.0 / 0
+     - +466.4 / 0.0 / 0
+     - +5481.7 / 0.0 / 0
+     - +5666.4 / 0.0 / 0
    * - ``tps_top`` to ``u_bank2``
-     - +36.6 / 0.0 / 0
-     - +399.0 / 0.0 / 0
-     - +5359.7 / 0.0 / 0
-     - +5599.0 / 0.0 / 0
+     - +107.6 / 0.0 / 0
+     - +389.6 / 0.0 / 0
+     - +5360.0 / 0.0 / 0
+     - +5589.6 / 0.0 / 0
    * - ``tps_top`` to ``u_bank3``
-     - +21.0 / 0.0 / 0
-     - +354.3 / 0.0 / 0
-     - +5293.4 / 0.0 / 0
-     - +5554.3 / 0.0 / 0
+     - +93.1 / 0.0 / 0
+     - +397.3 / 0.0 / 0
+     - +5360.4 / 0.0 / 0
+     - +5597.3 / 0.0 / 0
    * - ``tps_top`` to ``u_seq``
-     - +357.4 / 0.0 / 0
-     - +510.4 / 0.0 / 0
-     - +5557.4 / 0.0 / 0
-     - +5710.4 / 0.0 / 0
+     - +317.4 / 0.0 / 0
+     - +471.8 / 0.0 / 0
+     - +5517.4 / 0.0 / 0
+     - +5671.8 / 0.0 / 0
    * - ``u_bank0`` to ``tps_top``
-     - +113.9 / 0.0 / 0
-     - +386.5 / 0.0 / 0
-     - +5313.9 / 0.0 / 0
-     - +5586.5 / 0.0 / 0
+     - +75.2 / 0.0 / 0
+     - +352.8 / 0.0 / 0
+     - +5275.2 / 0.0 / 0
+     - +5552.8 / 0.0 / 0
    * - ``u_bank1`` to ``tps_top``
-     - +214.6 / 0.0 / 0
-     - +448.6 / 0.0 / 0
-     - +5414.6 / 0.0 / 0
-     - +5648.6 / 0.0 / 0
+     - +203.0 / 0.0 / 0
+     - +431.6 / 0.0 / 0
+     - +5403.0 / 0.0 / 0
+     - +5631.6 / 0.0 / 0
    * - ``u_bank2`` to ``tps_top``
-     - +322.6 / 0.0 / 0
-     - +526.4 / 0.0 / 0
-     - +5522.6 / 0.0 / 0
-     - +5726.4 / 0.0 / 0
+     - +317.9 / 0.0 / 0
+     - +523.7 / 0.0 / 0
+     - +5517.9 / 0.0 / 0
+     - +5723.7 / 0.0 / 0
    * - ``u_bank3`` to ``tps_top``
-     - +285.9 / 0.0 / 0
-     - +493.9 / 0.0 / 0
-     - +5485.9 / 0.0 / 0
-     - +5693.9 / 0.0 / 0
+     - +263.0 / 0.0 / 0
+     - +478.5 / 0.0 / 0
+     - +5463.0 / 0.0 / 0
+     - +5678.5 / 0.0 / 0
    * - ``u_seq`` to ``tps_top``
-     - +182.9 / 0.0 / 0
-     - +491.7 / 0.0 / 0
-     - +5463.3 / 0.0 / 0
-     - +5691.7 / 0.0 / 0
+     - +244.5 / 0.0 / 0
+     - +487.7 / 0.0 / 0
+     - +5468.1 / 0.0 / 0
+     - +5687.7 / 0.0 / 0
 
 Hold:
+The table is generated by ``scripts/integration_tables.py --table hold`` from the flat run's folder (``build/figures/flat``).
 
 .. list-table::
    :header-rows: 1
@@ -756,95 +848,97 @@ Hold:
      - shift, SS
      - shift, FF
    * - all endpoints
-     - +0.8 / 0.0 / 0
-     - -15.1 / -218.8 / 37
-     - +0.8 / 0.0 / 0
-     - -15.1 / -218.8 / 37
+     - +0.2 / 0.0 / 0
+     - -2.8 / -30.0 / 34
+     - +0.2 / 0.0 / 0
+     - -2.8 / -30.0 / 34
    * - endpoints in the top's own logic
-     - +0.8 / 0.0 / 0
-     - -15.1 / -218.8 / 37
-     - +0.8 / 0.0 / 0
-     - -15.1 / -218.8 / 37
+     - +0.2 / 0.0 / 0
+     - -2.8 / -30.0 / 34
+     - +0.2 / 0.0 / 0
+     - -2.8 / -30.0 / 34
    * - endpoints in ``u_bank0``
-     - +34.5 / 0.0 / 0
-     - +11.1 / 0.0 / 0
-     - +34.5 / 0.0 / 0
-     - +11.1 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
    * - endpoints in ``u_bank1``
-     - +34.6 / 0.0 / 0
-     - +11.2 / 0.0 / 0
-     - +34.6 / 0.0 / 0
-     - +11.2 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
    * - endpoints in ``u_bank2``
-     - +34.6 / 0.0 / 0
-     - +11.2 / 0.0 / 0
-     - +34.6 / 0.0 / 0
-     - +11.2 / 0.0 / 0
+     - +23.2 / 0.0 / 0
+     - +3.5 / 0.0 / 0
+     - +23.2 / 0.0 / 0
+     - +3.5 / 0.0 / 0
    * - endpoints in ``u_bank3``
-     - +34.5 / 0.0 / 0
-     - +11.2 / 0.0 / 0
-     - +34.5 / 0.0 / 0
-     - +11.2 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
+     - +23.3 / 0.0 / 0
+     - +3.5 / 0.0 / 0
    * - endpoints in ``u_seq``
-     - +38.8 / 0.0 / 0
-     - +12.7 / 0.0 / 0
-     - +38.8 / 0.0 / 0
-     - +12.7 / 0.0 / 0
+     - +27.4 / 0.0 / 0
+     - +6.8 / 0.0 / 0
+     - +27.4 / 0.0 / 0
+     - +6.8 / 0.0 / 0
    * - ``tps_top`` to ``u_bank0``
-     - +164.1 / 0.0 / 0
-     - +57.5 / 0.0 / 0
-     - +164.1 / 0.0 / 0
-     - +57.5 / 0.0 / 0
+     - +74.4 / 0.0 / 0
+     - +6.5 / 0.0 / 0
+     - +74.4 / 0.0 / 0
+     - +6.5 / 0.0 / 0
    * - ``tps_top`` to ``u_bank1``
-     - +183.9 / 0.0 / 0
-     - +61.4 / 0.0 / 0
-     - +183.9 / 0.0 / 0
-     - +61.4 / 0.0 / 0
+     - +133.2 / 0.0 / 0
+     - +41.2 / 0.0 / 0
+     - +133.2 / 0.0 / 0
+     - +41.2 / 0.0 / 0
    * - ``tps_top`` to ``u_bank2``
-     - +197.4 / 0.0 / 0
-     - +56.7 / 0.0 / 0
-     - +197.4 / 0.0 / 0
-     - +56.7 / 0.0 / 0
+     - +151.4 / 0.0 / 0
+     - +54.5 / 0.0 / 0
+     - +151.4 / 0.0 / 0
+     - +54.5 / 0.0 / 0
    * - ``tps_top`` to ``u_bank3``
-     - +195.7 / 0.0 / 0
-     - +44.1 / 0.0 / 0
-     - +195.7 / 0.0 / 0
-     - +44.1 / 0.0 / 0
+     - +115.5 / 0.0 / 0
+     - +13.3 / 0.0 / 0
+     - +115.5 / 0.0 / 0
+     - +13.3 / 0.0 / 0
    * - ``tps_top`` to ``u_seq``
-     - +128.9 / 0.0 / 0
-     - +57.9 / 0.0 / 0
-     - +128.9 / 0.0 / 0
-     - +57.9 / 0.0 / 0
+     - +73.6 / 0.0 / 0
+     - +20.9 / 0.0 / 0
+     - +73.6 / 0.0 / 0
+     - +20.9 / 0.0 / 0
    * - ``u_bank0`` to ``tps_top``
-     - +167.4 / 0.0 / 0
-     - +108.9 / 0.0 / 0
-     - +167.4 / 0.0 / 0
-     - +108.9 / 0.0 / 0
+     - +142.4 / 0.0 / 0
+     - +89.3 / 0.0 / 0
+     - +142.4 / 0.0 / 0
+     - +89.3 / 0.0 / 0
    * - ``u_bank1`` to ``tps_top``
-     - +0.8 / 0.0 / 0
-     - -15.1 / -213.8 / 36
-     - +0.8 / 0.0 / 0
-     - -15.1 / -213.8 / 36
+     - +0.2 / 0.0 / 0
+     - -1.9 / -6.4 / 5
+     - +0.2 / 0.0 / 0
+     - -1.9 / -6.4 / 5
    * - ``u_bank2`` to ``tps_top``
-     - +33.3 / 0.0 / 0
-     - +14.7 / 0.0 / 0
-     - +33.3 / 0.0 / 0
-     - +14.7 / 0.0 / 0
+     - +17.5 / 0.0 / 0
+     - +1.6 / 0.0 / 0
+     - +17.5 / 0.0 / 0
+     - +1.6 / 0.0 / 0
    * - ``u_bank3`` to ``tps_top``
-     - +58.8 / 0.0 / 0
-     - +38.8 / 0.0 / 0
-     - +58.8 / 0.0 / 0
-     - +38.8 / 0.0 / 0
+     - +56.5 / 0.0 / 0
+     - +34.2 / 0.0 / 0
+     - +56.5 / 0.0 / 0
+     - +34.2 / 0.0 / 0
    * - ``u_seq`` to ``tps_top``
-     - +60.2 / 0.0 / 0
-     - +4.5 / 0.0 / 0
-     - +60.2 / 0.0 / 0
-     - +4.5 / 0.0 / 0
+     - +36.7 / 0.0 / 0
+     - +4.4 / 0.0 / 0
+     - +36.7 / 0.0 / 0
+     - +4.4 / 0.0 / 0
 
-- Every hold miss is bank 1's return data into the accumulator's receive buffer, in func and in shift. The top's receiving registers are clocked about 80 ps after bank 1's output registers (``runs/flat_timing.rst``). Sign-off, which times the partitions by their views, reads the same paths at -5.5 ps.
-- The 1,145 drivers without parasitics are the clock-tree load cells, which drive no wire, and the unread input ``ahb_htrans[0]``. The script counts them as misses.
-- Hold at the endpoints in the partitions reads +11.1 ps in the banks and +12.7 ps in the sequencer at FF, against +10.8 and +7.4 ps in their own sign-off runs.
-- The crossing rows hold 36 of the 37 failing hold endpoints (-213.8 of -218.8 ps), although every miss lies on bank 1's return data. The search takes one path per endpoint, and we have not traced which endpoint it left out.
+- Setup is met at every endpoint in both modes and at both corners. The least is +5.8 ps in ``u_seq`` at SS in func, the figure of its own sign-off run.
+- Hold misses at FF by -2.8 ps on 34 endpoints of the top's own logic, in func and in shift (TNS -30.0 ps). The worst is the scan path from ``bank_fill_data[173]_reg`` to ``g_request[0].u_request.req_data[84]_reg/SI``, which the top's sign-off run also reads at -2.8 ps. The launching register is clocked at 271.6 ps and the capturing one at 346.0 ps.
+- Across ``u_bank1`` to ``tps_top`` hold misses by -1.9 ps on 5 endpoints (TNS -6.4 ps). These are bank 1's return data into the accumulator's receive buffer, launched at 295.4 ps and captured at 350.0 ps. The search takes one path per endpoint, so the other 29 failing endpoints have their worst path inside the top.
+- ``paths_hold.txt`` lists the ten worst ``clk`` paths at FF: the scan path above, six result outputs (``res_data``, down to -2.3 ps) and three of bank 1's return bits. The other failing endpoints were not traced.
+- Every driver with a load has parasitics. The 1,150 drivers without a load, and so without a wire, are listed by class in each session's ``unannotated.txt`` and are not counted as misses.
+- Hold at the endpoints in the partitions reads +3.5 ps in the banks and +6.8 ps in the sequencer at FF, the same as in their own sign-off runs.
 
 Pins
 ----
@@ -854,7 +948,7 @@ AHB-Lite, ``hclk`` and ``ahb_hresetn`` are on the west edge (88 pins). The scan 
 The pin order files in ``flow/pins/`` are generated from :doc:`interface` by ``scripts/pin_order.py``.
 
 Inside, every partition has its pins on its own south edge, on M3 and M5. The bank's 548 pins are identical in all four copies, with the fill and return pins under the data macro that holds their rows.
-The sequencer's pins stand 70 nm apart, which is where the top's router left its markers (see the open items).
+The sequencer's pins stand 70 nm apart. The top's M6 and M7 power straps keep 1.5 um clear of every partition pin row, so that its router reaches them without markers.
 
 Supply
 ------
@@ -888,20 +982,20 @@ The static drop limit of 3% of 0.7 V per rail (21 mV) is shared as 1.5% from the
      - 1.5%
      - sequencer sign-off (PASS)
    * - top, bumps to partition pins, flat
-     - 184.5 mW in all, 12.8 mW in the top's own cells
-     - 0.90% (own cells 0.49%)
-     - 0.94% (own cells 0.38%)
+     - 184.2 mW in all
+     - 0.894% (own cells up to 0.816%)
+     - 0.950% (own cells up to 0.862%)
      - 1.5%
-     - ``make ir-levels`` on the placed top
+     - ``make ir-levels`` on the signed-off levels
    * - all levels, flat
      -
-     - 1.72%
-     - 1.78%
+     - 1.715%
+     - 1.789%
      - 3%
-     - ``make ir-levels`` on the placed top
+     - ``make ir-levels`` on the signed-off levels
 
 Power is from each level's sign-off run on the bench's workload test at TT, with ``clk`` at 1.0 ns and ``hclk`` at 2.0 ns.
-The sign-off's own top analysis draws each partition's whole current at one node, which gives 13.86% and 17.19% whatever the grid, so the top and the sum are measured flat on the assembled layout, with every partition cell drawing its own current (``runs/ir_levels.rst``). The flat figures above are for the top placed with its final grid, on the sequencer's signed-off layout and the bank's layout before its last slew ECO, which has the same grid. On the routed top before its slew ECO the figures are the same (1.72% and 1.78% in all, 0.90% and 0.94% at the pins, ``runs/ir_levels.rst``).
+The sign-off's own top analysis draws each partition's whole current at one node, which reads 2.01% on VDD and 1.64% on VSS on this grid (13.86% and 17.19% on the first-pass grid), so the top and the sum are measured flat on the assembled layout, with every partition cell drawing its own current (``runs/ir_levels.rst``). The flat figures above are for the top signed off without its slew ECO, with the bank and the sequencer as signed off.
 The worst place on both rails is each bank's FIFO macro (10 mA on 6.1 um).
 
 SRAMs
@@ -912,7 +1006,7 @@ The kit gives these macros a typical Liberty view only, which is read at every c
 Every figure through a macro is therefore an estimate:
 
 - timing into and out of the macros at SS and FF. In the bank's sign-off run the worst setup at a macro input is +42.3 ps at SS (``u_fifo.u_fifo_ram.u_ram/ren_in``) and the worst hold +11.6 ps at FF (``u_even_ram.u_ram/wd_in[125]``),
-- the SRAM clock arrival, 18.5 ps after the bank's registers at SS in the flat run,
+- the SRAM clock arrival, 18.7 ps after the bank's registers at SS in the flat run,
 - the SRAM power. Of the bank's 29.3 mW in its macros, 16.8 mW comes from the typical Liberty and 12.5 mW is the specification's assumed 4 mW for each 256x128 macro and 1.5 mW for each smaller one,
 - the bank's IR drop and the top's, which rest on that power.
 
@@ -927,39 +1021,30 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
    * - item
      - figure
      - cause and next step
-   * - top routing, DRC and LVS (``tps_top:routing``, ``drc``, ``lvs``)
-     - 5 router markers, 3 of them shorts (LVS: VDD to ``seq_in_data[28]``, VSS to ``net5781``, ``net6929`` to ``seq_in_data[10]``)
-     - the sequencer's south pin row under two M7 strap pairs of the top (x 218.9 to 220.1 um and 241.0 to 241.7 um). A top grid that keeps its M7 straps off the partitions' pin rows needs a new top route (``runs/top_route.rst``)
+   * - top slew ECO
+     - not landed
+     - its incremental route ended twice on DRT-1231 at a pin it had not touched. It now routes the whole top again after its changes (``slew_eco_full_route``), and that run had not finished its sign-off (``runs/closure_layouts.rst``)
    * - top hold (``tps_top:slack``)
-     - -5.5 ps at FF on 10 of 18,082 endpoints, ``u_bank1/ret_data[129]`` into the accumulator's receive buffer
-     - the top's hold repair ran on estimated wiring, and was not run again on the routed wiring or on the bank's views after its slew ECO
+     - -2.8 ps at FF on 5 of 18,082 endpoints, ``bank_fill_data[173]_reg`` into the scan input of ``g_request[0].u_request.req_data[84]_reg``
+     - repaired by the slew ECO's 8 ps hold repair on extracted wiring
    * - top data slew (``tps_top:electrical``)
-     - 64 pins over 320 ps at SS, worst ``bank_fill_data[161]_reg/SI`` at 409 ps
-     - the slew ECO (``flow/slew_eco.tcl``) is not enabled at the top yet
-   * - top clock-pin slew (``tps_top:clocks``)
-     - 103.3 ps at TT on 6 of 8,590 pins against 60 ps
-     - leaf ``clknet_leaf_20_clk_regs`` (BUFx8) spans 114 um, with ``miss_credit[2]_reg`` 80 um east of its other 8 sinks
+     - 67 pins over 320 ps at SS, worst ``place4890/A`` at 377.6 ps, and ``_33952_/Y`` at 24.5 fF against 23.04 fF
+     - buffered by the slew ECO
+   * - top clock-pin slew and port-register skew (``tps_top:clocks``)
+     - 66.6 ps at TT on 3 of 8,590 pins against 60 ps. Port registers 64.9 ps from their mean at SS against 50 ps, 162 of 1,186 (``bank_fill_data[207]_reg`` early)
+     - the slew ECO splits the leaf. The port skew is new in this layout and not touched by the ECO, and its cause in the tree is not yet traced
    * - top IR drop (``tps_top:ir``)
-     - 13.96% on VDD and 17.24% on VSS against 1.5%, own cells 1.56% and 2.77%
-     - each partition's current drawn at one node, and the south strip's VSS
-   * - bank IR drop (``tps_bank:ir``)
-     - 1.67% on VDD and 1.79% on VSS against 1.5%
-     - the bank is fed only at its M5 pins, and the straps over the macros carry the SRAM power to them
-   * - levels (``tps_top:levels``)
-     - the bank's run says OPEN
-     - the bank's IR drop
+     - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current
+     - a ``tool:`` row. The flat figure stands in: 0.894% and 0.950% at the partition pins, 1.715% and 1.789% in all
    * - flat timing (``flat_timing``)
-     - hold at FF -15.1 ps on 37 endpoints in func and in shift (TNS -218.8 ps), and 1,145 drivers without parasitics
-     - bank 1's return data into the accumulator's receive buffer (bank registers clocked about 80 ps before the receiving registers). The unannotated drivers are the clock-tree load cells and the unread ``ahb_htrans[0]``
-   * - IR drop of the levels (``ir_drop_levels``)
-     - 15.62% on VDD and 19.03% on VSS against 3%
-     - the top's figure at the partition nodes plus the bank's own
-   * - placed cells (``placed_cells``)
-     - 260,416 (bank 45,778 x 4, sequencer 32,890, top 44,414) against about 120,000
-     - about 2.2 times the plan
+     - hold at FF -2.8 ps on 34 endpoints in func and in shift (TNS -30.0 ps), -1.9 ps on 5 of them across ``u_bank1`` to ``tps_top``
+     - the scan path into ``g_request[0].u_request.req_data[84]_reg`` is captured 74 ps after its launch and bank 1's return data into the accumulator's receive buffer 55 ps after, and the result outputs ``res_data`` miss by up to 2.3 ps. These are among the top's hold items that its slew ECO repairs (``runs/closure_layouts.rst``)
+   * - hold buffers at the top
+     - 1,442 added at global route
+     - the tree is timed with clock wires at M5's resistance and routes 97% of them on M2 to M4 (``runs/hold_buffers.rst``)
    * - sequencer mutant 25
      - survives the sign-off draw
      - proved by ``make front-equiv`` to change no output, but the sign-off command still counts it
-   * - top views
-     - the top's clock tree and routing used the bank's views from before its slew ECO
-     - the bank's abstract is unchanged, and the top's sign-off reads the bank's new layout. The top's stages after detailed routing ran from a script with the commands of ``flow/physical.mk``, not from ``make``
+   * - process
+     - the layouts were built from scripts with the commands of ``flow/physical.mk``
+     - one ``make signoff`` from a clean checkout has not run, and ``make views`` did not run on this set of layouts
