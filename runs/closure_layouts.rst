@@ -188,6 +188,38 @@ The register's placement and neighbours are the same before and after the ECO's 
 The router's pin access had passed at the start of the run, so the pin lost its access point only once a worker ripped up that untouched net. The iterations of this incremental route each took as long as those of the whole route (27 to 28 minutes).
 The top's slew ECO now clears every signal net's wiring after the ECO and routes the whole design again on its global routes (``slew_eco_full_route`` in ``flow/settings/tps_top.tcl``, ``flow/slew_eco.tcl``), as the detailed-route stage does, and fails when router markers remain.
 
+The slew ECO with the whole route (``build/topC``, 10 threads, from 22:18) routed the top again to 0 markers in 2 h 54 min (20,545, 3,192, 2,283, 215, 27, 10, 8, 8, 0). On the flow's extraction after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - after the slew ECO and its whole route
+     - after the setup ECO (31 cells to SLVT)
+   * - setup at SS (func)
+     - -26.0 ps
+     - -4.7 ps
+     - +6.3 ps
+   * - hold at FF (func, ``clk`` / ``hclk``)
+     - -2.8 / +3.0 ps
+     - +5.3 / +5.8 ps
+     - +5.3 / +3.9 ps
+   * - hold at FF (shift, ``clk`` / ``hclk``)
+     - -9.4 / -4.8 ps
+     -
+     - +0.8 / -4.4 ps
+   * - data pins over 320 ps at SS
+     - 67 (sign-off)
+     - 7, worst ``wire7626/A`` at 401.5 ps
+     - 7
+   * - clock leaves over the 55 ps target at TT
+     - 2 (66.6 and 56.7 ps)
+     - 1, ``clkbuf_leaf_17_clk_regs`` at 78.1 ps after its move to BUFx12
+     -
+
+Hold in func is met, but the seven pins over the slew limit are inputs of buffers that the ECO's ``repair_design`` inserted on long wires (``wire*``), and the upsized leaf reads worse than before its move. The ECO judged both on its estimate of the changed nets' wiring before the route. Why the routed nets read slower was not traced. Its final database was being written at landing; its GDS and sign-off have not run.
+
 Sign-off of the new top without its slew ECO
 --------------------------------------------
 
