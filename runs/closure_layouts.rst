@@ -218,7 +218,23 @@ The slew ECO with the whole route (``build/topC``, 10 threads, from 22:18) route
      - 1, ``clkbuf_leaf_17_clk_regs`` at 78.1 ps after its move to BUFx12
      -
 
-Hold in func is met, but the seven pins over the slew limit are inputs of buffers that the ECO's ``repair_design`` inserted on long wires (``wire*``), and the upsized leaf reads worse than before its move. The ECO judged both on its estimate of the changed nets' wiring before the route. Why the routed nets read slower was not traced. Its final database was being written at landing; its GDS and sign-off have not run.
+Hold in func is met, but the seven pins over the slew limit are inputs of buffers that the ECO's ``repair_design`` inserted on long wires (``wire*``), and the upsized leaf reads worse than before its move. The ECO judged both on its estimate of the changed nets' wiring before the route. Why the routed nets read slower was not traced.
+
+Its final database and GDS were written, and a partial sign-off ran on them (``signoff run signoff/tps_top.toml --only slack,clocks,electrical --out build/signoff_topC_partial -j 14``, 9 minutes, no verdict of record):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 161 s
+           fail slew/func/SS: 7 pins over; worst wire7626/A 0.4015 ns (at most 0.32), wire7648/A 0.3962 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 161 s
+           fail pending/*: nothing fails under the pending row tps_top:slack: remove the row
+   OPEN  clocks       13 of 16 items passed, 566 s
+           fail port_skew/func/SS/clk: 0.065356 ns (at most 0.05), bank_fill_data[207]_reg/CLK at 0.4092, mean 0.4745; 165 of 1186 port registers over
+           fail slew/func/TT: 78.132 ps (at most 60), seq_in_data_n[275]_reg/CLK; 1 of 8590 pins over
+   figures: period_ns=1 setup_slack_ns=0.00634 hold_slack_ns=0.003904
+
+Every timing item passes with the slew ECO (setup +6.3 ps at SS, hold +3.9 ps at FF), so the ``tps_top:slack`` row goes once this layout is signed off in full. The capacitance miss is gone. Open on this layout: 7 data pins over 320 ps at SS at the ECO's own buffers, the clock leaf ``clkbuf_leaf_17_clk_regs`` at 78.1 ps at TT after its upsizing, and the port-register skew (65.4 ps). DRC, LVS, routing and the rest of the sign-off were not run on it.
+
 
 Sign-off of the new top without its slew ECO
 --------------------------------------------

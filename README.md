@@ -12,7 +12,7 @@ The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, 
 
 - `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`). `signoff run --release` on the same layout: SIGNOFF PASS, 28 passed.
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions and M6 and M7 kept off the partitions' pin rows, to 0 router markers. Its slew ECO's incremental route ended twice on a router error (DRT-1231, no access point at a pin the ECO had not touched), so the top was finished and signed off **without its slew ECO**: SIGNOFF OPEN, 25 passed. Routing, DRC, LVS and levels pass at the top for the first time, and setup is met (+6.7 ps at SS). Open: hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). The slew ECO now routes the whole top again after its changes; that run was still routing at this landing (`build/topC`).
+- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions and M6 and M7 kept off the partitions' pin rows, to 0 router markers. Its slew ECO's incremental route ended twice on a router error (DRT-1231, no access point at a pin the ECO had not touched), so the top was finished and signed off **without its slew ECO**: SIGNOFF OPEN, 25 passed. Routing, DRC, LVS and levels pass at the top for the first time, and setup is met (+6.7 ps at SS). Open: hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). The slew ECO now routes the whole top again after its changes. That run reached 0 markers just before this landing, and a partial sign-off of it (`--only slack,clocks,electrical`, no verdict of record) passes every timing item (setup +6.3 ps, hold +3.9 ps at FF) but still shows 7 data pins over 320 ps at the ECO's own buffers, one clock pin at 78.1 ps at TT and the port-register skew (`runs/closure_layouts.rst`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
 Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
@@ -88,7 +88,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top slew ECO: its incremental route ended twice, in its third iteration, on DRT-1231 at the `SE` pin of a register that the ECO had not moved, on a net it had not changed (`runs/closure_layouts.rst`). The ECO now clears every signal net's wiring and routes the whole top again (`slew_eco_full_route`). That run (10 threads) was in its detailed route at this landing, so the hold, data-slew and clock-slew items that it repairs stay open, with the figures of the top signed off without it.
+- Top slew ECO: its incremental route ended twice, in its third iteration, on DRT-1231 at the `SE` pin of a register that the ECO had not moved, on a net it had not changed (`runs/closure_layouts.rst`). The ECO now clears every signal net's wiring and routes the whole top again (`slew_eco_full_route`), which reached 0 markers in 2 h 54 min on 10 threads. On a partial sign-off of that layout hold and setup pass, while 7 data pins at the ECO's own wire buffers (401.5 ps at SS) and the leaf it upsized (78.1 ps at TT) stay over their limits. Its full sign-off has not run, so `signoff/pending` keeps the figures of the top signed off without the ECO.
 - Top port-register skew: 64.9 ps at SS against 50 ps on 162 of 1,186 port registers (`bank_fill_data[207]_reg` at 410 ps against a mean of 475 ps); met at TT and FF. New in this layout; the cause in the tree is not yet traced.
 - Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). On the new grid the one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the signed-off top is 1.715% and 1.789%, 0.894% and 0.950% at the partition pins. The flat figure with the slew ECO's 437 cells is not measured.
 - Hold buffers at the top: global route adds 1,442, since the tree is built and timed with clock wires at M5's resistance while 97% of its wire routes on M2 to M4, so gated sub-trees in the south strip arrive up to 53 ps later than estimated (`runs/hold_buffers.rst`). Setting the clock nets' layers to M4 to M7 did not steer them; timing the tree at the routed layers' resistance, or routing the clock nets on M4 and above first, is not yet tried and needs the top built again from its tree.
