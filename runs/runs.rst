@@ -396,3 +396,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 1.715% VDD, 1.789% VSS flat; 0.894% and 0.950% at the pins
      -
      - ``ir_levels.rst``
+   * - top slew ECO with a whole route, setup ECO, final, partial sign-off
+     - top
+     - GDS; sign-off of slack, clocks and electrical only
+     - +6.3 (sign-off)
+     - 0
+     - +3.9 ps at FF
+     - 0
+     - 0 router markers after 9 iterations; 7 data pins over 320 ps, 1 clock pin at 78.1 ps
+     -
+     - ``closure_layouts.rst``
