@@ -81,3 +81,11 @@ set droute_end_iter 16
 set slew_eco 1
 set eco_hold_margin 8
 set slew_eco_full_route 1           ;# the incremental route fails on DRT-1231 here (slew_eco.tcl)
+
+# TOUCH-UP ECO
+# On the slew ECO's extracted route: 7 data pins still over the slew limit at
+# the slew ECO's own buffers, one clock leaf at 78.1 ps at TT, and port
+# registers up to 65 ps earlier than the mean register arrival at SS against
+# 50 ps (flow/touch_eco.tcl).
+set touch_eco 1
+set touch_eco_full_route 1          ;# its incremental route failed on DRT-1231 as well (touch_eco.tcl)

@@ -1,0 +1,536 @@
+set level $::env(LEVEL)
+set out_dir $::env(OUT_DIR)
+set block_lefs [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}]
+set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}]
+source flow/platform.tcl
+source flow/settings/$level.tcl
+
+# TOUCH-UP ECO ON THE ROUTED DATABASE
+# A second, small round after the slew ECO, timed on the parasitics extracted
+# from the slew ECO's own route (5_3_slew.spef), where that ECO worked on
+# estimates for the nets it made:
+# - data slew: repair_design on the extracted nets. The slew ECO's buffers
+#   were sized on estimated wires, and at the top some BUFx2 drove 124 um of
+#   routed wire to the next repeater (401.5 ps at SS against 320).
+# - clock leaves over the clock slew target at TT are upsized or split, as in
+#   the slew ECO.
+# - port-register skew: signoff holds the registers on port paths within 5%
+#   of the period (50 ps) of the mean register arrival, at every corner.
+#   Leaves whose port registers arrive earlier than the mean by more than the
+#   target (80% of the limit unless the level sets touch_port_skew_target) get a delay buffer ahead of their driver, and a late port register
+#   has the first clock gate or buffer above it that is not SLVT moved to the
+#   SLVT flavour of the same cell (same footprint, no new wiring).
+# - hold is repaired to the level's margin, since the delayed leaves capture
+#   later.
+# Only new and resized cells move. The nets whose pins changed are routed
+# again on their incremental global route, or, where the level asks for it
+# (touch_eco_full_route), every signal net is.
+# TOUCH_DRY=1 stops before legalization and reports the estimated result.
+read_db $out_dir/5_3_slew.odb
+if {![info exists touch_eco] || !$touch_eco} {
+  puts "Touch-up ECO: not enabled for $level"
+  write_db $out_dir/5_4_touch.odb
+  exit
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+define_process_corner -ext_model_index 0 X
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_3_slew.spef
+}
+
+set block [ord::get_db_block]
+set period [expr {[sta::time_sta_ui [[lindex [sta::all_clocks] 0] period]]}]
+set skew_limit [expr {0.05 * $period}]
+set skew_target [expr {[info exists touch_port_skew_target] ? $touch_port_skew_target : 0.8 * $skew_limit}]
+set clock_slew_target [expr {[info exists eco_clock_slew_target] ? $eco_clock_slew_target : 55.0}]
+
+proc report_state {label} {
+  foreach mode {func shift} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(SDC)
+    foreach corner $::corners {
+      puts "$label: mode $mode corner $corner"
+      report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+      report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(SDC)
+}
+
+# Worst slew at one pin at one corner, in ps.
+proc slew_at {pin scene} {
+  array set keys [list -scenes $scene]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc pin_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+}
+
+# Worst clock-pin slew under each clock driver, keyed by the driving instance.
+proc clock_leaf_slews {scene} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [slew_at $pin $scene]
+    set inst [pin_driver $pin]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $leaves $name] || [dict get $leaves $name] < $slew} {
+      dict set leaves $name $slew
+    }
+  }
+  return $leaves
+}
+
+# PORT REGISTERS
+# Registers that a data input port reaches or that reach an output port, by
+# their clock pins, as in signoff's port-skew item. Clock ports and the scan
+# enable, which case analysis holds in func, start no such path.
+proc port_register_pins {clock} {
+  set block [ord::get_db_block]
+  set skip {}
+  foreach one [sta::all_clocks] {
+    foreach source [$one sources] {
+      dict set skip [get_full_name $source] 1
+    }
+  }
+  dict set skip scan_en 1
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    if {[dict exists $skip [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward [$bterm getNet]
+    }
+  }
+  # Through combinational cells from the inputs to register inputs, and from
+  # the outputs back to register outputs.
+  set instances {}
+  set seen {}
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lreplace $forward end end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set instances [$inst getName] 1
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend forward [$out getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lreplace $backward end end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set instances [$inst getName] 1
+        continue
+      }
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend backward [$in getNet]
+        }
+      }
+    }
+  }
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    if {[dict exists $instances [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      dict set found $pin $corners
+    }
+  }
+  return $found
+}
+
+# Arrival of each port register and the mean of all registers of the clock, in ps.
+proc port_skew {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [expr {[dict get $means $corner] * 1e12}]
+  set ports {}
+  dict for {pin corners} [port_register_pins $clock] {
+    dict set ports $pin [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return [list $mean $ports]
+}
+
+proc report_port_skew {label clock} {
+  foreach corner $::corners {
+    lassign [port_skew $clock $corner] mean ports
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    dict for {pin time} $ports {
+      set off [expr {abs($time - $mean)}]
+      if {$off > $worst} {
+        set worst $off
+        set worst_pin [get_full_name $pin]
+      }
+      if {$off > $::skew_limit} {
+        incr over
+      }
+    }
+    puts [format "%s: port-register skew %s %s %.1f ps at %s (mean %.1f ps), %d of %d over %.0f ps" $label $clock $corner \
+      $worst $worst_pin $mean $over [dict size $ports] $::skew_limit]
+  }
+}
+
+proc slvt_twin {master_name} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+report_state "Before touch-up ECO"
+report_check_types -max_slew -violators -scenes slow
+set clock [get_full_name [lindex [sta::all_clocks] 0]]
+report_port_skew "Before touch-up ECO" $clock
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# PORT-REGISTER SKEW AT THE SLOW CORNER
+# The slow corner has the widest spread; the faster corners scale with it.
+set delay_master [expr {[info exists touch_delay_buffer] ? $touch_delay_buffer : "BUFx4_ASAP7_75t_SL"}]
+set max_delay_stages 3
+set eco_nets {}
+lassign [port_skew $clock slow] mean ports
+set leaves {}
+dict for {pin time} $ports {
+  set inst [pin_driver $pin]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  dict lappend leaves [$inst getName] [list $pin $time]
+}
+set delayed 0
+dict for {leaf entries} $leaves {
+  set times [lmap entry $entries {lindex $entry 1}]
+  set early [expr {$mean - $skew_target - [tcl::mathfunc::min {*}$times]}]
+  set room [expr {$mean + $skew_target - [tcl::mathfunc::max {*}$times]}]
+  if {$early <= 0} {
+    continue
+  }
+  if {$room < $early} {
+    puts [format "Touch-up ECO: %s has port registers %.1f ps early and %.1f ps late, not delayed" $leaf $early [expr {-$room}]]
+    continue
+  }
+  set driver [$block findInst $leaf]
+  set pins [lmap entry $entries {lindex $entry 0}]
+  for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      puts "Touch-up ECO: $leaf has no input A, not delayed"
+      break
+    }
+    set in_net [$input getNet]
+    set name "skewdelay_${stage}_$leaf"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set eco_nets [$in_net getName] $in_net
+    incr delayed
+    # Arrivals at this leaf's port registers again
+    sta::worst_slack_cmd max
+    set new_times {}
+    foreach pin $pins {
+      set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend new_times [expr {[dict get $at $clock slow] * 1e12}]
+    }
+    set low [tcl::mathfunc::min {*}$new_times]
+    set high [tcl::mathfunc::max {*}$new_times]
+    puts [format "Touch-up ECO: %s port registers %.1f to %.1f ps after %d delay stages (mean %.1f)" $leaf $low $high \
+      [expr {$stage + 1}] $mean]
+    if {$low >= $mean - $skew_target || $high >= $mean + $skew_target - 5.0} {
+      break
+    }
+  }
+}
+# A late port register: the first cell above it on the clock path that has an
+# SLVT twin moves to it.
+set swapped_clock {}
+dict for {pin time} $ports {
+  if {$time <= $mean + $skew_target} {
+    continue
+  }
+  set at $pin
+  set moved ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set inst [pin_driver $at]
+    if {$inst eq "NULL"} {
+      break
+    }
+    set twin [slvt_twin [[$inst getMaster] getName]]
+    if {$twin ne ""} {
+      if {![dict exists $swapped_clock [$inst getName]]} {
+        puts [format "Touch-up ECO: %s arrives %.1f ps after the mean; %s %s -> %s" [get_full_name $pin] \
+          [expr {$time - $mean}] [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+        $inst swapMaster $twin
+        dict set swapped_clock [$inst getName] 1
+      }
+      set moved [$inst getName]
+      break
+    }
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && \
+      [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}}] 0]
+    if {$input eq ""} {
+      break
+    }
+    set at [get_pins [$inst getName]/[[$input getMTerm] getName]]
+  }
+  if {$moved eq ""} {
+    puts [format "Touch-up ECO: %s arrives %.1f ps after the mean, no cell to move" [get_full_name $pin] [expr {$time - $mean}]]
+  }
+}
+puts "Touch-up ECO: $delayed delay buffers ahead of early leaves, [dict size $swapped_clock] clock cells moved to SLVT"
+report_port_skew "After skew repair" $clock
+
+# CLOCK LEAVES
+# As in the slew ECO: a driver below BUFx12 moves one step up its family, and
+# a larger one is split, its copy taking the half of the sinks on the far side
+# of the leaf's longer axis.
+set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set split_sinks 6
+set split_from [lsearch $ladder BUFx12_ASAP7_75t_SL]
+set resized {}
+dict for {name slew} [clock_leaf_slews typical] {
+  if {$slew <= $clock_slew_target} {
+    continue
+  }
+  set driver [$block findInst $name]
+  set master [$driver getMaster]
+  set output [$driver findITerm Y]
+  if {$output eq "NULL"} {
+    puts [format "Touch-up ECO: %s drives %.1f ps as a %s, not a buffer" $name $slew [$master getName]]
+    continue
+  }
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] >= $split_sinks && [lsearch $ladder [$master getName]] >= $split_from} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set low_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]]] / [llength $low]}]
+    set high_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]]] / [llength $high]}]
+    set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+    set copy_name ${name}_split2
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    dict set eco_nets [$net getName] $net
+    dict set eco_nets [[[$driver findITerm A] getNet] getName] [[$driver findITerm A] getNet]
+    puts [format "Touch-up ECO: %s drives %.1f ps on %d sinks, %d moved to %s" $name $slew [llength $sinks] \
+      [llength $far] $copy_name]
+    lappend resized $name
+    continue
+  }
+  set step [lsearch $ladder [$master getName]]
+  if {$step < 0 || $step == [llength $ladder] - 1} {
+    puts "Touch-up ECO: $name drives [format %.1f $slew] ps as a [$master getName], not resized"
+    continue
+  }
+  set new [lindex $ladder [expr {$step + 1}]]
+  puts [format "Touch-up ECO: %s drives %.1f ps, %s -> %s" $name $slew [$master getName] $new]
+  $driver swapMaster [[ord::get_db] findMaster $new]
+  lappend resized $name
+}
+
+# DATA SLEW
+repair_design -slew_margin 20 -cap_margin 10
+
+# HOLD
+if {[info exists eco_hold_margin]} {
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 \
+    -max_utilization [expr {100 * $utilization_placed_max}] -max_buffer_percent 5
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+if {[info exists ::env(TOUCH_DRY)] && $::env(TOUCH_DRY)} {
+  report_state "After touch-up ECO (unrouted)"
+  report_port_skew "After touch-up ECO (unrouted)" $clock
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 -format end
+  report_checks -path_delay max -scenes slow -digits 1 -format full_clock_expanded
+  puts "Touch-up ECO: dry run, nothing written"
+  exit
+}
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTE
+# A swap between flavours keeps footprint and pins, so such a cell's nets stay
+# as routed; a cell that moved or changed size has its nets routed again.
+proc same_footprint {old new} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+set changed $eco_nets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation] && [same_footprint $old_master [[$inst getMaster] getName]]} {
+      continue
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "Touch-up ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] clock leaves split or resized, [dict size $changed] nets routed again"
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+# The incremental route stopped at the top in its third iteration on DRT-1231
+# (no access point at u_tags.entry[123]_reg/SI, on a net the ECO had not
+# touched), as the slew ECO's did, so there every signal net is routed again
+# on its global route.
+if {[info exists touch_eco_full_route] && $touch_eco_full_route} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "Touch-up ECO: wiring of all $cleared signal nets cleared for a whole route"
+}
+set end_iter [expr {[info exists droute_end_iter] ? $droute_end_iter : 64}]
+detailed_route -droute_end_iter $end_iter -verbose 1
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+  write_db $out_dir/5_4_touch_unfinished.odb
+  puts "ERROR: $markers router markers left after the touch-up ECO's route"
+  exit 1
+}
+write_db $out_dir/5_4_touch.odb
+
+# RESULT ON NEW EXTRACTION
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_4_touch.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_4_touch.spef
+}
+report_state "After touch-up ECO"
+report_check_types -max_slew -max_capacitance -violators -scenes slow
+dict for {name slew} [clock_leaf_slews typical] {
+  if {$slew > $clock_slew_target} {
+    puts [format "Touch-up ECO: %s still drives %.1f ps at TT" $name $slew]
+  }
+}
+report_port_skew "After touch-up ECO" $clock
