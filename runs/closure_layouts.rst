@@ -236,6 +236,68 @@ Its final database and GDS were written, and a partial sign-off ran on them (``s
 Every timing item passes with the slew ECO (setup +6.3 ps at SS, hold +3.9 ps at FF), so the ``tps_top:slack`` row goes once this layout is signed off in full. The capacitance miss is gone. Open on this layout: 7 data pins over 320 ps at SS at the ECO's own buffers, the clock leaf ``clkbuf_leaf_17_clk_regs`` at 78.1 ps at TT after its upsizing, and the port-register skew (65.4 ps). DRC, LVS, routing and the rest of the sign-off were not run on it.
 
 
+Layout checks of the top with its slew ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tps_top.toml --only routing,antenna,drc,lvs --out build/signoff_topC_layout -j 5`` on the same final database and GDS (no verdict of record):
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  routing      6 of 6 items passed, 679 s
+   PASS  lvs          7 of 7 items passed, 1220 s
+   PASS  drc          3 of 3 items passed, 5544 s
+   SIGNOFF PARTIAL tps_top (not signed off): 3 passed
+
+So the slew ECO's whole route is clean at routing, DRC (235 of 1,175 windows, the sign-off's own sampling) and LVS.
+
+Touch-up ECO on the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three items left open on the slew ECO's layout were traced on its final database with the flow's extraction (``build/topC/final.spef``) and the sign-off's own timing tables (``build/signoff_topC_partial/timing/func/SS``):
+
+- Data slew: each of the seven pins is the input of a repeater (``wire76xx``, BUFx16f) driven by a BUFx2 that the slew ECO's ``repair_design`` put next to a bank's ``fill_data`` pin. ``wire11528`` (BUFx2, LVT) stands at (116.4, 47.0) um beside ``u_bank1/fill_data[90]`` and drives 124 um of routed wire to ``wire7626`` at (240.5, 48.3) um: 37.4 fF of wire, 401.5 ps at SS. The ECO sized these buffers on estimated wiring of nets that did not exist yet.
+- Clock-pin slew: ``clkbuf_leaf_17_clk_regs`` (BUFx12 after the ECO's upsizing) drives 12 registers over 51 x 17 um, and ``seq_in_data_n[275]_reg`` stands 36 um from it (78.1 ps at TT). The ECO's rule splits a leaf only from BUFx12 up, so this leaf was upsized to BUFx12 and reads worse.
+- Port-register skew: the sign-off measures each port register's clock arrival against the mean of all 7,546 register clock pins of ``clk`` (474.5 ps at SS). The port registers are the south strip's ``port_data`` (result) and ``bank_fill_data`` (fill) registers on leaves of the free register tree, at 409 to 468 ps, while most of the top's registers sit below clock gates: the accumulator's 3,938 at a mean of 480 ps, the command registers' 1,027 at 494 ps and the L2 request registers at 496 to 526 ps. The tree builder balances gated against free branches coarsely. 164 port registers on 27 leaves are more than 50 ps early (``port_data`` 137, ``bank_fill_data`` 25, ``u_tags.write_ptr`` 2), and one is 50.4 ps late (``g_request[1].u_request.req_data[76]_reg``, whose clock gate takes 49.5 ps at SS as an RVT cell).
+
+``flow/touch_eco.tcl`` is a stage of its own after the slew ECO (``5_4_touch.odb``), timed on the slew ECO's extraction (``5_3_slew.spef``): ``repair_design`` on extracted nets, the clock-leaf rule of the slew ECO again, a delay buffer (BUFx4, SLVT) ahead of each leaf whose port registers arrive more than a target earlier than the mean (up to three, re-timed after each), the first non-SLVT clock cell above a late port register moved to its SLVT twin (same footprint), then hold repair to 8 ps. Its port-register set, found by tracing through combinational cells from the data inputs and back from the outputs, has 1,187 registers and reproduces the sign-off's figure (65.4 ps at ``bank_fill_data[207]_reg`` against a mean of 474.5 ps). A dry run (``TOUCH_DRY=1``, estimated, before legalization) on ``build/topC/5_3_slew.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - target 35 ps
+     - target 40 ps (kept)
+   * - delay buffers (leaves delayed)
+     -
+     - 74
+     - 48 (38 leaves, 10 of them twice)
+   * - port-register skew at SS / TT / FF
+     - 65.4 / 45.1 / 38.2 ps
+     - 39.7 / 31.6 / 31.4 ps
+     - 42.7 / 32.2 / 31.9 ps
+   * - hold buffers inserted
+     -
+     - 276
+     - 137
+   * - setup at SS, before the setup ECO
+     - +6.3 ps (after it)
+     - -6.7 ps
+     - -7.3 ps (``seq_in_data_n[272]_reg``)
+
+``repair_design`` found 70 slew violations on the extracted nets, resized 2 cells and inserted 48 buffers; the ICG of ``g_request[1]`` moved to SLVT and ``clkbuf_leaf_17_clk_regs`` was split. The setup misses are left to the setup ECO that follows fill.
+
+The stage first routed its 424 changed nets incrementally (``build/topT``, 9 threads, from 02:24): 2,354 violations after iteration 0 (50 minutes) and 842 after iteration 1 (37 minutes), then it stopped in iteration 2 on the same router error as the slew ECO, at another pin that the ECO had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_tags.entry\[123\]_reg/SI does not have access point
+   Touch-up ECO: route attempt 1 stopped: DRT-1231
+
+All 135,452 signal pins of the input database have a preferred access point (an odb probe on ``5_3_slew.odb``), and the router's pin access ran in full at the start (5,252 pins, 591 unique patterns, as in the whole route). The retry in that version of the stage could not clear the pin's net, since the Tcl error names only the message number, so the run was stopped. The top now clears every signal net's wiring in this stage as well (``touch_eco_full_route``), and the stage fails when markers remain.
+
+
 Sign-off of the new top without its slew ECO
 --------------------------------------------
 

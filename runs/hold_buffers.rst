@@ -171,3 +171,32 @@ So the tree is balanced against wiring about half as resistive as what it gets, 
 A global route with the clock nets' layers set to M4 to M7 (``CLOCK_LAYERS=M4-M7``, ``build/holddiag/diag2.log``) left them mostly on M2 and M3 (36,139 and 18,902 um of guides) and hold at -36.6 ps, so that setting does not steer them.
 Not yet tried, and each needs the top built again from its tree: timing the tree at the resistance of the layers the clock gets (M3's), or routing the clock nets on M4 and above before the signal nets.
 The count stays open at 1,442 on this layout.
+
+Trial: the tree timed at M3's resistance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock and global-route stages ran again from the same placement (``build/topC/3_place.odb``, into ``build/topH``, 5 threads), with ``flow/cts.tcl`` changed in a copy to ``set_wire_rc -clock -layer M3`` (weighted by the routed clock wire's layers, M2 to M5 come to 0.036 ohm/um, M3's own value) and everything else as in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M5 (flow)
+     - M3 (trial)
+   * - hold buffers at the tree
+     - 2,153
+     - 2,552
+   * - hold at FF at the start of global-route repair
+     - -37.6 ps, TNS -7.43 ns, 944 endpoints
+     - -51.6 ps, TNS -9.96 ns, 1,234 endpoints
+   * - hold buffers at global route
+     - 1,442
+     - 393
+   * - hold buffers in all
+     - 3,595
+     - 2,945 (-18%)
+   * - setup at SS after global-route repair
+     - +5.6 ps
+     - +5.6 ps
+
+The count falls by 650, but the gap between the tree's estimate and the routed clock is not closed: hold at the start of global-route repair is worse, and the worst endpoint is the same register (``g_request[1].u_request.req_data[88]_reg/D``). The detours of the gated sub-trees in the south strip (wire up to 2.5 times the pin box) are not in any per-micron figure. The setting is not taken into the flow, since the layouts of record were built without it; routing the gated sub-trees' nets first, or shortening them by placing their registers nearer their gates, is the next candidate.

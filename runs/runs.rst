@@ -406,3 +406,43 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0 router markers after 9 iterations; 7 data pins over 320 ps, 1 clock pin at 78.1 ps
      -
      - ``closure_layouts.rst``
+   * - layout checks of the top with its slew ECO (``--only routing,antenna,drc,lvs``)
+     - top
+     - GDS; partial sign-off
+     -
+     -
+     -
+     -
+     - routing, DRC and LVS pass
+     -
+     - ``closure_layouts.rst``
+   * - touch-up ECO on the top, dry run (target 40 ps)
+     - top
+     - estimate before legalization
+     - -7.3 (before the setup ECO)
+     -
+     - 137 hold buffers to 8 ps
+     -
+     - port skew at SS 65.4 to 42.7 ps; 48 delay buffers
+     -
+     - ``closure_layouts.rst``
+   * - touch-up ECO on the top, incremental route of 424 nets
+     - top
+     - stopped in iteration 2 on DRT-1231
+     -
+     -
+     -
+     -
+     - 2,354 and 842 violations after iterations 0 and 1
+     -
+     - ``closure_layouts.rst``
+   * - tree timed at M3's resistance, to global route
+     - top
+     - global route
+     - +5.6
+     -
+     - 2,552 + 393 hold buffers (3,595 with M5)
+     - 0
+     -
+     -
+     - ``hold_buffers.rst``
