@@ -35,7 +35,7 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) eq "apply"} {
     incr count
   }
   close $in
-  puts "ECO applied: $count cells moved to SLVT"
+  puts "ECO applied: $count cells moved to another flavour"
   write_db $out_dir/5_eco.odb
   exit
 }
@@ -112,7 +112,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       set new [[slvt_twin $old] getName]
       replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$new] 0]
       dict set swapped [$inst getName] 1
-      puts $log "[$inst getName] $old $new $endpoint $slack"
+      puts $log [list [$inst getName] $old $new $endpoint $slack]
       incr count
     }
   }
@@ -125,8 +125,95 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     break
   }
 }
+
+# HOLD AND SLEW BY FLAVOUR
+# A hold miss at FF left after routing moves the register that launches the
+# missing path to the RVT flavour of the same cell, which adds clock-to-output
+# delay, when setup through that register at SS keeps 20 ps. A data pin over
+# the slew limit at SS gets its driver's SLVT flavour, which drives harder.
+# Both keep footprint and pins, so no wire changes. These moves are only
+# written to the swap list and made by the apply session: a cell replaced here
+# can be the reference register of the SDC's port delays, and the session
+# crashed (signal 11) once the constraints were read again after such a move.
+proc flavour_twin {master_name vt} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master_name -> base old]} {
+    return ""
+  }
+  if {$old eq $vt} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+set hold_setup_keep 20.0
+foreach mode {func shift} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC)
+  foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max 0 -sort_by_slack] {
+    set slack [format %.1f [sta::time_sta_ui [$end slack]]]
+    set endpoint [get_full_name [$end pin]]
+    set start NULL
+    foreach pin [[$end path] pins] {
+      if {[string match */CLK [get_full_name $pin]]} {
+        set start [sta::sta_to_db_inst [$pin instance]]
+        break
+      }
+    }
+    if {$start eq "NULL" || ![[$start getMaster] isSequential] || [dict exists $swapped [$start getName]]} {
+      puts "Hold ECO: $endpoint misses by $slack ps, and its launch is no register to move"
+      continue
+    }
+    set twin [flavour_twin [[$start getMaster] getName] R]
+    if {$twin eq ""} {
+      puts "Hold ECO: $endpoint misses by $slack ps, and [$start getName] has no slower flavour"
+      continue
+    }
+    set setup [find_timing_paths -path_delay max -scenes slow -from [get_cells [$start getName]] -group_path_count 1]
+    set setup_slack [expr {[llength $setup] ? [sta::time_sta_ui [[lindex $setup 0] slack]] : 1e9}]
+    if {$setup_slack < $hold_setup_keep} {
+      puts [format "Hold ECO: %s misses by %s ps, and setup from %s is %.1f ps, not moved" $endpoint $slack [$start getName] $setup_slack]
+      continue
+    }
+    set old [[$start getMaster] getName]
+    dict set swapped [$start getName] 1
+    puts $log [list [$start getName] $old [$twin getName] $endpoint $slack]
+    puts [format "Hold ECO: %s misses by %s ps in %s; %s %s -> %s (setup from it %.1f ps)" $endpoint $slack $mode \
+      [$start getName] $old [$twin getName] $setup_slack]
+  }
+}
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(SDC)
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "Slew ECO: $pin_name has no single driver"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+  if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} {
+    continue
+  }
+  set twin [flavour_twin [[$inst getMaster] getName] SL]
+  if {$twin eq ""} {
+    puts "Slew ECO: $pin_name is driven by [$inst getName] ([[$inst getMaster] getName]), with no SLVT twin"
+    continue
+  }
+  set old [[$inst getMaster] getName]
+  dict set swapped [$inst getName] 1
+  puts $log [list [$inst getName] $old [$twin getName] $pin_name slew]
+  puts "Slew ECO: $pin_name; driver [$inst getName] $old -> [$twin getName]"
+}
+read_sdc $::env(SDC)
+
 close $log
-puts "ECO: [dict size $swapped] cells moved to SLVT"
+puts "ECO: [dict size $swapped] cells moved to another flavour"
 
 report_state "After ECO"
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 -format end
