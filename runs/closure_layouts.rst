@@ -297,6 +297,67 @@ The stage first routed its 424 changed nets incrementally (``build/topT``, 9 thr
 
 All 135,452 signal pins of the input database have a preferred access point (an odb probe on ``5_3_slew.odb``), and the router's pin access ran in full at the start (5,252 pins, 591 unique patterns, as in the whole route). The retry in that version of the stage could not clear the pin's net, since the Tcl error names only the message number, so the run was stopped. The top now clears every signal net's wiring in this stage as well (``touch_eco_full_route``), and the stage fails when markers remain.
 
+The stage ran again with the whole route (``build/topT``, 14 threads, from 04:12): its repairs as in the dry run (48 delay buffers on 38 leaves, the ``g_request[1]`` clock gate to SLVT, ``clkbuf_leaf_17_clk_regs`` split, 48 slew buffers, 137 hold buffers; 234 cells added), then all 40,792 signal nets routed again on their global routes, to 0 markers in 2 h 29 min (15,960, 2,534, 1,974, 208, 23, 9, 7, 7, 0; peak memory 27.1 GB). Fill, the setup ECO (26 cells to SLVT, 14.1% SLVT), final and GDS followed in 8 minutes. On the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slew ECO's layout (``topC``)
+     - after the touch-up ECO and its route (``topT``)
+   * - setup at SS (func), after the setup ECO
+     - +6.3 ps
+     - +5.2 ps
+   * - hold at FF, func ``clk`` / ``hclk``
+     - +5.3 / +3.9 ps
+     - -2.6 / +6.0 ps (``u_tags.read_ptr[0]_reg/SI``; next +0.2 and +1.3 ps)
+   * - hold at FF, shift ``clk`` / ``hclk``
+     - +0.8 / -4.4 ps
+     - -0.3 / -4.8 ps
+   * - data pins over 320 ps at SS
+     - 7, worst 401.5 ps
+     - 1, ``wire7631/A`` at 327.9 ps
+   * - clock leaves over 55 ps at TT
+     - 1 (78.1 ps)
+     - 0
+   * - port-register skew at SS / TT / FF (limit 50 ps)
+     - 65.4 / 45.1 / 38.2 ps
+     - 37.3 / 31.7 / 31.4 ps
+
+The clock items are repaired. Routing every net again moved hold on short paths by more than the stage's 8 ps margin, since the margin was judged on the previous route's wiring, and one repeater input stays just over the slew limit.
+
+A partial sign-off of the touched top (``signoff run signoff/tps_top.toml --only slack,clocks,electrical,routing,lvs --out build/signoff_topT_partial -j 14``, no verdict of record):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 150 s
+           fail slew/func/SS: 1 pins over; worst wire7631/A 0.3279 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 152 s
+           fail hold/func/FF: -0.002571 ns (at least 0), u_tags.entry[114]_reg/QN to u_tags.read_ptr[0]_reg/SI; 1 of 18082 endpoints miss
+   FAIL  clocks       16 of 17 items passed, 626 s
+           fail pending/*: nothing fails under the pending row tps_top:clocks: remove the row
+   PASS  routing      6 of 6 items passed, 653 s
+   PASS  lvs          7 of 7 items passed, 1049 s
+
+Every clock item passes (port-register skew and clock-pin slew included), so the ``tps_top:clocks`` row goes. The hold miss is a scan path whose capture leaf ``clkbuf_leaf_59_clk_regs`` got a delay buffer; the data path is the launching register (LVT) and one RVT hold buffer.
+
+Flavour round in the setup ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` now also moves, after its setup rounds and without touching a wire, the register that launches a hold miss at FF to its RVT flavour when setup from it at SS keeps 20 ps, and the driver of a data pin over the slew limit at SS to its SLVT flavour. Its first version took the capture register for the launch (the path's pins run from the end) and replaced the cells in the finding session, which then crashed (signal 11) after the constraints were read again; it now finds the launch by its clock pin and leaves every move to the apply session. On the touched top it found 26 setup moves, ``u_tags.entry[114]_reg`` SDFHx1 LVT to RVT (setup from it 385.7 ps) and ``wire11956`` BUFx2 LVT to SLVT; the hold misses it reports in shift at ``hclk`` (``u_ahb.phase_addr[6..9]_reg/D``, -2.8 to -4.8 ps on the flow's extraction, launched by ``ahb_haddr``) start at ports; the sign-off's hold item in shift counts only the ``u_tags`` path above as a miss, so they pass there.
+
+With the flavour round (28 cells moved: 26 to SLVT for setup, the hold and the slew move above), fill, final and GDS were written again (``build/topT``, copied to ``build/tps_top``), and ``signoff run signoff/tps_top.toml --only slack,electrical --out build/signoff_topT2_partial -j 14`` said:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 142 s
+           fail pending/*: nothing fails under the pending row tps_top:electrical: remove the row
+   FAIL  slack        36 of 37 items passed, 142 s
+           fail pending/*: nothing fails under the pending row tps_top:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.005202 hold_slack_ns=0.0002
+
+Every slack and electrical item passes: setup +5.2 ps at SS, hold +0.2 ps at FF, no pin over a slew or capacitance limit. The rows ``tps_top:slack``, ``tps_top:electrical`` and ``tps_top:clocks`` are removed. Not run on this layout: DRC (its route differs from the slew ECO's, which passed), IR drop and power, the full sign-off with its verdict of record, flat timing, the flat IR figure, the target figures and the scan and reset simulations. Routing and LVS passed on it before the flavour round, which changes no wire.
+
 
 Sign-off of the new top without its slew ECO
 --------------------------------------------

@@ -446,3 +446,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      -
      -
      - ``hold_buffers.rst``
+   * - touch-up ECO on the top with a whole route, fill, setup ECO, final, GDS; partial sign-off
+     - top
+     - GDS; sign-off of slack, clocks, electrical, routing and LVS only
+     - +5.2 (flow)
+     -
+     - -2.6 ps at FF on 1 endpoint
+     - 0
+     - 0 router markers in 2 h 29 min on 14 threads; routing and LVS pass; 1 data pin at 327.9 ps; clocks pass
+     -
+     - ``closure_layouts.rst``
+   * - flavour round in the setup ECO on the touched top; partial sign-off
+     - top
+     - GDS; sign-off of slack and electrical only
+     - +5.2 (sign-off)
+     -
+     - +0.2 ps at FF
+     - 0
+     - every slack and electrical item passes
+     -
+     - ``closure_layouts.rst``

@@ -6,26 +6,26 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top of this landing drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top of this landing, with its slew ECO, touch-up ECO and flavour round, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
 The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, and both pass `signoff run --release`; the top says SIGNOFF OPEN.
 
 - `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`). `signoff run --release` on the same layout: SIGNOFF PASS, 28 passed.
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: routed again on the signed-off partition views with the new grid over the partitions and M6 and M7 kept off the partitions' pin rows, to 0 router markers. Its slew ECO's incremental route ended twice on a router error (DRT-1231, no access point at a pin the ECO had not touched), so the top was finished and signed off **without its slew ECO**: SIGNOFF OPEN, 25 passed. Routing, DRC, LVS and levels pass at the top for the first time, and setup is met (+6.7 ps at SS). Open: hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). The slew ECO now routes the whole top again after its changes. That run reached 0 markers just before this landing, and a partial sign-off of it (`--only slack,clocks,electrical`, no verdict of record) passes every timing item (setup +6.3 ps, hold +3.9 ps at FF) but still shows 7 data pins over 320 ps at the ECO's own buffers, one clock pin at 78.1 ps at TT and the port-register skew (`runs/closure_layouts.rst`).
+- `tps_top`: the sign-off of record is still that of the top finished **without its slew ECO**: SIGNOFF OPEN, 25 passed; routing, DRC, LVS and levels pass, setup +6.7 ps at SS; open were hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). Since then the top has been routed in full twice more: with its slew ECO (0 markers; routing, DRC and LVS pass in a partial sign-off), and with a new touch-up ECO on that route (`flow/touch_eco.tcl`: slew repair on extracted nets, the leaf that the slew ECO upsized split, 48 delay buffers ahead of the early port registers' leaves; 0 markers in 2 h 29 min on 14 threads). A partial sign-off of the touched top (`--only slack,clocks,electrical,routing,lvs`, no verdict of record) passed clocks (port-register skew and clock-pin slew), routing and LVS, and left one hold miss at FF (-2.6 ps) and one pin at 327.9 ps at SS. A flavour round in the setup ECO (the launching register to RVT, the pin's driver to SLVT, no wire changed) closed both: on the final layout of this landing, `--only slack,electrical` passes every item, with setup +5.2 ps at SS and hold +0.2 ps at FF. Its full sign-off, DRC on this route, IR drop and flat timing have not run (`runs/closure_layouts.rst`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); where marked, the partial sign-offs of the top of this landing, with its slew ECO, touch-up ECO and flavour round (flow of commit `3849992` with the `flow/eco.tcl` of this landing's last flow commit); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +6.7 ps after 49 cells moved to SLVT (-26.0 ps before) | `signoff run`, `runs/closure_layouts.rst` |
-| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on 5 of 18,082 endpoints, without the slew ECO whose hold repair did not land (-5.5 ps on 10 endpoints in the first pass) | `signoff run` |
-| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 66.6 ps on 3 of 8,590 pins without the slew ECO, which splits that leaf (103.3 ps on 6 pins in the first pass) | `signoff run` |
-| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 64.9 ps at SS on 162 of 1,186 port registers (`bank_fill_data[207]_reg` early), 44.7 ps at TT, 39.6 ps at FF | `signoff run` |
-| data slew at SS | at most 320 ps | bank and sequencer met; top 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF, without the slew ECO (409 ps on 64 pins in the first pass) | `signoff run` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +6.7 ps after 49 cells moved to SLVT (-26.0 ps before) without its slew ECO (record), +5.2 ps on the top of this landing (partial sign-off) | `signoff run`, `runs/closure_layouts.rst` |
+| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on 5 of 18,082 endpoints without its slew ECO (record); +0.2 ps on the top of this landing (partial sign-off) (-5.5 ps on 10 endpoints in the first pass) | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 66.6 ps on 3 of 8,590 pins without its slew ECO (record); met on the touched top (partial sign-off) (103.3 ps on 6 pins in the first pass) | `signoff run` |
+| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 64.9 ps at SS on 162 of 1,186 port registers without its slew ECO (record); met at every corner on the touched top (partial sign-off; 37.3, 31.7 and 31.4 ps at SS, TT and FF on the flow's extraction) | `signoff run`, `flow/touch_eco.tcl` |
+| data slew at SS | at most 320 ps | bank and sequencer met; top 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF, without its slew ECO (record); met on the top of this landing (partial sign-off) (409 ps on 64 pins in the first pass) | `signoff run` |
 | router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in 9 iterations (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0; 2 h 19 min on 14 threads), DRC and LVS pass (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
 | static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.894% and 0.950% at the partition pins (`make ir-levels` on the signed-off levels, standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row) | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
 | die area | at most 113,440 um2 | 113,440 um2 (461.7 x 245.7 um) | top floorplan |
@@ -74,7 +74,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `make front-equiv` | Yosys proof that sequencer mutant 25 of the sign-off draw changes no output, and its self-test |
 | `make synth` | synthesis of every level at the SS corner |
 | `make place-tps_bank` (and the other levels) | floorplan, power grid, scan, placement |
-| `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, routing, slew ECO, fill, setup ECO, final database, timing views and GDS |
+| `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, routing, slew ECO, touch-up ECO (top), fill, setup ECO, final database, timing views and GDS |
 | `make signoff` | every level to GDS and its `signoff run`, then flat timing, the scan and reset simulations, the target figures, the flat IR drop and the hand-off views |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level, from the final databases, with their checks (`make views-selftest`) |
 | `make ir-levels` | static IR drop of the assembled layout, flat, with every partition cell drawing its own current (`make ir-levels-selftest`) |
@@ -88,13 +88,13 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top slew ECO: its incremental route ended twice, in its third iteration, on DRT-1231 at the `SE` pin of a register that the ECO had not moved, on a net it had not changed (`runs/closure_layouts.rst`). The ECO now clears every signal net's wiring and routes the whole top again (`slew_eco_full_route`), which reached 0 markers in 2 h 54 min on 10 threads. On a partial sign-off of that layout hold and setup pass, while 7 data pins at the ECO's own wire buffers (401.5 ps at SS) and the leaf it upsized (78.1 ps at TT) stay over their limits. Its full sign-off has not run, so `signoff/pending` keeps the figures of the top signed off without the ECO.
-- Top port-register skew: 64.9 ps at SS against 50 ps on 162 of 1,186 port registers (`bank_fill_data[207]_reg` at 410 ps against a mean of 475 ps); met at TT and FF. New in this layout; the cause in the tree is not yet traced.
+- Top ECOs: the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched (`u_command.g_shadow[6].value_n[9]_reg/SE`, `u_tags.entry[123]_reg/SI`), in their third iteration, although every signal pin of the input database has a preferred access point. Both ECOs therefore clear every signal net's wiring and route the whole top again (`slew_eco_full_route`, `touch_eco_full_route`), and the top is routed in full three times (`runs/closure_layouts.rst`). Routing every net again moves hold on short paths by more than the ECOs' 8 ps margin: the touched top misses hold at FF by 2.6 ps on one scan path and has one data pin at 327.9 ps at SS. A flavour step in the setup ECO (the launching register to RVT, the slow pin's driver to SLVT, no wire changed) is the last round; its result is in `runs/closure_layouts.rst`.
+- Top port-register skew: the port registers (result and fill registers in the south strip) sit on free leaves of the top's register tree, while the mean arrival is set by the registers below clock gates (accumulator 480 ps, command 494 ps at SS), so they arrived up to 65.4 ps early against 50 ps. The touch-up ECO delays their leaves; on the flow's extraction of the touched top the skew is 37.3, 31.7 and 31.4 ps at SS, TT and FF. The tree builder's coarse balance of gated against free branches is the cause, and a rebuilt top should balance them in its clock stage.
 - Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). On the new grid the one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the signed-off top is 1.715% and 1.789%, 0.894% and 0.950% at the partition pins. The flat figure with the slew ECO's 437 cells is not measured.
-- Hold buffers at the top: global route adds 1,442, since the tree is built and timed with clock wires at M5's resistance while 97% of its wire routes on M2 to M4, so gated sub-trees in the south strip arrive up to 53 ps later than estimated (`runs/hold_buffers.rst`). Setting the clock nets' layers to M4 to M7 did not steer them; timing the tree at the routed layers' resistance, or routing the clock nets on M4 and above first, is not yet tried and needs the top built again from its tree.
+- Hold buffers at the top: global route adds 1,442, since the tree is built and timed with clock wires at M5's resistance while 97% of its wire routes on M2 to M4, and the gated sub-trees detour in the south strip (`runs/hold_buffers.rst`). Timed at M3's resistance in a trial from the same placement, the tree and global route took 2,552 and 393 buffers (2,945 against 3,595) with hold at the start of global-route repair still -51.6 ps, so the estimate gap is not closed; the setting is not in the flow.
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
 - Flat timing: hold at FF -2.8 ps on 34 of the top's endpoints and -1.9 ps across bank 1 to the top, both on paths that the slew ECO's hold repair covers (`runs/flat_timing.rst`).
-- Process: the layouts of this landing were built from scripts with the stage commands of `flow/physical.mk` in separate folders, and the top was finished without its slew ECO by linking its routed database in its place, so they are not the output of one `make signoff`. `make signoff` has not yet run from a clean checkout in one piece; the top's detailed route alone takes 2 h 19 min on 14 threads, so a run needs `THREADS=14` and about 6 to 7 hours. `make views` did not run on this set of layouts.
+- Process: the layouts were built from scripts with the stage commands of `flow/physical.mk` in separate folders, so they are not the output of one `make signoff`. `make signoff` has not run from a clean checkout in one piece. With the top routed in full three times (2 h 19 min, 2 h 54 min on 10 threads, 2 h 29 min on 14), a clean run would take more than 10 hours; the ECOs' repairs have to move ahead of the top's one detailed route first. `make views` ran on the partitions' signed-off layouts (with make told not to rebuild their databases), not on the top.
 - Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed).
