@@ -15,7 +15,7 @@ The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, 
 - `tps_top`: the sign-off of record is still that of the top finished **without its slew ECO**: SIGNOFF OPEN, 25 passed; routing, DRC, LVS and levels pass, setup +6.7 ps at SS; open were hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). Since then the top has been routed in full twice more: with its slew ECO (0 markers; routing, DRC and LVS pass in a partial sign-off), and with a new touch-up ECO on that route (`flow/touch_eco.tcl`: slew repair on extracted nets, the leaf that the slew ECO upsized split, 48 delay buffers ahead of the early port registers' leaves; 0 markers in 2 h 29 min on 14 threads). A partial sign-off of the touched top (`--only slack,clocks,electrical,routing,lvs`, no verdict of record) passed clocks (port-register skew and clock-pin slew), routing and LVS, and left one hold miss at FF (-2.6 ps) and one pin at 327.9 ps at SS. A flavour round in the setup ECO (the launching register to RVT, the pin's driver to SLVT, no wire changed) closed both: on the final layout of this landing, `--only slack,electrical` passes every item, with setup +5.2 ps at SS and hold +0.2 ps at FF. Its full sign-off, DRC on this route, IR drop and flat timing have not run (`runs/closure_layouts.rst`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); where marked, the partial sign-offs of the top of this landing, with its slew ECO, touch-up ECO and flavour round (flow of commit `3849992` with the `flow/eco.tcl` of this landing's last flow commit); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); where marked, the partial sign-offs of the top of this landing, with its slew ECO, touch-up ECO and flavour round (flow of commit `80dfa7d`); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
