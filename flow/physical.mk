@@ -31,7 +31,7 @@ top_stamps = $(foreach stage,$(1),$(BUILD)/tps_top/$(stage).stamp)
 # make itself creates always remakes its target.
 stage_outputs = 2_1_floorplan.odb 2_2_macros.odb 2_3_pins.odb 2_4_scan.odb 2_floorplan.odb \
   3_1_gpl.odb 3_2_scan.odb 3_checks.log 3_place.odb 3_place.png 4_cts.odb \
-  5_1_grt.odb 5_2_route.odb 5_3_slew.odb 5_4_touch.odb 5_route.odb 5_eco.odb final.odb klayout.lyt final.gds \
+  5_1_grt.odb 5_1_touch.odb 5_2_route.odb 5_3_slew.odb 5_4_touch.odb 5_route.odb 5_eco.odb final.odb klayout.lyt final.gds \
   $(if $(filter-out tps_top,$(1)),$(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib))
 existing_outputs := $(wildcard $(foreach level,$(PHYSICAL_LEVELS),$(addprefix $(BUILD)/$(level)/,$(call stage_outputs,$(level)))))
 unstamped_outputs := $(foreach output,$(existing_outputs),$(if $(wildcard $(output).stamp),,$(output)))
@@ -164,7 +164,7 @@ $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/
 
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/2_1_floorplan.odb $(BUILD)/%/2_2_macros.odb $(BUILD)/%/2_3_pins.odb \
   $(BUILD)/%/2_4_scan.odb $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_1_gpl.odb $(BUILD)/%/3_2_scan.odb \
-  $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_slew.odb $(BUILD)/%/5_4_touch.odb \
+  $(BUILD)/%/3_place.odb $(BUILD)/%/4_cts.odb $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_touch.odb $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_3_slew.odb $(BUILD)/%/5_4_touch.odb \
   $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.odb
 
 # CLOCK TREE
@@ -175,7 +175,7 @@ $(addprefix check-floorplan-,$(PHYSICAL_LEVELS)): check-floorplan-%: $(BUILD)/%/
 STAGE_CORNERS := slow fast
 BLOCK_LIBS_tps_top := $(BUILD)/tps_bank/tps_bank_slow.lib $(BUILD)/tps_seq/tps_seq_slow.lib
 BLOCK_VIEWS_ALL := $(foreach block,tps_bank tps_seq,$(foreach corner,slow typical fast,$(BUILD)/$(block)/$(block)_$(corner).lib))
-TIMED_STAGES := 4_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_slew.odb 5_4_touch.odb 5_route.odb 5_eco.odb final.odb
+TIMED_STAGES := 4_cts.odb 5_1_grt.odb 5_1_touch.odb 5_2_route.odb 5_3_slew.odb 5_4_touch.odb 5_route.odb 5_eco.odb final.odb
 
 $(BUILD)/%/4_cts.odb.stamp: FORCE $(BUILD)/%/3_place.odb flow/cts.tcl $(TIMED_FILES)
 	$(stage_stamp)
@@ -192,7 +192,18 @@ $(BUILD)/%/5_1_grt.odb.stamp: FORCE $(BUILD)/%/4_cts.odb flow/route.tcl $(TIMED_
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.odb.stamp
 	$(call tcl_step,flow/route.tcl,CORNERS="$(STAGE_CORNERS)" STAGE=global)
 
-$(BUILD)/%/5_2_route.odb.stamp: FORCE $(BUILD)/%/5_1_grt.odb flow/route.tcl $(TIMED_FILES)
+# The touch-up repairs (flow/touch_eco.tcl) run on the global route at the
+# levels whose settings ask for it (touch_grt), so that such a level is routed
+# in detail once; elsewhere the stage passes the database on.
+$(BUILD)/%/5_1_touch.odb.stamp: FORCE $(BUILD)/%/5_1_grt.odb flow/touch_eco.tcl $(TIMED_FILES)
+	$(stage_stamp)
+
+$(BUILD)/%/5_1_touch.odb: $(BUILD)/%/5_1_touch.odb.stamp
+	$(stage_env) CORNERS="slow typical fast" STAGE=estimate $(OPENROAD_TCL) flow/touch_eco.tcl > $(BUILD)/$*/5_1_touch_edits.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/5_1_touch_edits.log; exit 1)
+	$(call tcl_step,flow/touch_eco.tcl,CORNERS="slow typical fast" STAGE=estimate_repair)
+
+$(BUILD)/%/5_2_route.odb.stamp: FORCE $(BUILD)/%/5_1_touch.odb flow/route.tcl $(TIMED_FILES)
 	$(stage_stamp)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.odb.stamp
@@ -213,7 +224,9 @@ $(BUILD)/%/5_3_slew.spef: $(BUILD)/%/5_3_slew.odb
 
 # A second, small round on the slew ECO's extracted route (flow/touch_eco.tcl):
 # data slew on extracted nets, clock leaves, port-register skew and hold.
-$(BUILD)/%/5_4_touch.odb.stamp: FORCE $(BUILD)/%/5_3_slew.odb $(BUILD)/%/5_3_slew.spef flow/touch_eco.tcl $(TIMED_FILES)
+# The slew ECO writes its parasitics only where it runs; they come from the
+# same session as its database, so the database alone stands for both here.
+$(BUILD)/%/5_4_touch.odb.stamp: FORCE $(BUILD)/%/5_3_slew.odb flow/touch_eco.tcl $(TIMED_FILES)
 	$(stage_stamp)
 
 $(BUILD)/%/5_4_touch.odb: $(BUILD)/%/5_4_touch.odb.stamp

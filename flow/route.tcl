@@ -6,7 +6,7 @@ set block_libs [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}
 source flow/platform.tcl
 source flow/settings/$level.tcl
 
-read_db $out_dir/[dict get {global 4_cts detail 5_1_grt fill 5_4_touch} $stage].odb
+read_db $out_dir/[dict get {global 4_cts detail 5_1_touch fill 5_4_touch} $stage].odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 # The partitions' timing views give their input pins no slew limit (see cts.tcl).

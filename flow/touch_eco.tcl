@@ -26,11 +26,45 @@ source flow/settings/$level.tcl
 # again on their incremental global route, or, where the level asks for it
 # (touch_eco_full_route), every signal net is.
 # TOUCH_DRY=1 stops before legalization and reports the estimated result.
-read_db $out_dir/5_3_slew.odb
-if {![info exists touch_eco] || !$touch_eco} {
-  puts "Touch-up ECO: not enabled for $level"
-  write_db $out_dir/5_4_touch.odb
-  exit
+#
+# BEFORE DETAILED ROUTING (STAGE=estimate, then STAGE=estimate_repair)
+# The same repairs run on the global route (5_1_grt.odb to 5_1_touch.odb),
+# timed on parasitics estimated from the global routes, at the levels whose
+# settings ask for it (touch_grt), so that one detailed route follows: at the
+# top a detailed route takes about two and a half hours, and the incremental
+# route after an ECO stopped on DRT-1231 and had to route every net again.
+# The estimates undercount the routed wiring, so the targets are tighter:
+# port-register skew to touch_grt_port_skew_target, clock leaves to
+# touch_grt_clock_slew_target at TT, data slew with touch_grt_slew_margin.
+# The port-register skew is measured twice, leaves over the clock target are
+# split whatever their size, every cell may move in legalization, setup and
+# hold are repaired again, and the nets are routed again globally in full
+# (an incremental global route after the edits ended with GRT-0116).
+# The stage runs in two sessions. The first (STAGE=estimate) makes the skew
+# and clock-leaf edits and legalizes them (5_1_touch_edits.odb). The second
+# (STAGE=estimate_repair) routes globally, estimates and repairs slew, setup
+# and hold: in the first session the estimator keeps the edited nets marked
+# invalid after a new estimate, and repair_design stops on EST-0104.
+set stage_name [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+set pre_route [expr {$stage_name in {estimate estimate_repair}}]
+set repair_session [expr {$stage_name eq "estimate_repair"}]
+if {$pre_route} {
+  if {![info exists touch_grt] || !$touch_grt} {
+    puts "Touch-up before detailed routing: not enabled for $level"
+    if {!$repair_session} {
+      read_db $out_dir/5_1_grt.odb
+      write_db $out_dir/5_1_touch.odb
+    }
+    exit
+  }
+  read_db $out_dir/[expr {$repair_session ? "5_1_touch_edits" : "5_1_grt"}].odb
+} else {
+  read_db $out_dir/5_3_slew.odb
+  if {![info exists touch_eco] || !$touch_eco} {
+    puts "Touch-up ECO: not enabled for $level"
+    write_db $out_dir/5_4_touch.odb
+    exit
+  }
 }
 
 set ::clock_tree_built 1
@@ -38,17 +72,36 @@ read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
-define_process_corner -ext_model_index 0 X
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_3_slew.spef
+if {$pre_route} {
+  # As in the global-route stage (route.tcl): the partitions' input pins get
+  # the slew limit that their views leave out, and SLVT is kept out of repair.
+  if {[info exists block_input_max_slew]} {
+    set_max_transition $block_input_max_slew [current_design]
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  # The global routes are made again in this session for the estimate
+  # (the same input, so the same routes as the stage before).
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+  define_process_corner -ext_model_index 0 X
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/5_3_slew.spef
+  }
 }
 
 set block [ord::get_db_block]
 set period [expr {[sta::time_sta_ui [[lindex [sta::all_clocks] 0] period]]}]
 set skew_limit [expr {0.05 * $period}]
-set skew_target [expr {[info exists touch_port_skew_target] ? $touch_port_skew_target : 0.8 * $skew_limit}]
-set clock_slew_target [expr {[info exists eco_clock_slew_target] ? $eco_clock_slew_target : 55.0}]
+if {$pre_route} {
+  set skew_target [expr {[info exists touch_grt_port_skew_target] ? $touch_grt_port_skew_target : 0.6 * $skew_limit}]
+  set clock_slew_target [expr {[info exists touch_grt_clock_slew_target] ? $touch_grt_clock_slew_target : 45.0}]
+} else {
+  set skew_target [expr {[info exists touch_port_skew_target] ? $touch_port_skew_target : 0.8 * $skew_limit}]
+  set clock_slew_target [expr {[info exists eco_clock_slew_target] ? $eco_clock_slew_target : 55.0}]
+}
 
 proc report_state {label} {
   foreach mode {func shift} {
@@ -235,6 +288,138 @@ proc slvt_twin {master_name} {
   return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
+# CLOCK LEAVES
+# As in the slew ECO: a driver below BUFx12 moves one step up its family, and
+# a larger one is split, its copy taking the half of the sinks on the far side
+# of the leaf's longer axis.
+set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set split_sinks 6
+# Before detailed routing a leaf over target is split whatever its size, since
+# an upsized leaf still drove 65.9 ps at TT on the estimate.
+set split_from [expr {$pre_route ? 0 : [lsearch $ladder BUFx12_ASAP7_75t_SL]}]
+set resized {}
+proc fix_clock_leaves {} {
+  global block clock_slew_target ladder split_sinks split_from resized eco_nets
+  dict for {name slew} [clock_leaf_slews typical] {
+    if {$slew <= $clock_slew_target} {
+      continue
+    }
+    set driver [$block findInst $name]
+    set master [$driver getMaster]
+    set output [$driver findITerm Y]
+    if {$output eq "NULL"} {
+      puts [format "Touch-up ECO: %s drives %.1f ps as a %s, not a buffer" $name $slew [$master getName]]
+      continue
+    }
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] >= $split_sinks && [lsearch $ladder [$master getName]] >= $split_from} {
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      lassign [$driver getLocation] driver_x driver_y
+      set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+      set low [lrange $sorted 0 [expr {$half - 1}]]
+      set high [lrange $sorted $half end]
+      set low_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]]] / [llength $low]}]
+      set high_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]]] / [llength $high]}]
+      set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+      set copy_name ${name}_split2
+      set copy [odb::dbInst_create $block $master $copy_name]
+      set copy_net [odb::dbNet_create $block ${copy_name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $far {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      $copy setPlacementStatus PLACED
+      dict set eco_nets [$net getName] $net
+      dict set eco_nets [[[$driver findITerm A] getNet] getName] [[$driver findITerm A] getNet]
+      puts [format "Touch-up ECO: %s drives %.1f ps on %d sinks, %d moved to %s" $name $slew [llength $sinks] \
+        [llength $far] $copy_name]
+      lappend resized $name
+      continue
+    }
+    set step [lsearch $ladder [$master getName]]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts "Touch-up ECO: $name drives [format %.1f $slew] ps as a [$master getName], not resized"
+      continue
+    }
+    set new [lindex $ladder [expr {$step + 1}]]
+    puts [format "Touch-up ECO: %s drives %.1f ps, %s -> %s" $name $slew [$master getName] $new]
+    $driver swapMaster [[ord::get_db] findMaster $new]
+    lappend resized $name
+  }
+}
+
+# BEFORE DETAILED ROUTING, SECOND SESSION: the edits on the routed estimate,
+# then slew, setup and hold repair, legalization and a new global route.
+if {$repair_session} {
+  set clock [get_full_name [lindex [sta::all_clocks] 0]]
+  report_state "After touch-up edits (routed estimate)"
+  report_port_skew "After touch-up edits (routed estimate)" $clock
+  dict for {name slew} [clock_leaf_slews typical] {
+    if {$slew > $clock_slew_target} {
+      puts [format "Touch-up before detailed routing: %s still drives %.1f ps at TT" $name $slew]
+    }
+  }
+  set cells_before [llength [$block getInsts]]
+  set slew_margin [expr {[info exists touch_grt_slew_margin] ? $touch_grt_slew_margin : 25}]
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin 5 -max_utilization [expr {100 * $utilization_placed_max}]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_placed_max}] \
+    -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock leaves once more, on the repaired estimate (a split leaf's copy
+  # read 51.8 ps at TT after the repairs). Then, as in the global-route
+  # stage, legalization and an incremental global route, which keeps the
+  # routes that the repairs were timed on.
+  # The global router learns of the split's new net only inside its
+  # incremental mode (detailed_placement crashed in GRT's addDirtyNet on a
+  # net made before it).
+  global_route -start_incremental
+  fix_clock_leaves
+  global_connect
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $out_dir/5_1_touch_congestion.rpt} message]} {
+    puts "Touch-up before detailed routing: the incremental global route stopped ($message); every net is routed again"
+    global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_1_touch_congestion.rpt -verbose
+  }
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  report_state "After touch-up before detailed routing (routed estimate)"
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  dict for {name slew} [clock_leaf_slews typical] {
+    if {$slew > $clock_slew_target} {
+      puts [format "Touch-up before detailed routing: %s drives %.1f ps at TT" $name $slew]
+    }
+  }
+  report_port_skew "After touch-up before detailed routing (routed estimate)" $clock
+  report_tns -digits 1
+  report_design_area
+  puts "Touch-up before detailed routing: [expr {[llength [$block getInsts]] - $cells_before}] cells added in repair"
+  write_db $out_dir/5_1_touch.odb
+  exit
+}
+
 report_state "Before touch-up ECO"
 report_check_types -max_slew -violators -scenes slow
 set clock [get_full_name [lindex [sta::all_clocks] 0]]
@@ -245,68 +430,78 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# Before detailed routing, the nets are routed globally again in full after
+# the edits (an incremental global route there ended with GRT-0116).
+if {!$pre_route} {
+  global_route -start_incremental
+}
 
 # PORT-REGISTER SKEW AT THE SLOW CORNER
 # The slow corner has the widest spread; the faster corners scale with it.
 set delay_master [expr {[info exists touch_delay_buffer] ? $touch_delay_buffer : "BUFx4_ASAP7_75t_SL"}]
 set max_delay_stages 3
 set eco_nets {}
-lassign [port_skew $clock slow] mean ports
-set leaves {}
-dict for {pin time} $ports {
-  set inst [pin_driver $pin]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  dict lappend leaves [$inst getName] [list $pin $time]
-}
+# Before detailed routing a second pass measures every port register again,
+# since a delay buffer ahead of one leaf also changes the load on its parent
+# and with it the arrival at the leaves beside it.
+set skew_passes [expr {$pre_route ? 2 : 1}]
 set delayed 0
-dict for {leaf entries} $leaves {
-  set times [lmap entry $entries {lindex $entry 1}]
-  set early [expr {$mean - $skew_target - [tcl::mathfunc::min {*}$times]}]
-  set room [expr {$mean + $skew_target - [tcl::mathfunc::max {*}$times]}]
-  if {$early <= 0} {
-    continue
-  }
-  if {$room < $early} {
-    puts [format "Touch-up ECO: %s has port registers %.1f ps early and %.1f ps late, not delayed" $leaf $early [expr {-$room}]]
-    continue
-  }
-  set driver [$block findInst $leaf]
-  set pins [lmap entry $entries {lindex $entry 0}]
-  for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      puts "Touch-up ECO: $leaf has no input A, not delayed"
-      break
+for {set pass 1} {$pass <= $skew_passes} {incr pass} {
+  lassign [port_skew $clock slow] mean ports
+  set leaves {}
+  dict for {pin time} $ports {
+    set inst [pin_driver $pin]
+    if {$inst eq "NULL"} {
+      continue
     }
-    set in_net [$input getNet]
-    set name "skewdelay_${stage}_$leaf"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $in_net
-    [$buffer findITerm Y] connect $net
-    $input connect $net
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    dict set eco_nets [$in_net getName] $in_net
-    incr delayed
-    # Arrivals at this leaf's port registers again
-    sta::worst_slack_cmd max
-    set new_times {}
-    foreach pin $pins {
-      set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      lappend new_times [expr {[dict get $at $clock slow] * 1e12}]
+    dict lappend leaves [$inst getName] [list $pin $time]
+  }
+  dict for {leaf entries} $leaves {
+    set times [lmap entry $entries {lindex $entry 1}]
+    set early [expr {$mean - $skew_target - [tcl::mathfunc::min {*}$times]}]
+    set room [expr {$mean + $skew_target - [tcl::mathfunc::max {*}$times]}]
+    if {$early <= 0} {
+      continue
     }
-    set low [tcl::mathfunc::min {*}$new_times]
-    set high [tcl::mathfunc::max {*}$new_times]
-    puts [format "Touch-up ECO: %s port registers %.1f to %.1f ps after %d delay stages (mean %.1f)" $leaf $low $high \
-      [expr {$stage + 1}] $mean]
-    if {$low >= $mean - $skew_target || $high >= $mean + $skew_target - 5.0} {
-      break
+    if {$room < $early} {
+      puts [format "Touch-up ECO: %s has port registers %.1f ps early and %.1f ps late, not delayed" $leaf $early [expr {-$room}]]
+      continue
+    }
+    set driver [$block findInst $leaf]
+    set pins [lmap entry $entries {lindex $entry 0}]
+    for {set stage 0} {$stage < $max_delay_stages} {incr stage} {
+      set input [$driver findITerm A]
+      if {$input eq "NULL"} {
+        puts "Touch-up ECO: $leaf has no input A, not delayed"
+        break
+      }
+      set in_net [$input getNet]
+      set name [expr {$pass == 1 ? "skewdelay_${stage}_$leaf" : "skewdelay_p${pass}_${stage}_$leaf"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      dict set eco_nets [$in_net getName] $in_net
+      incr delayed
+      # Arrivals at this leaf's port registers again
+      sta::worst_slack_cmd max
+      set new_times {}
+      foreach pin $pins {
+        set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        lappend new_times [expr {[dict get $at $clock slow] * 1e12}]
+      }
+      set low [tcl::mathfunc::min {*}$new_times]
+      set high [tcl::mathfunc::max {*}$new_times]
+      puts [format "Touch-up ECO: %s port registers %.1f to %.1f ps after %d delay stages (mean %.1f)" $leaf $low $high \
+        [expr {$stage + 1}] $mean]
+      if {$low >= $mean - $skew_target || $high >= $mean + $skew_target - 5.0} {
+        break
+      }
     }
   }
 }
@@ -350,79 +545,15 @@ puts "Touch-up ECO: $delayed delay buffers ahead of early leaves, [dict size $sw
 report_port_skew "After skew repair" $clock
 
 # CLOCK LEAVES
-# As in the slew ECO: a driver below BUFx12 moves one step up its family, and
-# a larger one is split, its copy taking the half of the sinks on the far side
-# of the leaf's longer axis.
-set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set split_sinks 6
-set split_from [lsearch $ladder BUFx12_ASAP7_75t_SL]
-set resized {}
-dict for {name slew} [clock_leaf_slews typical] {
-  if {$slew <= $clock_slew_target} {
-    continue
-  }
-  set driver [$block findInst $name]
-  set master [$driver getMaster]
-  set output [$driver findITerm Y]
-  if {$output eq "NULL"} {
-    puts [format "Touch-up ECO: %s drives %.1f ps as a %s, not a buffer" $name $slew [$master getName]]
-    continue
-  }
-  set net [$output getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend sinks [list $iterm $x $y]
-    }
-  }
-  if {[llength $sinks] >= $split_sinks && [lsearch $ladder [$master getName]] >= $split_from} {
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    lassign [$driver getLocation] driver_x driver_y
-    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set low_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]]] / [llength $low]}]
-    set high_mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]]] / [llength $high]}]
-    set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
-    set copy_name ${name}_split2
-    set copy [odb::dbInst_create $block $master $copy_name]
-    set copy_net [odb::dbNet_create $block ${copy_name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $copy_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    dict set eco_nets [$net getName] $net
-    dict set eco_nets [[[$driver findITerm A] getNet] getName] [[$driver findITerm A] getNet]
-    puts [format "Touch-up ECO: %s drives %.1f ps on %d sinks, %d moved to %s" $name $slew [llength $sinks] \
-      [llength $far] $copy_name]
-    lappend resized $name
-    continue
-  }
-  set step [lsearch $ladder [$master getName]]
-  if {$step < 0 || $step == [llength $ladder] - 1} {
-    puts "Touch-up ECO: $name drives [format %.1f $slew] ps as a [$master getName], not resized"
-    continue
-  }
-  set new [lindex $ladder [expr {$step + 1}]]
-  puts [format "Touch-up ECO: %s drives %.1f ps, %s -> %s" $name $slew [$master getName] $new]
-  $driver swapMaster [[ord::get_db] findMaster $new]
-  lappend resized $name
+fix_clock_leaves
+
+# BEFORE DETAILED ROUTING, FIRST SESSION: legalize and write the edits.
+if {$pre_route} {
+  detailed_placement
+  check_placement -verbose
+  puts "Touch-up before detailed routing: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] clock leaves split or resized"
+  write_db $out_dir/5_1_touch_edits.odb
+  exit
 }
 
 # DATA SLEW

@@ -417,3 +417,81 @@ A variant grid with M6 at 5.4 um, built on the same placement by the grid comman
 
 A second variant with M6 straps twice as wide got vias of another name from the grid builder, which ``scripts/ir_levels.py`` does not recognise (it stopped with "no via5_6 via on VDD over u_bank0"), so it gave no figure.
 Neither grid meets the top's 1.5% at the pins. The worst pins are those over each bank's FIFO macro, so the next grid needs more hand-over vias there rather than everywhere.
+
+Full sign-off of the touched top
+--------------------------------
+
+``signoff run signoff/tps_top.toml -j 7 --record`` on the top of the flavour round (``build/tps_top``, copied from ``build/topT``; flow of commit ``80dfa7d``), from 07:45 to 08:58 on 7 cores:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 397 s
+   PASS  slack        36 of 36 items passed, 405 s
+   PASS  clocks       16 of 16 items passed, 814 s
+   PASS  gatesim      22 of 22 items passed, 874 s
+   PASS  power        4 of 4 items passed, 941 s
+   PASS  routing      6 of 6 items passed, 1031 s
+   OPEN  ir           0 of 2 items passed, 1307 s
+           fail drop/VDD: 2.0066 % (at most 1.5), 14 mV at u_bank3 (406.518, 137.718) [open: tool: ...]
+           fail drop/VSS: 1.6399 % (at most 1.5), 11.5 mV at u_bank3 (406.326, 137.714) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 1405 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  drc          3 of 3 items passed, 4357 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN tps_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item passes except the sign-off's one-node IR figure, which stays under its ``tool:`` row (the same 2.01% and 1.64% as on the slew ECO's layout, since the analysis draws each partition's current at one node whatever the top's cells do).
+Figures of record: setup +5.2 ps at SS (func), hold +0.2 ps at FF (func and shift), hold +20.6 ps at SS and +12.7 ps at TT, port skew 62.8 ps on ``hclk`` (limit 100 ps at its 2 ns period), clock-pin slew 42.9 ps, power 184.4 mW at the workload (171.7 mW of it in the partitions and SRAMs), 39,952 placed cells, 582,564 um of wire, 0 router markers, 0 DRC violations.
+``make scan-sim reset-sim`` on the final netlists of this top and the signed-off partitions: ``SCAN-SIM PASS: 23 chains, 31697 flops, 144476 scan_out bits compared over 7673 cycles with one capture`` and ``RESET-SIM PASS: 24 control outputs known in 300 samples over 300 clk cycles after reset``.
+
+Touch-up before detailed routing (one route at the top)
+-------------------------------------------------------
+
+A clean ``make signoff`` routed the top in full three times (detailed route, slew ECO, touch-up ECO; 2 h 19 min, 2 h 54 min on 10 threads, 2 h 29 min on 14), which does not fit a working session with the partitions and the sign-off runs. The touch-up repairs now also run on the global route (``flow/touch_eco.tcl``, ``STAGE=estimate`` and ``STAGE=estimate_repair``, ``5_1_touch.odb`` between ``5_1_grt.odb`` and ``5_2_route.odb``), and the top's slew ECO and post-route touch-up ECO are off, so that the top is routed in detail once; the setup ECO with its flavour round still follows fill.
+The targets are tighter on the estimate: port-register skew 30 ps at SS, clock leaves 45 ps at TT (split whatever their size), data slew with a 25% margin, hold to 8 ps and setup to 5 ps.
+
+Three faults were met on the way, each fixed in the stage:
+
+- An incremental global route after the edits ended with GRT-0116 (congestion), although the full route has no overflow (11.2% usage); the first session now routes every net again globally after the edits.
+- ``repair_design`` after the edits stopped on EST-0104 (inconsistent parasitics state): the estimator keeps the edited nets marked invalid after a new ``estimate_parasitics``. The stage now runs in two sessions; the second reads the edited database and repairs.
+- A leaf split in the second session, before ``global_route -start_incremental``, crashed ``detailed_placement`` in the router's callback (``grt::GlobalRouter::addDirtyNet``, signal 11), since the router did not know the new net. The split now comes after the incremental route starts.
+
+A first version of the second session routed every net again globally after its repairs, and the repairs then read worse on that route (setup -15.7 ps at SS, hold -11.5 ps at FF); it now ends with an incremental global route, as the global-route stage does.
+
+On the top's global route of commit ``f393fa3``'s flow (``build/tps_top/5_1_grt.odb``, copied to ``build/topS``), estimated from the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after the edits
+     - after the repairs
+   * - port-register skew on ``clk`` at SS / TT / FF (limit 50 ps)
+     - 68.1 / 47.3 / 42.8 ps
+     - 33.8 / 38.0 / 40.1 ps
+     - 35.2 / 39.3 / 41.4 ps
+   * - clock leaves over 45 ps at TT
+     - 5 (worst ``clkbuf_leaf_17_clk_regs``, 66.2 ps)
+     - 1 (47.1 ps, split in the second session)
+     - 0
+   * - setup at SS, ``clk`` / ``hclk``
+     - +3.2 / +10.0 ps (end of global route)
+     -
+     - +6.6 / -20.9 ps
+   * - hold at FF, func ``clk`` / ``hclk``; shift ``hclk``
+     -
+     -
+     - +5.3 / +8.1 ps; -6.8 ps
+   * - data pins over 320 ps at SS
+     -
+     - 
+     - 3: ``ahb_hresp`` and its buffer, which the detailed-route stage moves beside the port, and ``wire7763/A`` at 380.1 ps
+   * - cells added
+     -
+     - 138 delay buffers (BUFx4, SLVT), 5 leaves split, 3 clock gates to SLVT
+     - 270 slew buffers, 925 hold buffers, 28 cells resized
+
+The same figure on extraction of the top routed without ECOs read 65.4 ps at SS, so the estimate of port-register skew is within 3 ps there.
+The detailed route of ``5_1_touch.odb`` (``build/topS``, 10 threads) started at 09:16 and had not finished when this record was written; nothing of it is signed off.

@@ -146,3 +146,39 @@ The ``bank_fill_data`` registers are also the early end of the port-register ske
 
 Clock skew over all levels is 128.1 ps at SS (410.2 to 538.2 ps) and insertion 488.6 ps. The sign-off sum of IR drops, shown without a limit, is 2.836% on VDD and 2.464% on VSS (the top's one-node figure plus the bank's).
 The bank copies at the ends (``u_bank0`` and ``u_bank3``) sit within 3 ps of the balance limit at FF.
+
+Top of the touch-up ECO and flavour round
+-----------------------------------------
+
+``make flat-timing CPUS=0-6 THREADS=7`` on the sign-off folders of the signed-off bank and sequencer and of the top's full sign-off of commit ``80dfa7d``'s flow (slew ECO, touch-up ECO, flavour round; ``runs/closure_layouts.rst``), four sessions in 30 minutes beside the top's next routing:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.2         0.0        0        5.3         0.0        0
+   func/FF           168.9         0.0        0       -2.8       -50.4       46
+   shift/SS          620.2         0.0        0        5.3         0.0        0
+   shift/FF          813.6         0.0        0       -2.8       -50.4       46
+
+   MISS  hold func/FF WNS: -2.8 ps (at least 0)
+   MISS  hold func/FF across u_bank1 to tps_top: -0.4 ps (at least 0)
+   MISS  hold shift/FF WNS: -2.8 ps (at least 0)
+   MISS  hold shift/FF across u_bank1 to tps_top: -0.4 ps (at least 0)
+   PASS  unannotated drivers shift/FF: 0 drivers (at most 0)
+   Hold buffers (instances named hold[0-9]*): tps_bank 1778, tps_seq 222, tps_top 3970
+
+The flat hold misses moved: the record without ECOs had its worst on the scan path into ``g_request[0]``, and the worst 10 paths of ``clk`` at FF now all end at ``res_data`` output ports (the session writes ten paths a clock, so the other 36 failing endpoints are not named there):
+
+.. code-block:: text
+
+   265.7  clock network delay (propagated)   u_result_port.out_data_n[102]_reg/CLK (SDFHx1, LVT)
+   294.2  u_result_port.out_data_n[102]_reg/QN
+   314.8  output6495 (BUFx2) to res_data[102]
+   307.6  clock network delay (propagated)   u_bank1/u_miss.slot_index[13][6]_reg/CLK (the output's reference)
+   317.6  with 10 ps of uncertainty, output external delay 0
+    -2.8  slack (VIOLATED)
+
+The result registers are clocked 41.9 ps before the register that the output budget refers to, and the path from their clock to the port takes 49.1 ps. The sign-off of the top alone, with the partitions as timing views, passes hold at these outputs, and its port-register skew at FF is 31.4 ps; the flat session times the reference register inside bank 1 and clocks the top's early registers with the flat clock network, so its margin at the outputs is 3 ps thinner.
+Across bank 1 into the top, ``u_bank1/ret_data[112]_reg`` (295.5 ps) into ``u_accumulator.g_recv[1].u_buffer.entry[506]_reg`` (348.6 ps) misses by 0.4 ps (-1.9 ps without the ECOs).
+
+``make target-figures`` on these sessions with ``IR_LEVELS_DIR=build/ir_levels_topT`` passed all 20 judged figures. Clock balance of each copy against the top's own registers (mean register arrival, limit 50 ps), SS / FF: ``u_bank0`` +40.9 / +47.6 ps, ``u_bank1`` -1.0 / +13.5 ps, ``u_bank2`` +7.0 / +15.7 ps, ``u_bank3`` +46.2 / +49.0 ps, ``u_seq`` -6.4 / +2.2 ps. Clock skew over all levels is 121.9 ps at SS (416.3 to 538.2 ps) and the insertion 488.8 ps; at FF 93.0 ps and 328.5 ps.

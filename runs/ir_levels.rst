@@ -236,10 +236,23 @@ Signed-off top
 
 The same sign-off run's one-node figure on this grid is 2.01% VDD and 1.64% VSS at u_bank3 (13.86% and 17.19% on the first-pass grid): the node and its current stay where they were, and the drop to it follows the grid.
 
+Top of the touch-up ECO and flavour round
+-----------------------------------------
+
+``make ir-levels IR_LEVELS_DIR=build/ir_levels_topT`` (7 threads) on the top of commit ``80dfa7d``'s flow (slew ECO, touch-up ECO, flavour round; 3,970 hold buffers, 39,952 placed cells), with its own full sign-off's power (184.44 mW: top cells 12.78 mW, partitions 171.65 mW) and the signed-off partitions:
+
+.. code-block:: text
+
+   VDD worst 1.715% (12.01 mV) at 148.624 86.736 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VDD top part 0.909%: partition pins up to 0.894% (u_bank1), top cells up to 0.909%, within the top's 1.5%
+   VSS worst 1.789% (12.52 mV) at 148.624 85.968 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VSS top part 0.950%: partition pins up to 0.950% (u_bank1), top cells up to 0.832%, within the top's 1.5%
+
+The worst drop and the partition pins are as on the top without its ECOs; the top's own cells read 0.909% on VDD (0.816% before) with the ECOs' cells and current. ``make target-figures`` judges both figures against their limits and passes them.
+
 Not done
 --------
 
-- The top's slew ECO adds 437 cells; the flat figure is not yet measured with them.
 - ``scripts/target_figures.py`` still adds the levels' sign-off drops, which carry the top's one-node figure.
 - Current density was not judged. The VSS source points were not checked against the pad plan.
 - All runs shared cores with other jobs, so the run times in the logs say nothing about the tools.

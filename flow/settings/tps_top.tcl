@@ -58,8 +58,8 @@ set cts_cluster_size 12
 set cts_cluster_diameter 20
 set cts_sink_max_distance 40         ;# a register further from its leaf driver moves, um
 set cts_trunk_max_wire 60           ;# root net to the partition branch buffers, um
-# Hold is repaired to 5 ps here and to 8 ps again on the extracted wiring
-# (SLEW ECO below), against 15 ps before (runs/hold_buffers.rst).
+# Hold is repaired to 5 ps here and to 8 ps again before detailed routing
+# (TOUCH-UP BEFORE DETAILED ROUTING below), against 15 ps before (runs/hold_buffers.rst).
 set hold_margin 5
 # The partitions' clock pins get branches of their own after the tree, with a
 # delay chain ahead of the top's tree for their insertion delay (cts.tcl).
@@ -78,7 +78,10 @@ set droute_end_iter 16
 # SLEW ECO
 # The routed top had 64 data pins over the slew limit at SS and hold misses at
 # FF on partition outputs, both seen only once extracted (flow/slew_eco.tcl).
-set slew_eco 1
+# Both ECOs after routing route every net again at the top (2 to 3 hours
+# each), so their repairs run on the global route instead (TOUCH-UP BEFORE
+# DETAILED ROUTING below) and the top is routed in detail once.
+set slew_eco 0
 set eco_hold_margin 8
 set slew_eco_full_route 1           ;# the incremental route fails on DRT-1231 here (slew_eco.tcl)
 
@@ -87,5 +90,14 @@ set slew_eco_full_route 1           ;# the incremental route fails on DRT-1231 h
 # the slew ECO's own buffers, one clock leaf at 78.1 ps at TT, and port
 # registers up to 65 ps earlier than the mean register arrival at SS against
 # 50 ps (flow/touch_eco.tcl).
-set touch_eco 1
+set touch_eco 0
 set touch_eco_full_route 1          ;# its incremental route failed on DRT-1231 as well (touch_eco.tcl)
+
+# TOUCH-UP BEFORE DETAILED ROUTING
+# The touch-up repairs run on the global route instead (touch_eco.tcl,
+# STAGE=estimate), with tighter targets on the estimate, so that the top is
+# routed in detail once.
+set touch_grt 1
+set touch_grt_port_skew_target 30.0  ;# ps at SS, against the limit of 50
+set touch_grt_clock_slew_target 45.0 ;# ps at TT, against the limit of 60
+set touch_grt_slew_margin 25         ;# percent, against the data slew limit at SS

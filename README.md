@@ -8,45 +8,47 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The top of this landing, with its slew ECO, touch-up ECO and flavour round, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, and both pass `signoff run --release`; the top says SIGNOFF OPEN.
+The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, and both pass `signoff run --release`; the top says SIGNOFF OPEN with only its IR item open, under a `tool:` row, and flat timing across the levels misses hold at FF by 2.8 ps.
 
 - `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`). `signoff run --release` on the same layout: SIGNOFF PASS, 28 passed.
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: the sign-off of record is still that of the top finished **without its slew ECO**: SIGNOFF OPEN, 25 passed; routing, DRC, LVS and levels pass, setup +6.7 ps at SS; open were hold at FF (-2.8 ps on 5 endpoints), data slew at SS (67 pins over 320 ps), clock-pin slew at TT (66.6 ps on 3 pins), port-register skew at SS (64.9 ps against 50 ps) and the sign-off's one-node IR figure (a `tool:` row; the flat figure that stands in passes). Since then the top has been routed in full twice more: with its slew ECO (0 markers; routing, DRC and LVS pass in a partial sign-off), and with a new touch-up ECO on that route (`flow/touch_eco.tcl`: slew repair on extracted nets, the leaf that the slew ECO upsized split, 48 delay buffers ahead of the early port registers' leaves; 0 markers in 2 h 29 min on 14 threads). A partial sign-off of the touched top (`--only slack,clocks,electrical,routing,lvs`, no verdict of record) passed clocks (port-register skew and clock-pin slew), routing and LVS, and left one hold miss at FF (-2.6 ps) and one pin at 327.9 ps at SS. A flavour round in the setup ECO (the launching register to RVT, the pin's driver to SLVT, no wire changed) closed both: on the final layout of this landing, `--only slack,electrical` passes every item, with setup +5.2 ps at SS and hold +0.2 ps at FF. Its full sign-off, DRC on this route, IR drop and flat timing have not run (`runs/closure_layouts.rst`).
+- `tps_top`: SIGNOFF OPEN, 28 passed, on the top routed three times (detailed route, slew ECO, touch-up ECO, each a whole route) with the flavour round of its setup ECO (flow of commit `80dfa7d`): routing, DRC, LVS, slack, clocks, electrical, power, levels and the bench pass; open is only the sign-off's one-node IR figure (2.01% and 1.64%), a `tool:` row, for which the flat figure stands in and passes (1.715% and 1.789% in all, 0.909% and 0.950% for the top's part). Setup +5.2 ps at SS, hold +0.2 ps at FF, port-register skew 37.3 ps at SS, clock-pin slew 42.9 ps at TT (`runs/closure_layouts.rst`).
+- Flat timing of the three levels (`make flat-timing`): setup met in every session; hold at FF misses by 2.8 ps on 46 of the top's endpoints, the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the partition register that the output budget refers to, and by 0.4 ps across bank 1 into the top (`runs/flat_timing.rst`).
+- The flow of this commit repairs the top once before its one detailed route instead of after it (`flow/touch_eco.tcl`, `STAGE=estimate`; see Open items). Its trial layout had not finished routing at this commit (`runs/closure_layouts.rst`); the layout of record above is that of commit `80dfa7d`'s flow.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `f393fa3` without the slew ECO, with the configuration and pending list of commit `bdac157` (`runs/closure_layouts.rst`); where marked, the partial sign-offs of the top of this landing, with its slew ECO, touch-up ECO and flavour round (flow of commit `80dfa7d`); `make ir-levels` and `make flat-timing` on those three signed-off layouts (`runs/ir_levels.rst`, `runs/flat_timing.rst`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `80dfa7d` (slew ECO, touch-up ECO, flavour round), with the configuration of commit `dc7c9b5` (`runs/closure_layouts.rst`); `make flat-timing`, `make ir-levels`, `make target-figures` and `make scan-sim reset-sim` on those three signed-off layouts (`runs/flat_timing.rst`, `runs/ir_levels.rst`); where marked *no ECO*, the top's earlier record on its layout without the slew ECO (flow of commit `f393fa3`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +6.7 ps after 49 cells moved to SLVT (-26.0 ps before) without its slew ECO (record), +5.2 ps on the top of this landing (partial sign-off) | `signoff run`, `runs/closure_layouts.rst` |
-| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top -2.8 ps on 5 of 18,082 endpoints without its slew ECO (record); +0.2 ps on the top of this landing (partial sign-off) (-5.5 ps on 10 endpoints in the first pass) | `signoff run` |
-| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 66.6 ps on 3 of 8,590 pins without its slew ECO (record); met on the touched top (partial sign-off) (103.3 ps on 6 pins in the first pass) | `signoff run` |
-| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 64.9 ps at SS on 162 of 1,186 port registers without its slew ECO (record); met at every corner on the touched top (partial sign-off; 37.3, 31.7 and 31.4 ps at SS, TT and FF on the flow's extraction) | `signoff run`, `flow/touch_eco.tcl` |
-| data slew at SS | at most 320 ps | bank and sequencer met; top 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF, without its slew ECO (record); met on the top of this landing (partial sign-off) (409 ps on 64 pins in the first pass) | `signoff run` |
-| router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in 9 iterations (19,789, 2,864, 2,201, 231, 16, 4, 3, 3, 0; 2 h 19 min on 14 threads), DRC and LVS pass (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
-| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.894% and 0.950% at the partition pins (`make ir-levels` on the signed-off levels, standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row) | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +5.2 ps (+6.7 ps no ECO, after 49 cells moved to SLVT from -26.0 ps) | `signoff run`, `runs/closure_layouts.rst` |
+| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top +0.2 ps (-2.8 ps on 5 of 18,082 endpoints no ECO; -5.5 ps on 10 endpoints in the first pass) | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 42.9 ps (66.6 ps on 3 of 8,590 pins no ECO; 103.3 ps on 6 pins in the first pass) | `signoff run` |
+| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 37.3, 31.7 and 31.4 ps at SS, TT and FF on `clk`, 62.8 ps on `hclk` against 100 ps (64.9 ps at SS on 162 of 1,186 port registers no ECO) | `signoff run`, `flow/touch_eco.tcl` |
+| data slew at SS | at most 320 ps | bank, sequencer and top met (top no ECO: 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF; first pass: 409 ps on 64 pins) | `signoff run` |
+| router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in each of its three whole routes (the last: 15,960, 2,534, 1,974, 208, 23, 9, 7, 7, 0 in 2 h 29 min on 14 threads), DRC and LVS pass (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
+| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.909% and 0.950% for the top's part (partition pins up to 0.894% and 0.950%, top cells up to 0.909% and 0.832%), standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
 | die area | at most 113,440 um2 | 113,440 um2 (461.7 x 245.7 um) | top floorplan |
-| hold buffers | recorded | bank 1,391 at the tree, 1,779 final (4,888 in the first pass); sequencer 160 (2,230); top 2,153 at the tree and 1,442 more at global route, traced to clock wires timed at M5's resistance while 97% of them route on M2 to M4 (8,715 in the first pass) | `runs/hold_buffers.rst` |
+| hold buffers | recorded | bank 1,391 at the tree, 1,778 final (4,888 in the first pass); sequencer 222 final (2,230); top 3,970 final: 2,153 at the tree, 1,442 at global route, the rest in its ECOs (8,715 in the first pass); traced to clock wires timed at M5's resistance while 97% of them route on M2 to M4 | `runs/hold_buffers.rst`, `make flat-timing` |
 | coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run` (top; in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
 | 1:1 stream | recorded | 2.16 cycles a quad | bench `test=workload` |
 | `PROBES` | 2 to 4 | 2, the value nearest the first estimate | `runs/synth_probes.rst` |
-| placed cells | recorded (first estimate about 120,000) | 260,416 in the first pass's final databases (bank 45,778 x 4, sequencer 32,890, top 44,414), taps and fill aside; the specification's Size section gives the split | `make target-figures` |
+| placed cells | recorded (first estimate about 120,000) | 241,538 in the final databases of this landing (bank 42,671 x 4, sequencer 30,902, top 39,952); 260,416 in the first pass; the specification's Size section gives the split | `make target-figures`, `signoff run` |
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 28,560, 31,310 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.8% | floorplan check |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
-| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 14.3% | `make synth`, `flow/eco.tcl` |
-| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.2 mW in all | `signoff run` |
+| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 14.2% | `make synth`, `make target-figures` |
+| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.4 mW in all (171.7 mW in the partitions) | `signoff run` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
 | bench | every run passes | top 15 of 15, gatesim 22 of 22 on the flat routed netlist; partitions 14 of 14 and gatesim 22 of 22 each | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
-| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the three signed-off levels) | `make scan-sim reset-sim` |
-| flat timing | met | setup met in every session (worst +5.8 ps at SS); hold at FF -2.8 ps on 34 of the top's endpoints (TNS -30.0 ps) and -1.9 ps from bank 1 into the top, without the top's slew ECO; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +49.4 ps, u_bank3 at FF); skew over all levels 128.1 ps, insertion 488.6 ps at SS (first pass: hold -15.1 ps on 37 endpoints) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
+| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the three signed-off levels of this landing) | `make scan-sim reset-sim` |
+| flat timing | met | setup met in every session (worst +5.2 ps at SS); hold at FF -2.8 ps on 46 of the top's endpoints (TNS -50.4 ps; the worst ten at the `res_data` outputs) and -0.4 ps from bank 1 into the top; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +49.0 ps, u_bank3 at FF); skew over all levels 121.9 ps, insertion 488.8 ps at SS (no ECO: hold -2.8 ps on 34 endpoints; first pass: -15.1 ps on 37) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
 
 ## Layout of the repository
 
