@@ -1019,24 +1019,18 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
    * - item
      - figure
      - cause and next step
-   * - top slew ECO and touch-up ECO
-     - not signed off in full
-     - the slew ECO's incremental route ended twice on DRT-1231 at a pin it had not touched, so it routes the whole top again (``slew_eco_full_route``); that layout passes routing, DRC and LVS in a partial sign-off. Its three remaining misses (below) are repaired by a touch-up ECO on its extracted route (``flow/touch_eco.tcl``), whose incremental route stopped on DRT-1231 as well, so it also routes the whole top again (``runs/closure_layouts.rst``)
-   * - top hold
-     - -2.8 ps at FF on 5 of 18,082 endpoints without the slew ECO (the sign-off of record); +0.2 ps on the top with its ECOs (partial sign-off)
-     - met on the top with its ECOs after the flavour round moved one launching register to RVT; its full sign-off has not run
-   * - top data slew
-     - 67 pins over 320 ps at SS, worst ``place4890/A`` at 377.6 ps, and ``_33952_/Y`` at 24.5 fF against 23.04 fF
-     - buffered by the slew ECO; the 7 pins left after it (401.5 ps) are inputs of repeaters driven by BUFx2 cells that it sized on estimated wiring (124 um of routed wire), repaired again on extracted nets by the touch-up ECO
-   * - top clock-pin slew and port-register skew
-     - 66.6 ps at TT on 3 of 8,590 pins against 60 ps. Port registers 64.9 ps from their mean at SS against 50 ps, 162 of 1,186 (``bank_fill_data[207]_reg`` early)
-     - the slew ECO splits that leaf; the leaf it upsized instead (78.1 ps) is split by the touch-up ECO. The port registers sit on free leaves of the top's register tree, while the mean is set by the registers below clock gates (accumulator 480 ps, command 494 ps at SS); the touch-up ECO delays the early leaves (65.4 to 42.7 ps on its estimate)
+   * - top, one detailed route
+     - the top of record was routed in full three times (2 h 19 min on 14 threads, 2 h 54 min on 10, 2 h 29 min on 14)
+     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``); its trial is in ``runs/closure_layouts.rst``
    * - top IR drop (``tps_top:ir``)
-     - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current
-     - a ``tool:`` row. The flat figure stands in: 0.894% and 0.950% at the partition pins, 1.715% and 1.789% in all
+     - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current; the only item open in the top's sign-off
+     - a ``tool:`` row. The flat figure stands in: 0.909% and 0.950% for the top's part, 1.715% and 1.789% in all
    * - flat timing (``flat_timing``)
-     - hold at FF -2.8 ps on 34 endpoints in func and in shift (TNS -30.0 ps), -1.9 ps on 5 of them across ``u_bank1`` to ``tps_top``
-     - the scan path into ``g_request[0].u_request.req_data[84]_reg`` is captured 74 ps after its launch and bank 1's return data into the accumulator's receive buffer 55 ps after, and the result outputs ``res_data`` miss by up to 2.3 ps. These are among the top's hold items that its slew ECO repairs (``runs/closure_layouts.rst``)
+     - hold at FF -2.8 ps on 46 endpoints in func and in shift (TNS -50.4 ps), -0.4 ps across ``u_bank1`` to ``tps_top``
+     - the worst ten are the result outputs ``res_data``, whose registers are clocked 41.9 ps before the output's reference register in bank 1, with 49.1 ps from clock to port. The top's own sign-off passes hold (+0.2 ps). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40
+   * - shift SDC view of the top
+     - AHB inputs into ``D`` pins of gated descriptor registers read -30.8 ps of hold at SS in plain ``sta``
+     - in shift every scan register captures its ``SI``, so these checks carry no data, but the SDC does not say so; the sign-off's shift hold item passes (+20.6 ps at SS)
    * - hold buffers at the top
      - 1,442 added at global route
      - the tree is timed with clock wires at M5's resistance and routes 97% of them on M2 to M4, and the gated sub-trees detour in the south strip. Timed at M3's resistance, the tree and global route took 2,945 buffers in all against 3,595, without closing the gap (``runs/hold_buffers.rst``)
@@ -1045,4 +1039,4 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - proved by ``make front-equiv`` to change no output, but the sign-off command still counts it
    * - process
      - the layouts were built from scripts with the commands of ``flow/physical.mk``
-     - one ``make signoff`` from a clean checkout has not run. The top now routes in full three times (detailed route, slew ECO, touch-up ECO: 2 h 19 min on 14 threads, 2 h 54 min on 10, about 2 h 20 min on 14), so a clean run would take longer than 10 hours; the ECOs' repairs have to move ahead of the top's one detailed route first
+     - one ``make signoff`` from a clean checkout has not run. With the top routed once it is estimated at about seven hours on 15 cores, which is not a measured run

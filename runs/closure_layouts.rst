@@ -495,3 +495,18 @@ On the top's global route of commit ``f393fa3``'s flow (``build/tps_top/5_1_grt.
 
 The same figure on extraction of the top routed without ECOs read 65.4 ps at SS, so the estimate of port-register skew is within 3 ps there.
 The detailed route of ``5_1_touch.odb`` (``build/topS``, 10 threads) started at 09:16 and had not finished when this record was written; nothing of it is signed off.
+
+Hand-off views of the top
+-------------------------
+
+The top's views were written from its final database of record (commit ``80dfa7d``'s flow) with the commands of ``flow/views.mk`` run one by one (``build/views``): LEF, Liberty at SS, TT and FF (one session a corner, from the SDC without a driving cell on the clocks), the SDC of each mode, GDS, netlist and SPEF. ``make views`` itself was stopped, since make set out to rebuild the bank's power grid stage, whose script changed (the top's grid, commit ``f393fa3``) after the bank was built; the partitions' views are those of the previous landing, written the same way. ``scripts/check_views.py`` on all three levels: 15 passed, 0 failed.
+
+.. code-block:: text
+
+   PASS tps_top gds: top cell tps_top, 461.700 x 245.700 um, 262 cells
+   PASS tps_top lef: 461.700 x 245.700 um, 993 signal pins as in the Liberty, VDD (power) on M9:12, VSS (ground) on M9:12, obstructions on ... M1:1 ... M9:1 ...
+   PASS tps_top liberty: ...; 744 clock-to-output arcs slower at ss than at ff; hclk to ahb_hreadyout cell_rise at the smallest load: ss 625.6 ps, tt 454.1 ps, ff 360.2 ps; ...
+   PASS tps_top spef: ss 462 unannotated and 0 partial drivers, none with a load (453 clock-tree load cells); ...
+   PASS tps_top sdc: func: clocks clk 1000 ps hclk 2000 ps, propagated, check_setup clean, worst slack at ss setup 5.2 ps hold 20.6 ps; shift: clocks clk 10000 ps hclk 10000 ps, propagated, check_setup clean, worst slack at ss setup 620.2 ps hold -30.8 ps
+
+The shift SDC, read in plain ``sta`` with the views at SS, times paths from the AHB inputs to the ``D`` pins of ``descriptors`` registers at -30.8 ps of hold (``ahb_hwdata[0]`` to ``descriptors[960]_reg``; eight such endpoints below -12 ps): the inputs' delay refers to ``u_ahb.ack_sync_reg/CLK`` at 162.9 ps, and the descriptor registers sit below clock gates at 253 ps. In shift every scan register captures its ``SI``, so these ``D`` checks carry no data, but the SDC does not say so; the sign-off's shift hold item passes on this layout (+20.6 ps at SS). The check reports the figure and does not judge it.

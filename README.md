@@ -76,7 +76,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `make front-equiv` | Yosys proof that sequencer mutant 25 of the sign-off draw changes no output, and its self-test |
 | `make synth` | synthesis of every level at the SS corner |
 | `make place-tps_bank` (and the other levels) | floorplan, power grid, scan, placement |
-| `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, routing, slew ECO, touch-up ECO (top), fill, setup ECO, final database, timing views and GDS |
+| `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, global route, touch-up before detailed routing (top), detailed route, slew ECO (partitions), fill, setup ECO, final database, timing views and GDS |
 | `make signoff` | every level to GDS and its `signoff run`, then flat timing, the scan and reset simulations, the target figures, the flat IR drop and the hand-off views |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level, from the final databases, with their checks (`make views-selftest`) |
 | `make ir-levels` | static IR drop of the assembled layout, flat, with every partition cell drawing its own current (`make ir-levels-selftest`) |
@@ -90,13 +90,14 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top ECOs: the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched (`u_command.g_shadow[6].value_n[9]_reg/SE`, `u_tags.entry[123]_reg/SI`), in their third iteration, although every signal pin of the input database has a preferred access point. Both ECOs therefore clear every signal net's wiring and route the whole top again (`slew_eco_full_route`, `touch_eco_full_route`), and the top is routed in full three times (`runs/closure_layouts.rst`). Routing every net again moves hold on short paths by more than the ECOs' 8 ps margin: the touched top misses hold at FF by 2.6 ps on one scan path and has one data pin at 327.9 ps at SS. A flavour step in the setup ECO (the launching register to RVT, the slow pin's driver to SLVT, no wire changed) is the last round; its result is in `runs/closure_layouts.rst`.
-- Top port-register skew: the port registers (result and fill registers in the south strip) sit on free leaves of the top's register tree, while the mean arrival is set by the registers below clock gates (accumulator 480 ps, command 494 ps at SS), so they arrived up to 65.4 ps early against 50 ps. The touch-up ECO delays their leaves; on the flow's extraction of the touched top the skew is 37.3, 31.7 and 31.4 ps at SS, TT and FF. The tree builder's coarse balance of gated against free branches is the cause, and a rebuilt top should balance them in its clock stage.
-- Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d, so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). On the new grid the one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the signed-off top is 1.715% and 1.789%, 0.894% and 0.950% at the partition pins. The flat figure with the slew ECO's 437 cells is not measured.
+- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched (`u_command.g_shadow[6].value_n[9]_reg/SE`, `u_tags.entry[123]_reg/SI`), and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit runs the touch-up repairs on the global route instead and routes the top once; its trial (`build/topS`) is recorded in `runs/closure_layouts.rst`, and no sign-off of it is of record.
+- Top port-register skew: met on the top of record (37.3 ps at SS against 50 ps) by the touch-up ECO's delay buffers ahead of the early leaves. The cause, the tree builder's coarse balance of gated against free branches, stays; a rebuilt top should balance them in its clock stage.
+- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40.
+- Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). The top's views were written with the commands of `flow/views.mk`, not by `make views`, which set out to rebuild the bank's grid stage whose script changed after the bank was built.
+- Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (run again on the top of record), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the top of record is 1.715% and 1.789%, 0.909% and 0.950% for the top's part.
 - Hold buffers at the top: global route adds 1,442, since the tree is built and timed with clock wires at M5's resistance while 97% of its wire routes on M2 to M4, and the gated sub-trees detour in the south strip (`runs/hold_buffers.rst`). Timed at M3's resistance in a trial from the same placement, the tree and global route took 2,552 and 393 buffers (2,945 against 3,595) with hold at the start of global-route repair still -51.6 ps, so the estimate gap is not closed; the setting is not in the flow.
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Flat timing: hold at FF -2.8 ps on 34 of the top's endpoints and -1.9 ps across bank 1 to the top, both on paths that the slew ECO's hold repair covers (`runs/flat_timing.rst`).
-- Process: the layouts were built from scripts with the stage commands of `flow/physical.mk` in separate folders, so they are not the output of one `make signoff`. `make signoff` has not run from a clean checkout in one piece. With the top routed in full three times (2 h 19 min, 2 h 54 min on 10 threads, 2 h 29 min on 14), a clean run would take more than 10 hours; the ECOs' repairs have to move ahead of the top's one detailed route first. `make views` ran on the partitions' signed-off layouts (with make told not to rebuild their databases), not on the top.
+- Process: the layouts were built from scripts with the stage commands of `flow/physical.mk` in separate folders, so they are not the output of one `make signoff`. `make signoff` has not run from a clean checkout in one piece. With the top routed once, a clean run is estimated at about seven hours on 15 cores (the partitions in parallel about 2.5 h, the top to GDS about 3.5 h, its sign-off about 1 h), close to a working session; with three whole routes it was over 10 hours. The estimate is not a measured run.
 - Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed).
