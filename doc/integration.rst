@@ -1021,7 +1021,7 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - cause and next step
    * - top, one detailed route
      - the top of record was routed in full three times (2 h 19 min on 14 threads, 2 h 54 min on 10, 2 h 29 min on 14)
-     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``); its trial is in ``runs/closure_layouts.rst``
+     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``). Its trial routed once in 2 h 57 min on 10 threads and passed clocks, routing and setup in a partial sign-off, with hold -3.1 ps at FF on one input path and three repeater inputs at up to 337.5 ps (``runs/closure_layouts.rst``)
    * - top IR drop (``tps_top:ir``)
      - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current; the only item open in the top's sign-off
      - a ``tool:`` row. The flat figure stands in: 0.909% and 0.950% for the top's part, 1.715% and 1.789% in all

@@ -494,7 +494,26 @@ On the top's global route of commit ``f393fa3``'s flow (``build/tps_top/5_1_grt.
      - 270 slew buffers, 925 hold buffers, 28 cells resized
 
 The same figure on extraction of the top routed without ECOs read 65.4 ps at SS, so the estimate of port-register skew is within 3 ps there.
-The detailed route of ``5_1_touch.odb`` (``build/topS``, 10 threads) started at 09:16 and had not finished when this record was written; nothing of it is signed off.
+The detailed route of ``5_1_touch.odb`` (``build/topS``, 10 threads, 09:16 to 12:16) reached 0 markers in 10 iterations (20,192, 3,575, 2,412, 238, 22, 10, 9, 5, 5, 0; 2 h 57 min, peak 23.8 GB). The slew ECO and the post-route touch-up ECO passed the database on; fill, the setup ECO (24 cells to SLVT for setup, two slew drivers to SLVT), final and GDS took 16 minutes. On the flow's extraction before the setup ECO, setup was -6.2 ps at SS (``clk``; ``hclk`` +48.3 ps) and +5.9 ps after it; hold at FF -3.2 ps in func on ``desc_index[3]_reg/D`` and -4.4 ps in shift on ``u_ahb.phase_addr[7]_reg/D``, all launched at ports, so the flavour round had no register to move. The top has 4,520 hold buffers (2,153 at the tree, 1,442 at global route, 925 before detailed routing), against 3,970 on the top of record.
+
+A partial sign-off (``signoff run`` with a copy of ``signoff/tps_top.toml`` that points ``odb`` and ``gds`` at ``build/topS``, ``--only slack,clocks,electrical,routing -j 14 --out build/signoff_topS_partial``, no verdict of record):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 142 s
+           fail slew/func/SS: 3 pins over; worst wire7638/A 0.3373 ns (at most 0.32), wire7763/A 0.3369 ns (at most 0.32)
+           fail slew/func/TT: 2 pins over; worst wire7763/A 0.3356 ns (at most 0.32), wire7638/A 0.3264 ns (at most 0.32)
+           fail slew/func/FF: 2 pins over; worst wire7763/A 0.3375 ns (at most 0.32), wire7638/A 0.3232 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed, 143 s
+           fail hold/func/FF: -0.003131 ns (at least 0), quad_data[259] to desc_index[3]_reg/D; 1 of 18082 endpoints miss, by 0.003131 ns in all
+           fail hold/shift/FF: -0.003131 ns (at least 0), quad_data[259] to desc_index[3]_reg/D; 1 of 18082 endpoints miss, by 0.003131 ns in all
+   PASS  routing      6 of 6 items passed, 466 s
+   PASS  clocks       16 of 16 items passed, 541 s
+   figures: wire_length_um=5.829e+05 period_ns=1 setup_slack_ns=0.005902 hold_slack_ns=-0.003131
+
+Every clock item passes: port-register skew on ``clk`` 42.5, 33.6 and 34.0 ps at SS, TT and FF (35.2, 39.3 and 41.4 ps on the estimate before routing, so the estimate undercounted by 7 ps at SS), clock-pin slew 35.8 ps at TT. Setup is +5.9 ps at SS.
+With one detailed route the top comes within 3.1 ps of hold on one input path and 17.5 ps of the slew limit on three repeater inputs; setup passes. The three slew pins are inputs of long-wire repeaters whose drivers the setup ECO already moved to SLVT, at every corner, so the global-route estimate undercounts those wires by more than the 25% margin. What the next run of this stage needs: a larger slew margin, or a wire-length limit, on nets of repeaters; and hold on input-port paths repaired with margin on the extraction, which a stage after routing without a whole route would do. The trial is not the top of record.
+
 
 Hand-off views of the top
 -------------------------

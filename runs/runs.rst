@@ -466,3 +466,43 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - every slack and electrical item passes
      -
      - ``closure_layouts.rst``
+   * - full sign-off of the top of record (slew ECO, touch-up ECO, flavour round)
+     - top
+     - sign-off, 28 passed, open only on the ``ir`` tool row
+     - +5.2 (sign-off)
+     - 0.0
+     - +0.2 ps at FF
+     - 0
+     - 0 (DRC and LVS pass)
+     - 6,513
+     - ``closure_layouts.rst``
+   * - flat timing, flat IR and target figures on the three levels of record
+     - all
+     - ``make flat-timing ir-levels target-figures``
+     - +5.2 (flat)
+     - 0.0
+     - -2.8 ps at FF on 46 endpoints, -0.4 ps across bank 1
+     -
+     -
+     -
+     - ``flat_timing.rst``, ``ir_levels.rst``
+   * - release run of the top of record
+     - top
+     - ``signoff run --release``: FAIL on the ``ir`` tool row alone, 29 passed
+     - +5.2 (sign-off)
+     - 0.0
+     - +0.2 ps at FF
+     - 0
+     - 0
+     - 6,513
+     - ``closure_layouts.rst``
+   * - touch-up before detailed routing, one detailed route (``build/topS``); partial sign-off
+     - top
+     - GDS; sign-off of slack, clocks, electrical and routing only
+     - +5.9 (flow, after the setup ECO)
+     - 0.0
+     - -3.1 ps at FF on 1 endpoint (``quad_data[259]``)
+     - 0
+     - 0 router markers in 2 h 57 min on 10 threads; 3 data pins at up to 337.5 ps
+     -
+     - ``closure_layouts.rst``
