@@ -512,7 +512,7 @@ A partial sign-off (``signoff run`` with a copy of ``signoff/tps_top.toml`` that
    figures: wire_length_um=5.829e+05 period_ns=1 setup_slack_ns=0.005902 hold_slack_ns=-0.003131
 
 Every clock item passes: port-register skew on ``clk`` 42.5, 33.6 and 34.0 ps at SS, TT and FF (35.2, 39.3 and 41.4 ps on the estimate before routing, so the estimate undercounted by 7 ps at SS), clock-pin slew 35.8 ps at TT. Setup is +5.9 ps at SS.
-With one detailed route the top comes within 3.1 ps of hold on one input path and 17.5 ps of the slew limit on three repeater inputs; setup passes. The three slew pins are inputs of long-wire repeaters whose drivers the setup ECO already moved to SLVT, and they are over the limit at every corner. ``wire7763/A`` already read 380.1 ps on the estimate after the stage's ``repair_design``, which left it; ``wire7638/A`` was within the 25% margin on the estimate. Why ``repair_design`` left the first was not traced (whether the net runs over a partition, where no repeater can stand, was not checked). What the next run of this stage needs: that cause found, a larger slew margin or a wire-length limit on repeater nets, and hold on input-port paths repaired with margin on the extraction, which a stage after routing without a whole route would do. The trial is not the top of record.
+With one detailed route the top comes within 3.1 ps of hold on one input path and 17.5 ps of the slew limit on three repeater inputs; setup passes. The three slew pins are inputs of long-wire repeaters whose drivers the setup ECO already moved to SLVT, and they are over the limit at every corner. ``wire7763/A`` already read 380.1 ps on the estimate after the stage's ``repair_design``, which left it; ``wire7638/A`` was within the 25% margin on the estimate. Both nets are ``fill_data`` bits of ``u_bank1`` that run on to the east banks: the driver (``wire7764``, ``place4706``) stands at x = 104 um beside the bank's pin, and the next repeater (``wire7763``, ``wire7638``) at x = 233 to 239 um in the south strip, below the banks and not over a partition, with 188 and 195 um of routed wire on the net (an odb query on ``build/topS/final.odb``). Why ``repair_design`` did not split that hop on the estimate was not traced. What the next run of this stage needs: that cause found, a larger slew margin or a wire-length limit on repeater nets, and hold on input-port paths repaired with margin on the extraction, which a stage after routing without a whole route would do. The trial is not the top of record.
 
 
 Hand-off views of the top

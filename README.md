@@ -90,7 +90,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched (`u_command.g_shadow[6].value_n[9]_reg/SE`, `u_tags.entry[123]_reg/SI`), and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit runs the touch-up repairs on the global route instead and routes the top once (2 h 57 min on 10 threads); its trial (`build/topS`) leaves one hold miss of 3.1 ps at FF on `quad_data[259]` into `desc_index[3]_reg` and three repeater inputs at up to 337.5 ps against 320 ps; one of them already read 380.1 ps on the estimate after the stage's `repair_design`, which left it for a reason not yet traced, and another was within the 25% slew margin there (`runs/closure_layouts.rst`). No sign-off of it is of record. Next: a larger margin or a wire-length limit on repeater nets, and hold on input-port paths with margin.
+- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched (`u_command.g_shadow[6].value_n[9]_reg/SE`, `u_tags.entry[123]_reg/SI`), and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit runs the touch-up repairs on the global route instead and routes the top once (2 h 57 min on 10 threads); its trial (`build/topS`) leaves one hold miss of 3.1 ps at FF on `quad_data[259]` into `desc_index[3]_reg` and three repeater inputs at up to 337.5 ps against 320 ps; they are `fill_data` nets of bank 1 that run on to the east banks with a 130 um hop between repeaters in the south strip; one already read 380.1 ps on the estimate after the stage's `repair_design`, which left it for a reason not yet traced, and another was within the 25% slew margin there (`runs/closure_layouts.rst`). No sign-off of it is of record. Next: a larger margin or a wire-length limit on repeater nets, and hold on input-port paths with margin.
 - Top port-register skew: met on the top of record (37.3 ps at SS against 50 ps) by the touch-up ECO's delay buffers ahead of the early leaves. The cause, the tree builder's coarse balance of gated against free branches, stays; a rebuilt top should balance them in its clock stage.
 - Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40.
 - Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). The top's views were written with the commands of `flow/views.mk`, not by `make views`, which set out to rebuild the bank's grid stage whose script changed after the bank was built.
