@@ -182,3 +182,21 @@ The result registers are clocked 41.9 ps before the register that the output bud
 Across bank 1 into the top, ``u_bank1/ret_data[112]_reg`` (295.5 ps) into ``u_accumulator.g_recv[1].u_buffer.entry[506]_reg`` (348.6 ps) misses by 0.4 ps (-1.9 ps without the ECOs).
 
 ``make target-figures`` on these sessions with ``IR_LEVELS_DIR=build/ir_levels_topT`` passed all 20 judged figures. Clock balance of each copy against the top's own registers (mean register arrival, limit 50 ps), SS / FF: ``u_bank0`` +40.9 / +47.6 ps, ``u_bank1`` -1.0 / +13.5 ps, ``u_bank2`` +7.0 / +15.7 ps, ``u_bank3`` +46.2 / +49.0 ps, ``u_seq`` -6.4 / +2.2 ps. Clock skew over all levels is 121.9 ps at SS (416.3 to 538.2 ps) and the insertion 488.8 ps; at FF 93.0 ps and 328.5 ps.
+
+One-route trial of the top
+--------------------------
+
+``make flat-timing CPUS=0-13 THREADS=14 FIGURES_DIR=build/figures_topS SIGNOFF_DIR_tps_top=build/signoff_topS_partial`` on the one-route trial (``build/topS``, with the parasitics of its partial sign-off) and the signed-off partitions, four sessions in 28 minutes:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0        1.4         0.0        0
+   func/FF           179.9         0.0        0       -2.4       -22.2       21
+   shift/SS          603.0         0.0        0        1.4         0.0        0
+   shift/FF          807.8         0.0        0       -2.4       -22.2       21
+
+   MISS  hold func/FF WNS: -2.4 ps (at least 0)
+   MISS  hold shift/FF WNS: -2.4 ps (at least 0)
+
+No boundary misses (bank 1 into the top was -0.4 ps on the top of record). The ten worst ``clk`` hold paths at FF again end at ``res_data`` outputs (-1.1 to -2.4 ps): on this layout the result registers are the early end of the port-register skew at SS (``u_result_port.out_data_n[80]_reg``, 42.5 ps before the mean against the stage's 30 ps target on the estimate), so the stage's target did not reach them after routing. Setup is met everywhere. This is not a run of record.
