@@ -24,7 +24,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set clock_min_layer [expr {[info exists clock_min_routing_layer] ? $clock_min_routing_layer : $min_routing_layer}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
 # Extraction changes the database's wiring, which the router then cannot use,

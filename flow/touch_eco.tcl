@@ -36,10 +36,13 @@ source flow/settings/$level.tcl
 # The estimates undercount the routed wiring, so the targets are tighter:
 # port-register skew to touch_grt_port_skew_target, clock leaves to
 # touch_grt_clock_slew_target at TT, data slew with touch_grt_slew_margin.
-# The port-register skew is measured twice, leaves over the clock target are
-# split whatever their size, every cell may move in legalization, setup and
-# hold are repaired again, and the nets are routed again globally in full
-# (an incremental global route after the edits ended with GRT-0116).
+# The port-register skew is measured twice and at SS and FF, leaves over the
+# clock target are split whatever their size, every cell may move in
+# legalization, setup is repaired again and hold in both modes, with more
+# margin on port paths (touch_grt_port_hold_margin), and the nets are routed
+# again globally in full (an incremental global route after the edits ended
+# with GRT-0116). The repairs run twice, the second time for what
+# legalization moved.
 # The stage runs in two sessions. The first (STAGE=estimate) makes the skew
 # and clock-leaf edits and legalizes them (5_1_touch_edits.odb). The second
 # (STAGE=estimate_repair) routes globally, estimates and repairs slew, setup
@@ -71,7 +74,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set clock_min_layer [expr {[info exists clock_min_routing_layer] ? $clock_min_routing_layer : $min_routing_layer}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 if {$pre_route} {
   # As in the global-route stage (route.tcl): the partitions' input pins get
   # the slew limit that their views leave out, and SLVT is kept out of repair.
@@ -95,6 +99,11 @@ if {$pre_route} {
 set block [ord::get_db_block]
 set period [expr {[sta::time_sta_ui [[lindex [sta::all_clocks] 0] period]]}]
 set skew_limit [expr {0.05 * $period}]
+# After routing the slow corner alone is measured. Before detailed routing the
+# fast corner is measured as well: in the one-route trial a port register that
+# met the target at SS arrived 47.7 ps after the port reference at FF and its
+# input path missed hold by 3.2 ps there.
+set skew_corners [expr {$pre_route ? {slow fast} : {slow}}]
 if {$pre_route} {
   set skew_target [expr {[info exists touch_grt_port_skew_target] ? $touch_grt_port_skew_target : 0.6 * $skew_limit}]
   set clock_slew_target [expr {[info exists touch_grt_clock_slew_target] ? $touch_grt_clock_slew_target : 45.0}]
@@ -248,25 +257,28 @@ proc port_register_pins {clock} {
   return $found
 }
 
-# Arrival of each port register and the mean of all registers of the clock, in ps.
-proc port_skew {clock corner} {
+# Arrival of each port register and the mean of all registers of the clock,
+# in ps at every corner.
+proc port_arrivals {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
-  set mean [expr {[dict get $means $corner] * 1e12}]
   set ports {}
   dict for {pin corners} [port_register_pins $clock] {
-    dict set ports $pin [expr {[dict get $corners $corner] * 1e12}]
+    dict for {corner time} $corners {
+      dict set ports $pin $corner [expr {$time * 1e12}]
+    }
   }
-  return [list $mean $ports]
+  return [list [dict map {corner time} $means {expr {$time * 1e12}}] $ports]
 }
 
 proc report_port_skew {label clock} {
+  lassign [port_arrivals $clock] means ports
   foreach corner $::corners {
-    lassign [port_skew $clock $corner] mean ports
+    set mean [dict get $means $corner]
     set worst 0.0
     set worst_pin ""
     set over 0
-    dict for {pin time} $ports {
-      set off [expr {abs($time - $mean)}]
+    dict for {pin times} $ports {
+      set off [expr {abs([dict get $times $corner] - $mean)}]
       if {$off > $worst} {
         set worst $off
         set worst_pin [get_full_name $pin]
@@ -280,12 +292,127 @@ proc report_port_skew {label clock} {
   }
 }
 
+# PARTITION BALANCE
+# Each partition's mean register arrival (its clock pin's latency plus the
+# midpoint of the clock tree paths in its timing view) less the mean of the
+# top's own registers, at SS and FF, as in cts.tcl.
+proc view_insertion {lib_file} {
+  set fh [open $lib_file]
+  set text [read $fh]
+  close $fh
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+      error "$lib_file has no $kind on its clock pin"
+    }
+    lappend times $value
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# {partition {slow ps fast ps}} against the mean of the top's own registers,
+# and that mean.
+proc partition_balance {clock {means_name ""}} {
+  if {$means_name ne ""} {
+    upvar $means_name top_means
+  }
+  set latencies [dict get [::clock_arrival::latencies] $clock]
+  set offsets {}
+  set top_means {}
+  foreach corner {slow fast} {
+    set insertion {}
+    foreach lib $::block_libs {
+      set view [regsub {_slow\.lib$} $lib "_${corner}.lib"]
+      dict set insertion [regsub {_slow\.lib$} [file tail $lib] ""] [view_insertion $view]
+    }
+    set top_sum 0.0
+    set top_count 0
+    set arrivals {}
+    dict for {pin corners} $latencies {
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      set cell [[$pin instance] cell]
+      if {[dict exists $insertion [$cell name]]} {
+        dict set arrivals [get_full_name [$pin instance]] [expr {$time + [dict get $insertion [$cell name]]}]
+      } else {
+        set top_sum [expr {$top_sum + $time}]
+        incr top_count
+      }
+    }
+    set top_mean [expr {$top_sum / $top_count}]
+    dict set top_means $corner $top_mean
+    dict for {inst arrival} $arrivals {
+      dict set offsets $inst $corner [expr {$arrival - $top_mean}]
+    }
+  }
+  return $offsets
+}
+
+proc report_partition_balance {label clock} {
+  if {![llength $::block_libs]} {
+    return
+  }
+  set offsets [partition_balance $clock means]
+  foreach corner {slow fast} {
+    set text {}
+    dict for {inst corners} $offsets {
+      lappend text [format "%s %+.1f" $inst [dict get $corners $corner]]
+    }
+    puts [format "%s: partition balance at %s against the top's mean of %.1f ps: %s" $label $corner \
+      [dict get $means $corner] [join $text {, }]]
+  }
+}
+
 proc slvt_twin {master_name} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} {
     return ""
   }
   set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
   return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
+# LATE PORT REGISTERS
+# A late port register: the first cell above it on the clock path that has an
+# SLVT twin moves to it.
+set swapped_clock {}
+proc speed_up_late {ports means} {
+  global skew_corners skew_target swapped_clock
+  dict for {pin times} $ports {
+    set late 0.0
+    foreach corner $skew_corners {
+      set late [expr {max($late, [dict get $times $corner] - [dict get $means $corner])}]
+    }
+    if {$late <= $skew_target} {
+      continue
+    }
+    set at $pin
+    set moved ""
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set inst [pin_driver $at]
+      if {$inst eq "NULL"} {
+        break
+      }
+      set twin [slvt_twin [[$inst getMaster] getName]]
+      if {$twin ne ""} {
+        if {![dict exists $swapped_clock [$inst getName]]} {
+          puts [format "Touch-up ECO: %s arrives %.1f ps after the mean; %s %s -> %s" [get_full_name $pin] \
+            $late [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+          $inst swapMaster $twin
+          dict set swapped_clock [$inst getName] 1
+        }
+        set moved [$inst getName]
+        break
+      }
+      set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && \
+        [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}}] 0]
+      if {$input eq ""} {
+        break
+      }
+      set at [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    }
+    if {$moved eq ""} {
+      puts [format "Touch-up ECO: %s arrives %.1f ps after the mean, no cell to move" [get_full_name $pin] $late]
+    }
+  }
 }
 
 # CLOCK LEAVES
@@ -375,6 +502,10 @@ if {$repair_session} {
   set clock [get_full_name [lindex [sta::all_clocks] 0]]
   report_state "After touch-up edits (routed estimate)"
   report_port_skew "After touch-up edits (routed estimate)" $clock
+  report_partition_balance "After touch-up edits (routed estimate)" $clock
+  # Port registers that the new global route made late
+  lassign [port_arrivals $clock] means ports
+  speed_up_late $ports $means
   dict for {name slew} [clock_leaf_slews typical] {
     if {$slew > $clock_slew_target} {
       puts [format "Touch-up before detailed routing: %s still drives %.1f ps at TT" $name $slew]
@@ -382,29 +513,118 @@ if {$repair_session} {
   }
   set cells_before [llength [$block getInsts]]
   set slew_margin [expr {[info exists touch_grt_slew_margin] ? $touch_grt_slew_margin : 25}]
+  set port_margin [expr {[info exists touch_grt_port_hold_margin] ? $touch_grt_port_hold_margin : 0}]
+  set hop_buffer BUFx12f_ASAP7_75t_R
+  set hop_min 40.0
+  set hops_split 0
+
+  # LONG HOPS
+  # repair_design places its repeaters on its own wire model. In the one-route
+  # trial it left fill_data hops of 130 um between repeaters at 380 ps on the
+  # routed estimate, where the router ran them 188 um on M2 to M4. A data pin
+  # still over the limit at SS and far from its driver gets a buffer halfway.
+  proc split_long_hops {} {
+    global hop_buffer hop_min hops_split
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes slow
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts "Touch-up before detailed routing: $name at $slew ps has no single driver, not split"
+        continue
+      }
+      set load [[sta::sta_to_db_inst [[lindex $pin 0] instance]] findITerm [get_property $pin lib_pin_name]]
+      set source_inst [sta::sta_to_db_inst [[lindex $driver 0] instance]]
+      if {[string match TIE* [[$source_inst getMaster] getName]]} {
+        continue
+      }
+      set source [$source_inst findITerm [get_property $driver lib_pin_name]]
+      lassign [$load getAvgXY] found load_x load_y
+      lassign [$source getAvgXY] found source_x source_y
+      set distance [expr {(abs($load_x - $source_x) + abs($load_y - $source_y)) / 1000.0}]
+      if {$distance < $hop_min} {
+        puts [format "Touch-up before detailed routing: %s at %s ps, %.0f um from its driver, not split" $name $slew $distance]
+        continue
+      }
+      set buffer_name hopsplit_[incr hops_split]
+      insert_buffer -buffer_cell $hop_buffer -load_pins $pin \
+        -location [list [expr {($load_x + $source_x) / 2000.0}] [expr {($load_y + $source_y) / 2000.0}]] \
+        -buffer_name $buffer_name -net_name $buffer_name
+      puts [format "Touch-up before detailed routing: %s at %s ps, %.0f um from %s, split by %s" $name $slew $distance \
+        [$source_inst getName] $buffer_name]
+    }
+  }
+
+  # HOLD IN BOTH MODES
+  # Shift has port references of its own, and the AHB inputs missed hold there
+  # by 4.4 ps in the one-route trial with func repaired alone. Port paths get
+  # more margin than the rest, since the estimate read them up to 8.5 ps better
+  # than the route.
+  proc repair_hold_modes {} {
+    global eco_hold_margin utilization_placed_max port_margin
+    set ::port_hold_margin $port_margin
+    foreach mode {func shift} {
+      set ::env(SIGNOFF_MODE) $mode
+      read_sdc $::env(SDC)
+      if {$mode eq "func"} {
+        unset_case_analysis [get_ports scan_en]
+      }
+      puts "Touch-up before detailed routing: hold repair in $mode"
+      repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_placed_max}] \
+        -max_buffer_percent 10
+    }
+    unset ::port_hold_margin
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(SDC)
+  }
+
   repair_design -slew_margin $slew_margin -cap_margin 10
+  split_long_hops
   unset_case_analysis [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -max_utilization [expr {100 * $utilization_placed_max}]
-  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_placed_max}] \
-    -max_buffer_percent 10
   set_case_analysis 0 [get_ports scan_en]
-  # Clock leaves once more, on the repaired estimate (a split leaf's copy
-  # read 51.8 ps at TT after the repairs). Then, as in the global-route
-  # stage, legalization and an incremental global route, which keeps the
-  # routes that the repairs were timed on.
-  # The global router learns of the split's new net only inside its
-  # incremental mode (detailed_placement crashed in GRT's addDirtyNet on a
-  # net made before it).
+  repair_hold_modes
+
+  # Legalization and an incremental global route, which keeps the routes that
+  # the repairs were timed on.
+  proc legalize_and_route {} {
+    global out_dir
+    detailed_placement
+    if {[catch {global_route -end_incremental -congestion_report_file $out_dir/5_1_touch_congestion.rpt} message]} {
+      puts "Touch-up before detailed routing: the incremental global route stopped ($message); every net is routed again"
+      global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_1_touch_congestion.rpt -verbose
+    }
+    estimate_parasitics -global_routing
+  }
   global_route -start_incremental
+  legalize_and_route
+  report_state "After the first repair and legalization (routed estimate)"
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+
+  # A second round for what legalization moved: a buffer that the repairs had
+  # put over a partition can land up to 137 um away.
+  # Clock leaves once more, on the repaired estimate (a split leaf's copy
+  # read 51.8 ps at TT after the repairs). The global router learns of the
+  # split's new net only inside its incremental mode (detailed_placement
+  # crashed in GRT's addDirtyNet on a net made before it).
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  split_long_hops
+  repair_hold_modes
   fix_clock_leaves
   global_connect
-  detailed_placement
-  if {[catch {global_route -end_incremental -congestion_report_file $out_dir/5_1_touch_congestion.rpt} message]} {
-    puts "Touch-up before detailed routing: the incremental global route stopped ($message); every net is routed again"
-    global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_1_touch_congestion.rpt -verbose
-  }
+  legalize_and_route
+  lassign [port_arrivals $clock] means ports
+  speed_up_late $ports $means
   check_placement -verbose
-  estimate_parasitics -global_routing
   report_state "After touch-up before detailed routing (routed estimate)"
   report_check_types -max_slew -max_capacitance -violators -scenes slow
   dict for {name slew} [clock_leaf_slews typical] {
@@ -413,9 +633,10 @@ if {$repair_session} {
     }
   }
   report_port_skew "After touch-up before detailed routing (routed estimate)" $clock
+  report_partition_balance "After touch-up before detailed routing (routed estimate)" $clock
   report_tns -digits 1
   report_design_area
-  puts "Touch-up before detailed routing: [expr {[llength [$block getInsts]] - $cells_before}] cells added in repair"
+  puts "Touch-up before detailed routing: [expr {[llength [$block getInsts]] - $cells_before}] cells added in repair, $hops_split long hops split"
   write_db $out_dir/5_1_touch.odb
   exit
 }
@@ -436,8 +657,75 @@ if {!$pre_route} {
   global_route -start_incremental
 }
 
-# PORT-REGISTER SKEW AT THE SLOW CORNER
-# The slow corner has the widest spread; the faster corners scale with it.
+# PARTITION BRANCHES
+# The clock tree stage balances each partition's branch against the top's
+# registers on estimated wires, with delay stages of about 29 ps at SS. On the
+# global route of the one-route trial u_bank3 arrived 36.9 ps after the top's
+# mean at SS and 40.8 ps at FF, past one of its stages. Before detailed
+# routing a branch stage is taken out where that brings the partition nearer
+# the top's mean at both SS and FF.
+proc stage_delay {inst clock} {
+  set delays {}
+  set input [get_pins [$inst getName]/A]
+  set output [get_pins [$inst getName]/Y]
+  set at_input [::clock_arrival::at_vertex [lindex [$input vertices] 0] rise]
+  set at_output [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
+  foreach corner {slow fast} {
+    dict set delays $corner [expr {([dict get $at_output $clock $corner] - [dict get $at_input $clock $corner]) * 1e12}]
+  }
+  return $delays
+}
+
+proc remove_branch_stages {clock} {
+  global block eco_nets
+  set removed 0
+  if {![llength $::block_libs]} {
+    return 0
+  }
+  set offsets [partition_balance $clock]
+  dict for {name corners} $offsets {
+    set pin_iterm [[$block findInst $name] findITerm clk]
+    while 1 {
+      set net [$pin_iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match clkdelay_${name}_* [$driver getName]]} {
+        break
+      }
+      sta::worst_slack_cmd max
+      set delay [stage_delay $driver $clock]
+      set before [expr {max(abs([dict get $corners slow]), abs([dict get $corners fast]))}]
+      set after [expr {max(abs([dict get $corners slow] - [dict get $delay slow]), \
+        abs([dict get $corners fast] - [dict get $delay fast]))}]
+      if {$after >= $before} {
+        break
+      }
+      set in_net [[$driver findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      puts [format "Touch-up ECO: %s %+.1f ps at SS and %+.1f ps at FF; %s (%.1f / %.1f ps) taken out" $name \
+        [dict get $corners slow] [dict get $corners fast] [$driver getName] [dict get $delay slow] [dict get $delay fast]]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      dict set eco_nets [$in_net getName] $in_net
+      dict set corners slow [expr {[dict get $corners slow] - [dict get $delay slow]}]
+      dict set corners fast [expr {[dict get $corners fast] - [dict get $delay fast]}]
+      incr removed
+    }
+  }
+  return $removed
+}
+
+if {$pre_route} {
+  report_partition_balance "Before touch-up ECO" $clock
+  puts "Touch-up ECO: [remove_branch_stages $clock] partition branch stages taken out"
+  report_partition_balance "After partition branches" $clock
+}
+
+# PORT-REGISTER SKEW
 set delay_master [expr {[info exists touch_delay_buffer] ? $touch_delay_buffer : "BUFx4_ASAP7_75t_SL"}]
 set max_delay_stages 3
 set eco_nets {}
@@ -447,19 +735,24 @@ set eco_nets {}
 set skew_passes [expr {$pre_route ? 2 : 1}]
 set delayed 0
 for {set pass 1} {$pass <= $skew_passes} {incr pass} {
-  lassign [port_skew $clock slow] mean ports
+  lassign [port_arrivals $clock] means ports
   set leaves {}
-  dict for {pin time} $ports {
+  dict for {pin times} $ports {
     set inst [pin_driver $pin]
     if {$inst eq "NULL"} {
       continue
     }
-    dict lappend leaves [$inst getName] [list $pin $time]
+    dict lappend leaves [$inst getName] [list $pin $times]
   }
   dict for {leaf entries} $leaves {
-    set times [lmap entry $entries {lindex $entry 1}]
-    set early [expr {$mean - $skew_target - [tcl::mathfunc::min {*}$times]}]
-    set room [expr {$mean + $skew_target - [tcl::mathfunc::max {*}$times]}]
+    set early -1e9
+    set room 1e9
+    foreach corner $skew_corners {
+      set mean [dict get $means $corner]
+      set times [lmap entry $entries {dict get [lindex $entry 1] $corner}]
+      set early [expr {max($early, $mean - $skew_target - [tcl::mathfunc::min {*}$times])}]
+      set room [expr {min($room, $mean + $skew_target - [tcl::mathfunc::max {*}$times])}]
+    }
     if {$early <= 0} {
       continue
     }
@@ -490,65 +783,183 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
       incr delayed
       # Arrivals at this leaf's port registers again
       sta::worst_slack_cmd max
-      set new_times {}
-      foreach pin $pins {
-        set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        lappend new_times [expr {[dict get $at $clock slow] * 1e12}]
+      set reached 1
+      set full 0
+      set text {}
+      foreach corner $skew_corners {
+        set mean [dict get $means $corner]
+        set new_times {}
+        foreach pin $pins {
+          set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+          lappend new_times [expr {[dict get $at $clock $corner] * 1e12}]
+        }
+        set low [tcl::mathfunc::min {*}$new_times]
+        set high [tcl::mathfunc::max {*}$new_times]
+        if {$low < $mean - $skew_target} {
+          set reached 0
+        }
+        if {$high >= $mean + $skew_target - 5.0} {
+          set full 1
+        }
+        lappend text [format "%.1f to %.1f ps at %s (mean %.1f)" $low $high $corner $mean]
       }
-      set low [tcl::mathfunc::min {*}$new_times]
-      set high [tcl::mathfunc::max {*}$new_times]
-      puts [format "Touch-up ECO: %s port registers %.1f to %.1f ps after %d delay stages (mean %.1f)" $leaf $low $high \
-        [expr {$stage + 1}] $mean]
-      if {$low >= $mean - $skew_target || $high >= $mean + $skew_target - 5.0} {
+      puts "Touch-up ECO: $leaf port registers [join $text {, }] after [expr {$stage + 1}] delay stages"
+      if {$reached || $full} {
         break
       }
     }
   }
 }
-# A late port register: the first cell above it on the clock path that has an
-# SLVT twin moves to it.
-set swapped_clock {}
-dict for {pin time} $ports {
-  if {$time <= $mean + $skew_target} {
-    continue
-  }
-  set at $pin
-  set moved ""
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set inst [pin_driver $at]
-    if {$inst eq "NULL"} {
-      break
-    }
-    set twin [slvt_twin [[$inst getMaster] getName]]
-    if {$twin ne ""} {
-      if {![dict exists $swapped_clock [$inst getName]]} {
-        puts [format "Touch-up ECO: %s arrives %.1f ps after the mean; %s %s -> %s" [get_full_name $pin] \
-          [expr {$time - $mean}] [$inst getName] [[$inst getMaster] getName] [$twin getName]]
-        $inst swapMaster $twin
-        dict set swapped_clock [$inst getName] 1
-      }
-      set moved [$inst getName]
-      break
-    }
-    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && \
-      [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}}] 0]
-    if {$input eq ""} {
-      break
-    }
-    set at [get_pins [$inst getName]/[[$input getMTerm] getName]]
-  }
-  if {$moved eq ""} {
-    puts [format "Touch-up ECO: %s arrives %.1f ps after the mean, no cell to move" [get_full_name $pin] [expr {$time - $mean}]]
-  }
-}
-puts "Touch-up ECO: $delayed delay buffers ahead of early leaves, [dict size $swapped_clock] clock cells moved to SLVT"
+speed_up_late $ports $means
+puts "Touch-up ECO: $delayed delay buffers ahead of early leaves, [dict size $::swapped_clock] clock cells moved to SLVT"
 report_port_skew "After skew repair" $clock
 
 # CLOCK LEAVES
 fix_clock_leaves
 
+# DETOURS
+# Placement can leave a buffer far off the line from its driver to its loads.
+# At the top one sat in the north strip on a path from the south strip to the
+# west edge, 384 um out of its way, and the path missed setup by 108 ps on
+# the estimate.
+# A buffer more than detour_limit out of its way moves halfway between its
+# driver and the centre of its loads, the worst first, and the buffer of a
+# constant output moves with its tie cell beside its port, as in the
+# detailed-route stage (route.tcl), since the estimate read 1,177 ps of slew
+# at ahb_hresp. Legalization follows.
+set detour_limit 50.0
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc bterm_location {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Driver and load centre of a buffer, or nothing for a clock buffer or a
+# buffer without both.
+proc buffer_ends {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  if {[$in_net getSigType] eq "CLOCK" || [$out_net getSigType] eq "CLOCK"} {
+    return {}
+  }
+  set source {}
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [iterm_location $iterm]
+    }
+  }
+  foreach bterm [$in_net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [bterm_location $bterm]
+    }
+  }
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [iterm_location $iterm]
+    }
+  }
+  foreach bterm [$out_net getBTerms] {
+    lappend sinks [bterm_location $bterm]
+  }
+  if {![llength $source] || ![llength $sinks]} {
+    return {}
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  return [list {*}$source [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc buffer_detour {inst ends} {
+  lassign $ends source_x source_y sink_x sink_y
+  lassign [iterm_location [$inst findITerm A]] x y
+  return [expr {(abs($x - $source_x) + abs($y - $source_y) + abs($x - $sink_x) + abs($y - $sink_y) \
+    - abs($sink_x - $source_x) - abs($sink_y - $source_y)) / 1000.0}]
+}
+
+proc straighten_detours {} {
+  global block detour_limit
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] ne $net} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    if {$in_net eq "NULL" || [llength [$in_net getITerms]] != 2} {
+      continue
+    }
+    set tie [[$in_net getFirstOutput] getInst]
+    if {![string match TIE* [[$tie getMaster] getName]]} {
+      continue
+    }
+    lassign [bterm_location $bterm] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / 1000.0}]
+    if {$distance > 20.0} {
+      puts [format "Touch-up before detailed routing: %s and its tie cell move %.0f um to the constant output %s" \
+        [$inst getName] $distance [$bterm getName]]
+      $inst setLocation $x $y
+      $tie setLocation $x $y
+      incr moved
+    }
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set ends [buffer_ends $inst]
+      if {[llength $ends] && [buffer_detour $inst $ends] > $detour_limit} {
+        lappend found [list [buffer_detour $inst $ends] $inst]
+      }
+    }
+    foreach entry [lsort -real -decreasing -index 0 $found] {
+      set inst [lindex $entry 1]
+      set ends [buffer_ends $inst]
+      set detour [buffer_detour $inst $ends]
+      if {$detour <= $detour_limit} {
+        continue
+      }
+      lassign $ends source_x source_y sink_x sink_y
+      set x [expr {int(($source_x + $sink_x) / 2)}]
+      set y [expr {int(($source_y + $sink_y) / 2)}]
+      puts [format "Touch-up before detailed routing: %s is %.0f um out of its way, moved to (%.1f, %.1f)" [$inst getName] \
+        $detour [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # BEFORE DETAILED ROUTING, FIRST SESSION: legalize and write the edits.
 if {$pre_route} {
+  puts "Touch-up before detailed routing: [straighten_detours] buffers moved off detours"
   detailed_placement
   check_placement -verbose
   puts "Touch-up before detailed routing: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] clock leaves split or resized"

@@ -41,11 +41,14 @@ set budget [dict get {
   shift {quad 4000 res 4000 l2req 4000 fill 4000 ahb 4000 scan 4000 scan_hclk 4000}
 } $mode]
 
+# A repair stage on estimated parasitics may ask for more hold margin on the
+# port paths (port_hold_margin, ps) than on the rest. Sign-off sets none.
 proc port_budget {outside delay inputs outputs} {
+  set min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
   set_input_delay {*}$outside -max $delay $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -min $min $inputs
   set_output_delay {*}$outside -max $delay $outputs
-  set_output_delay {*}$outside -min 0 $outputs
+  set_output_delay {*}$outside -min $min $outputs
 }
 
 # clk interfaces

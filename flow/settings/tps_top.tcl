@@ -42,6 +42,11 @@ set pdn_pin_keepout 1.5              ;# M6 and M7 straps clear of partition pin 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+# Clock nets are routed on M4 and above, where the tree was timed (M5 in cts.tcl).
+# On M2 to M7 the router put 29 of the 38.7 mm of clock wire on M2 and M3, and
+# the long branches to u_bank0 and u_bank3 arrived about 34 ps later at SS than
+# the tree had balanced them (runs/closure_layouts.rst).
+set clock_min_routing_layer M4
 
 # SCAN
 set scan_chains {clk 2 hclk 1}
@@ -98,6 +103,7 @@ set touch_eco_full_route 1          ;# its incremental route failed on DRT-1231 
 # STAGE=estimate), with tighter targets on the estimate, so that the top is
 # routed in detail once.
 set touch_grt 1
-set touch_grt_port_skew_target 30.0  ;# ps at SS, against the limit of 50
+set touch_grt_port_skew_target 30.0  ;# ps at SS and FF, against the limit of 50
 set touch_grt_clock_slew_target 45.0 ;# ps at TT, against the limit of 60
 set touch_grt_slew_margin 25         ;# percent, against the data slew limit at SS
+set touch_grt_port_hold_margin 8     ;# ps on port paths beyond eco_hold_margin, for the estimate's gap
