@@ -596,8 +596,23 @@ if {$repair_session} {
   # Legalization and an incremental global route, which keeps the routes that
   # the repairs were timed on.
   proc legalize_and_route {} {
-    global out_dir
+    global out_dir block
+    set placed {}
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [$inst getLocation]
+    }
     detailed_placement
+    set moves {}
+    foreach inst [$block getInsts] {
+      lassign [dict get $placed [$inst getName]] x y
+      lassign [$inst getLocation] new_x new_y
+      lappend moves [list [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}] [$inst getName] $x $y]
+    }
+    foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 2] {
+      lassign $move distance name x y
+      puts [format "Touch-up before detailed routing: %s moved %.1f um in legalization from (%.1f, %.1f)" $name $distance \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
     if {[catch {global_route -end_incremental -congestion_report_file $out_dir/5_1_touch_congestion.rpt} message]} {
       puts "Touch-up before detailed routing: the incremental global route stopped ($message); every net is routed again"
       global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_1_touch_congestion.rpt -verbose
@@ -609,8 +624,8 @@ if {$repair_session} {
   report_state "After the first repair and legalization (routed estimate)"
   report_check_types -max_slew -max_capacitance -violators -scenes slow
 
-  # A second round for what legalization moved: a buffer that the repairs had
-  # put over a partition can land up to 137 um away.
+  # A second round for what legalization moved, which was up to 137 um for
+  # one cell in each round at the top.
   # Clock leaves once more, on the repaired estimate (a split leaf's copy
   # read 51.8 ps at TT after the repairs). The global router learns of the
   # split's new net only inside its incremental mode (detailed_placement
@@ -659,9 +674,9 @@ if {!$pre_route} {
 
 # PARTITION BRANCHES
 # The clock tree stage balances each partition's branch against the top's
-# registers on estimated wires, with delay stages of about 29 ps at SS. On the
-# global route of the one-route trial u_bank3 arrived 36.9 ps after the top's
-# mean at SS and 40.8 ps at FF, past one of its stages. Before detailed
+# registers on estimated wires, with delay stages of about 35 ps at SS. On the
+# top's global route u_bank3 then arrived 42.0 ps after the top's mean at SS
+# and 43.4 ps at FF, past one of its stages. Before detailed
 # routing a branch stage is taken out where that brings the partition nearer
 # the top's mean at both SS and FF.
 proc stage_delay {inst clock} {

@@ -42,10 +42,12 @@ set pdn_pin_keepout 1.5              ;# M6 and M7 straps clear of partition pin 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
-# Clock nets are routed on M4 and above, where the tree was timed (M5 in cts.tcl).
-# On M2 to M7 the router put 29 of the 38.7 mm of clock wire on M2 and M3, and
-# the long branches to u_bank0 and u_bank3 arrived about 34 ps later at SS than
-# the tree had balanced them (runs/closure_layouts.rst).
+# Clock nets go on M4 to M7, nearer the M5 that the tree is timed on (cts.tcl).
+# The global router applies the range to the nets above the leaves only (646 of
+# 1,736: trunk, branches, gate inputs), whose guides on M2 and M3 fell from 12.0
+# to 2.6 mm, and the leaves stay on the signal layers. Hold repair at global
+# route then mended 291 endpoints with 348 buffers instead of 944 with 1,442
+# (runs/hold_buffers.rst).
 set clock_min_routing_layer M4
 
 # SCAN
