@@ -1021,7 +1021,7 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - cause and next step
    * - top, one detailed route
      - the top of record was routed in full three times (2 h 19 min on 14 threads, 2 h 54 min on 10, 2 h 29 min on 14)
-     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``). Its trial routed once in 2 h 57 min on 10 threads and passed clocks, routing and setup in a partial sign-off, with hold -3.1 ps at FF on one input path and three repeater inputs at up to 337.5 ps (``runs/closure_layouts.rst``)
+     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``). Its second trial routed once in 2 h 1 min on 14 threads and passed clocks, routing and setup (+7.3 ps) in a partial sign-off, with hold -21.9 ps at FF on one input path (``quad_data[259]``) and one pin at 25.3 fF against 23.04 fF (``runs/closure_layouts.rst``)
    * - top IR drop (``tps_top:ir``)
      - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current; the only item open in the top's sign-off
      - a ``tool:`` row. The flat figure stands in: 0.909% and 0.950% for the top's part, 1.715% and 1.789% in all
@@ -1032,11 +1032,11 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - AHB inputs into ``D`` pins of gated descriptor registers read -30.8 ps of hold at SS in plain ``sta``
      - in shift every scan register captures its ``SI``, so these checks carry no data, but the SDC does not say so; the sign-off's shift hold item passes (+20.6 ps at SS)
    * - hold buffers at the top
-     - 1,442 added at global route
-     - the tree is timed with clock wires at M5's resistance and routes 97% of them on M2 to M4, and the gated sub-trees detour in the south strip. Timed at M3's resistance, the tree and global route took 2,945 buffers in all against 3,595, without closing the gap (``runs/hold_buffers.rst``)
+     - 4,156 in the second one-route trial (3,970 on the top of record), of which 348 at global route and 1,655 before detailed routing
+     - with the clock nets above the leaves on M4 to M7, global route adds 348 instead of 1,442; the leaf nets stay on M2 and M3 whatever the clock layer range, and most buffers before detailed routing serve leaves that the skew delay stages make later (``runs/hold_buffers.rst``)
    * - sequencer mutant 25
      - survives the sign-off draw
      - proved by ``make front-equiv`` to change no output, but the sign-off command still counts it
    * - process
      - the layouts were built from scripts with the commands of ``flow/physical.mk``
-     - one ``make signoff`` from a clean checkout has not run. With the top routed once it is estimated at about seven hours on 15 cores, which is not a measured run
+     - one ``make signoff`` from a clean checkout has not run. From the stage times of the last runs it is about 8.5 hours on 15 cores, longer than a working session; the estimate is not a measured run

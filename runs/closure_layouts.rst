@@ -515,6 +515,108 @@ Every clock item passes: port-register skew on ``clk`` 42.5, 33.6 and 34.0 ps at
 With one detailed route the top comes within 3.1 ps of hold on one input path and 17.5 ps of the slew limit on three repeater inputs; setup passes. The three slew pins are inputs of long-wire repeaters whose drivers the setup ECO already moved to SLVT, and they are over the limit at every corner. ``wire7763/A`` already read 380.1 ps on the estimate after the stage's ``repair_design``, which left it; ``wire7638/A`` was within the 25% margin on the estimate. Both nets are ``fill_data`` bits of ``u_bank1`` that run on to the east banks: the driver (``wire7764``, ``place4706``) stands at x = 104 um beside the bank's pin, and the next repeater (``wire7763``, ``wire7638``) at x = 233 to 239 um in the south strip, below the banks and not over a partition, with 188 and 195 um of routed wire on the net (an odb query on ``build/topS/final.odb``). Why ``repair_design`` did not split that hop on the estimate was not traced. What the next run of this stage needs: that cause found, a larger slew margin or a wire-length limit on repeater nets, and hold on input-port paths repaired with margin on the extraction, which a stage after routing without a whole route would do. The trial is not the top of record.
 
 
+Clock layers, branch rebalance and detours (second one-route trial)
+---------------------------------------------------------------------
+
+The first one-route trial left the top's clock wires mostly on M2 and M3 (an odb query on ``build/topS/5_2_route.odb``: 16.9 mm on M2, 12.0 mm on M3, 8.4 mm on M4 and 1.4 mm on M5 to M7), while the tree is built and balanced on wires estimated at M5's resistance. The branches to ``u_bank0`` and ``u_bank3`` are the longest, and their registers arrived 40.9 and 46.2 ps after the top's at SS on the top of record, against +7.3 and +11.8 ps when the clock stage balanced them. That drift moved the flat mean register arrival away from the top's own, which is what the ``res_data`` outputs miss hold against in flat timing, and it cost hold buffers.
+Three repairs of the first trial's misses had no cause traced yet; the estimate gave them:
+
+- ``wire3119``, a repeater from placement, sat at (8.1, 241.7) um in the north strip on an ``ahb_hrdata`` path that runs from the south strip to the west edge, 384 um out of its way, and the path read -108 ps of setup on the estimate once ``repair_design`` had buffered the two long wires to and from it. Legalization after the repairs moved one cell up to 137 um each time.
+- The input-port hold misses come from port registers up to 47.7 ps after the port reference at FF, where the skew repair looked at SS alone, and from shift, which the hold repair never timed (the AHB inputs into ``u_ahb.phase_addr`` read -6.8 ps at FF in shift before and after it).
+- ``repair_design`` places repeaters on its own wire model; the hop that it left at 380 ps ran 188 um on M2 to M4 in the global route.
+
+The flow of commit ``cce946c`` routes the top's clock nets on M4 to M7 (``clock_min_routing_layer``), and the touch-up before detailed routing now:
+
+- takes a partition branch delay stage out where that brings the partition nearer the top's mean at both SS and FF;
+- moves a buffer more than 50 um out of its way halfway between its driver and its loads, and a constant output's buffer with its tie cell beside its port;
+- measures port registers at SS and FF (target 30 ps), and moves a late port register's first clock cell to SLVT also after each of its own global routes;
+- repairs hold in func and in shift, with 8 ps more on port paths than the 8 ps elsewhere (``port_hold_margin``, which only the repair sets);
+- splits a data pin still over the slew limit at SS and 40 um or more from its driver, and runs its repairs a second time after legalization.
+
+The trial (``build/topU``) starts from the top's clock-tree database of record (``build/tps_top/4_cts.odb``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top of record / first trial
+     - this trial
+   * - global-route stage: hold endpoints mended, buffers added
+     - 944, 1,442
+     - 291, 348
+   * - partition balance at SS / FF on the global route, before the touch-up (ps)
+     - (not measured at this stage)
+     - bank0 +28.9 / +39.8, bank1 -4.1 / +16.1, bank2 +2.9 / +12.7, bank3 +42.0 / +43.4, seq -15.0 / +1.3
+   * - after the touch-up, on its final estimate
+     -
+     - bank0 -15.2 / +13.3, bank1 -6.8 / +16.0, bank2 -1.5 / +11.5, bank3 +5.7 / +22.6, seq -19.6 / -1.5 (stages taken out of the bank0 and bank3 branches, 35.0 ps at SS and 20.1 ps at FF each)
+   * - port-register skew at SS / TT / FF on the final estimate (limit 50 ps)
+     - 35.2 / 39.3 / 41.4 ps
+     - 34.2 / 27.9 / 24.7 ps
+   * - hold buffers before detailed routing
+     - 925
+     - 1,655 (892 endpoints at up to -33.6 ps at FF after the skew edits)
+   * - cells added in the touch-up
+     - 138 delay buffers, 1,196 in repair
+     - 164 delay buffers, 2 branch stages out, 6 buffers moved off detours, 2,008 in repair
+
+The channels between the partitions and beside the west edge hold no rows (each is 12 um wide with 2 um halos, and ``tapcell`` drops row pieces under 14 um), so a repeater that ``repair_design`` places along a net in a channel is moved out by legalization. The stage's legalization report names the cells that moved furthest: ``wire10743`` 139.9 um from (96.1, 189.5) um, in the channel between ``u_bank0`` and ``u_bank1``, ``wire10738`` 129.6 um from the west channel and ``wire10576`` 125.9 um (a repeat of the repair session on ``build/topU/5_1_touch_edits.odb`` into ``build/topU_diag``). Such a repeater ends in the strip at the channel's end and leaves the channel's wire undriven in between: ``wire10743/A`` read 442.7 ps of slew at SS on the final estimate. Rows in the channels, or repeaters kept out of them, need the top built again from its floorplan.
+
+The detailed route of ``5_1_touch.odb`` (14 threads, 15:31 to 17:33) reached 0 markers in 7 iterations (18,157, 2,319, 1,428, 28, 5, 5, 0; 2 h 1 min, peak 24.7 GB), against 10 iterations and 2 h 57 min on 10 threads for the first trial. Fill, the setup ECO (65 cells to SLVT for setup, one slew driver to SLVT), final and GDS took 16 minutes. On the flow's extraction setup went from -6.7 to +7.3 ps at SS; the flavour round found one hold miss at FF, launched at a port, with no register to move.
+
+A partial sign-off (a copy of ``signoff/tps_top.toml`` pointing ``odb`` and ``gds`` at ``build/topU``, ``--only slack,clocks,electrical,routing -j 14 --out build/signoff_topU_partial``, no verdict of record):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 134 s
+           fail capacitance/func/SS: 1 pins over; worst _33952_/Y 25.3 fF (at most 23.04)
+           (the same pin at TT and FF and in shift)
+   FAIL  slack        32 of 36 items passed, 134 s
+           fail hold/func/TT: -0.011024 ns (at least 0), quad_data[259] to desc_index[3]_reg/D; 1 of 18082 endpoints miss
+           fail hold/func/FF: -0.02186 ns (at least 0), quad_data[259] to desc_index[3]_reg/D; 1 of 18082 endpoints miss
+           (the same in shift)
+   PASS  routing      6 of 6 items passed, 454 s
+   PASS  clocks       16 of 16 items passed, 511 s
+   figures: wire_length_um=5.8155e+05 period_ns=1 setup_slack_ns=0.007341 hold_slack_ns=-0.02186
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - first trial (``build/topS``)
+     - this trial (``build/topU``)
+   * - setup at SS
+     - +5.9 ps
+     - +7.3 ps
+   * - hold at FF
+     - -3.1 ps on 1 endpoint (``desc_index[3]_reg/D``)
+     - -21.9 ps on 1 endpoint (the same)
+   * - port-register skew on ``clk`` at SS / TT / FF (limit 50 ps)
+     - 42.5 / 33.6 / 34.0 ps
+     - 42.1 / 32.8 / 28.4 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 35.8 ps
+     - 44.6 ps
+   * - data pins over 320 ps at SS
+     - 3, up to 337.5 ps
+     - 0
+   * - pins over 23.04 fF
+     - 0
+     - 1 (``_33952_/Y``, AOI21x1, 25.3 fF)
+   * - hold buffers in the final netlist
+     - 4,520
+     - 4,156
+   * - detailed route
+     - 10 iterations, 2 h 57 min on 10 threads
+     - 7 iterations, 2 h 1 min on 14 threads
+
+Every clock and routing item passes and the slew misses are gone. Two misses remain, each at one pin:
+
+- ``quad_data[259]`` into ``desc_index[3]_reg/D`` misses hold at FF by 21.9 ps. On the final estimate the path met hold with 12.0 ps beyond the 8 ps port margin: the global route ran ``input6306`` to the register with 22.0 fF of wire (46.7 ps), and the detailed route with 8.3 fF (12.3 ps). The register's leaf had two skew delay stages from the second pass (``skewdelay_p2_*_clkbuf_leaf_70_clk_regs``) and is clocked at 335.3 ps at FF, while the SDC's port reference, the register nearest the mean over all corners (``u_command.g_shadow[2].value_n[6]_reg`` in the sign-off), is clocked at 282.9 ps, 20 ps before the mean of 302.5 ps. The skew repair aims port registers at the mean, not at the reference that the input delay counts from.
+- ``_33952_/Y`` drives 25.3 fF after routing against 23.04 fF; the repair's 10% capacitance margin on the estimate did not cover it.
+
+Neither can be mended by a change of flavour, which is all that the stages after routing do at the top without routing every net again. The trial is not the top of record.
+
 Hand-off views of the top
 -------------------------
 

@@ -200,3 +200,43 @@ The clock and global-route stages ran again from the same placement (``build/top
      - +5.6 ps
 
 The count falls by 650, but the gap between the tree's estimate and the routed clock is not closed: hold at the start of global-route repair is worse, and the worst endpoint is the same register (``g_request[1].u_request.req_data[88]_reg/D``). The detours of the gated sub-trees in the south strip (wire up to 2.5 times the pin box) are not in any per-micron figure. The setting is not taken into the flow, since the layouts of record were built without it; routing the gated sub-trees' nets first, or shortening them by placing their registers nearer their gates, is the next candidate.
+
+Clock nets above the leaves on M4 to M7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage ran again from the top's clock-tree database of record (``build/tps_top/4_cts.odb``, into ``build/topU``, 8 threads) with ``set_routing_layers -clock M4-M7`` (``clock_min_routing_layer`` in the top's settings, commit ``cce946c``).
+The guides of the routed database show where the range takes effect (odb query of ``getGuides`` on each clock net, length by layer, pin-access boxes included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets
+     - M2 to M7 (flow of record)
+     - M4 to M7
+   * - 646 nets above the leaves (trunk, partition branches, clock-gate inputs): M2 / M3 / M4 / M5 to M7
+     - 7,391 / 4,573 / 2,732 / 795 um
+     - 1,288 / 1,298 / 9,447 / 5,564 um
+   * - 1,090 leaf nets (reaching registers or partitions): M2 / M3 / M4 / M5 to M7
+     - 22,391 / 12,614 / 5,847 / 404 um
+     - 23,503 / 11,944 / 4,922 / 830 um
+
+The router applies the clock layer range to the nets above the leaves and leaves the leaf nets on the signal layers, which is why the earlier diagnostic above, which summed all clock nets, saw no change.
+With the trunk and branches on M4 and M5, the stage's hold repair at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M2 to M7
+     - M4 to M7
+   * - hold at FF at the start of the repair
+     - -37.6 ps, TNS -7.43 ns, 944 endpoints
+     - -36.6 ps, TNS -1.38 ns, 291 endpoints
+   * - hold buffers at global route
+     - 1,442
+     - 348
+   * - setup at SS after the repair
+     - +3.2 ps
+     - +5.7 ps
+
+The worst endpoint is the same register (``g_request[1].u_request.req_data[88]_reg/D``), under a gated sub-tree whose leaf nets still detour on M2 and M3 in the south strip. The setting is in the flow from commit ``cce946c``; the routed top with it has 4,156 hold buffers in all, against 3,970 on the top of record and 4,520 on the first one-route trial, with 1,655 added before detailed routing (``runs/closure_layouts.rst``).

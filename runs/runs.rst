@@ -506,3 +506,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0 router markers in 2 h 57 min on 10 threads; 3 data pins at up to 337.5 ps
      -
      - ``closure_layouts.rst``
+   * - clock nets above the leaves on M4 to M7, branch rebalance, detours, port skew at SS and FF, hold in both modes (``build/topU``); partial sign-off
+     - top
+     - GDS; sign-off of slack, clocks, electrical and routing only
+     - +7.3 (sign-off)
+     - 0.0
+     - -21.9 ps at FF on 1 endpoint (``quad_data[259]``)
+     - 0
+     - 0 router markers in 2 h 1 min on 14 threads; 1 pin at 25.3 fF
+     -
+     - ``closure_layouts.rst``
