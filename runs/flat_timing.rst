@@ -200,3 +200,22 @@ One-route trial of the top
    MISS  hold shift/FF WNS: -2.4 ps (at least 0)
 
 No boundary misses (bank 1 into the top was -0.4 ps on the top of record). The ten worst ``clk`` hold paths at FF again end at ``res_data`` outputs (-1.1 to -2.4 ps): on this layout the result registers are the early end of the port-register skew at SS (``u_result_port.out_data_n[80]_reg``, 42.5 ps before the mean against the stage's 30 ps target on the estimate), so the stage's target did not reach them after routing. Setup is met everywhere. This is not a run of record.
+
+Second one-route trial of the top
+---------------------------------
+
+``make flat-timing CPUS=0-13 THREADS=14 FIGURES_DIR=build/figures_topU SIGNOFF_DIR_tps_top=build/signoff_topU_partial`` on the second one-route trial (``build/topU``, flow of commit ``cce946c``, with the parasitics of its partial sign-off) and the signed-off partitions, four sessions in 22 minutes:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0        0.1         0.0        0
+   func/FF           166.5         0.0        0      -14.7       -14.7        1
+   shift/SS          598.3         0.0        0        0.1         0.0        0
+   shift/FF          802.1         0.0        0      -14.7       -14.7        1
+
+   MISS  hold func/FF WNS: -14.7 ps (at least 0)
+   MISS  hold shift/FF WNS: -14.7 ps (at least 0)
+
+The one failing endpoint is the input path that the trial's own sign-off fails (``quad_data[259]`` into ``desc_index[3]_reg/D``, clocked at 335.3 ps at FF against the flat reference at 290.1 ps). The ``res_data`` outputs no longer miss: with bank 0's and bank 3's branch stages taken out, the flat mean register arrival is nearer the top's own. Every boundary passes in both directions; the closest is ``u_bank1`` into the top at +0.5 ps of hold at FF (-0.4 ps on the top of record). Setup is met everywhere (worst +5.8 ps in the sequencer at SS, +7.3 ps at the top). Hold buffers: bank 1,778, sequencer 222, top 4,156.
+The bank's budget table still shows outside shares below zero at FF on ``ret_data`` in three copies (-42.1 ps in ``u_bank1``), ``miss_data`` and ``miss_valid``, whose flat hold passes; the figure is the bank's own outside share that the context leaves, not a miss.

@@ -14,7 +14,7 @@ The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, 
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
 - `tps_top`: SIGNOFF OPEN, 28 passed, on the top routed three times (detailed route, slew ECO, touch-up ECO, each a whole route) with the flavour round of its setup ECO (flow of commit `80dfa7d`): routing, DRC, LVS, slack, clocks, electrical, power, levels and the bench pass; open is only the sign-off's one-node IR figure (2.01% and 1.64%), a `tool:` row, for which the flat figure stands in and passes (1.715% and 1.789% in all, 0.909% and 0.950% for the top's part). Setup +5.2 ps at SS, hold +0.2 ps at FF, port-register skew 37.3 ps at SS, clock-pin slew 42.9 ps at TT (`runs/closure_layouts.rst`).
 - Flat timing of the three levels (`make flat-timing`): setup met in every session; hold at FF misses by 2.8 ps on 46 of the top's endpoints, the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the partition register that the output budget refers to, and by 0.4 ps across bank 1 into the top (`runs/flat_timing.rst`).
-- The flow of this commit repairs the top once before its one detailed route (`flow/touch_eco.tcl`, `STAGE=estimate`), gives the clock nets above the leaves M4 to M7, takes partition branch delay stages out where the global route shows them late, moves buffers that placement left far out of their way, aims port registers at the mean at SS and FF, and repairs hold in both modes with more margin on port paths. Its second trial (`build/topU`: 0 router markers in one route of 2 h 1 min on 14 threads) passes clocks (port-register skew 42.1 ps at SS, clock-pin slew 44.6 ps), routing and setup (+7.3 ps) in a partial sign-off with no slew miss left, and misses hold at FF by 21.9 ps on one input path (`quad_data[259]`) and the capacitance limit by 2.3 fF at one pin (`runs/closure_layouts.rst`). The layout of record above is that of commit `80dfa7d`'s flow.
+- The flow of this commit repairs the top once before its one detailed route (`flow/touch_eco.tcl`, `STAGE=estimate`), gives the clock nets above the leaves M4 to M7, takes partition branch delay stages out where the global route shows them late, moves buffers that placement left far out of their way, aims port registers at the mean at SS and FF, and repairs hold in both modes with more margin on port paths. Its second trial (`build/topU`: 0 router markers in one route of 2 h 1 min on 14 threads) passes clocks (port-register skew 42.1 ps at SS, clock-pin slew 44.6 ps), routing and setup (+7.3 ps) in a partial sign-off with no slew miss left, and misses hold at FF by 21.9 ps on one input path (`quad_data[259]`) and the capacitance limit by 2.3 fF at one pin (`runs/closure_layouts.rst`); its flat timing misses hold at FF on that input path alone (-14.7 ps), with the `res_data` and boundary misses of the top of record gone (`runs/flat_timing.rst`). The layout of record above is that of commit `80dfa7d`'s flow.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
 Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `80dfa7d` (slew ECO, touch-up ECO, flavour round), with the configuration of commit `dc7c9b5` (`runs/closure_layouts.rst`); `make flat-timing`, `make ir-levels`, `make target-figures` and `make scan-sim reset-sim` on those three signed-off layouts (`runs/flat_timing.rst`, `runs/ir_levels.rst`); where marked *no ECO*, the top's earlier record on its layout without the slew ECO (flow of commit `f393fa3`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The one-route trials (`build/topS`, flow of commit `e1f9cf9`, and `build/topU`, flow of commit `cce946c`) have partial sign-off runs only, which are not of record. The README's figures are those of its own commit's records.
