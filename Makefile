@@ -125,9 +125,18 @@ signoff: $(foreach level,$(LEVELS),signoff-$(level))
 
 signoff-tps_top: signoff-tps_bank signoff-tps_seq
 
-signoff-%: FORCE
-	$(MAKE) final-$*
-	$(PIN) $(SIGNOFF) signoff/$*.toml
+# Each level's layout is built and signed off on a thread count of its own,
+# since the router's result depends on it: the partitions side by side on 8
+# each, the top on 14.
+THREADS_tps_bank ?= 8
+THREADS_tps_seq ?= 8
+THREADS_tps_top ?= 14
+
+# The kit's Liberty and the pin orders are made here, once, before the levels'
+# own makes start side by side, so that two of them never write them at once.
+signoff-%: FORCE $(LIBERTY_DIR)/ss.done $(PIN_ORDERS)
+	$(MAKE) final-$* THREADS=$(THREADS_$*)
+	$(PIN) signoff run -j $(THREADS_$*) signoff/$*.toml
 
 # CONTINUOUS INTEGRATION
 ci: test function front-equiv synth early check-floorplan-tps_bank pin-order-selftest

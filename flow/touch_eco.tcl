@@ -514,6 +514,17 @@ if {$repair_session} {
   set cells_before [llength [$block getInsts]]
   set slew_margin [expr {[info exists touch_grt_slew_margin] ? $touch_grt_slew_margin : 25}]
   set port_margin [expr {[info exists touch_grt_port_hold_margin] ? $touch_grt_port_hold_margin : 0}]
+  # Data-wire early derate for hold repair (HOLD IN BOTH MODES below) and the
+  # capacitance margin of the slew repair, unless the level sets its own.
+  # On the second one-route trial's global route, hold at FF read within 16.1 ps
+  # of the extraction at every endpoint within 30 ps of its limit with data
+  # wires derated to 0.4, against 39.7 ps with the SDC's 0.95, and 4,761
+  # endpoints under 16 ps against 4,478. The pin that missed the capacitance
+  # limit after routing drove 81 um of M6 and 23 um of M5 at 19.2 fF
+  # estimated and 25.3 fF extracted (the estimate's M6 capacitance is 0.89
+  # times the extraction at the median), so repair keeps 30% of the limit free.
+  set hold_net_derate [expr {[info exists touch_grt_hold_net_derate] ? $touch_grt_hold_net_derate : 0.4}]
+  set cap_margin [expr {[info exists touch_grt_cap_margin] ? $touch_grt_cap_margin : 30}]
   set hop_buffer BUFx12f_ASAP7_75t_R
   set hop_min 40.0
   set hops_split 0
@@ -568,8 +579,18 @@ if {$repair_session} {
   # by 4.4 ps in the one-route trial with func repaired alone. Port paths get
   # more margin than the rest, since the estimate read them up to 8.5 ps better
   # than the route.
+  # The estimate's wires are slower than the extracted ones: on the second
+  # one-route trial the global route's M2 read 1.4 times the extracted
+  # resistance and 1.1 times the capacitance (median of the nets over 20 um
+  # that run mostly on M2), and the 114 um wire along the die edge from the
+  # quad_data[259] input buffer read 21.5 fF and 5.5 kOhm estimated against
+  # 7.7 fF and 3.5 kOhm extracted, so that path read 40 ps more delay than the
+  # route gave and missed hold by 21.9 ps at FF. Hold is therefore repaired
+  # with the early delay of data wires derated further (touch_grt_hold_net_derate
+  # in place of the SDC's 0.95); the clock wires keep the SDC's derate, so the
+  # skew that hold is timed against does not move.
   proc repair_hold_modes {} {
-    global eco_hold_margin utilization_placed_max port_margin
+    global eco_hold_margin utilization_placed_max port_margin hold_net_derate
     set ::port_hold_margin $port_margin
     foreach mode {func shift} {
       set ::env(SIGNOFF_MODE) $mode
@@ -577,6 +598,7 @@ if {$repair_session} {
       if {$mode eq "func"} {
         unset_case_analysis [get_ports scan_en]
       }
+      set_timing_derate -early -data -net_delay $hold_net_derate
       puts "Touch-up before detailed routing: hold repair in $mode"
       repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_placed_max}] \
         -max_buffer_percent 10
@@ -586,7 +608,7 @@ if {$repair_session} {
     read_sdc $::env(SDC)
   }
 
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   split_long_hops
   unset_case_analysis [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -max_utilization [expr {100 * $utilization_placed_max}]
@@ -631,7 +653,7 @@ if {$repair_session} {
   # split's new net only inside its incremental mode (detailed_placement
   # crashed in GRT's addDirtyNet on a net made before it).
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   split_long_hops
   repair_hold_modes
   fix_clock_leaves
