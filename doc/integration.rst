@@ -1021,13 +1021,13 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - cause and next step
    * - top, one detailed route
      - the top of record was routed in full three times (2 h 19 min on 14 threads, 2 h 54 min on 10, 2 h 29 min on 14)
-     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``). Its second trial routed once in 2 h 1 min on 14 threads and passed clocks, routing and setup (+7.3 ps) in a partial sign-off, with hold -21.9 ps at FF on one input path (``quad_data[259]``) and one pin at 25.3 fF against 23.04 fF (``runs/closure_layouts.rst``)
+     - the slew ECO's and the touch-up ECO's incremental routes stopped on DRT-1231 at pins they had not touched, so each routed every net again. The touch-up repairs now run on the global route, before the one detailed route (``flow/touch_eco.tcl``, ``STAGE=estimate``). Its second trial missed hold by 21.9 ps at FF on one input path whose wire the estimate read 40 ps slower than the extraction, and the capacitance limit at one pin; hold is now repaired with data wires derated to 0.4 early and 30% of the capacitance limit kept free (``runs/estimate_correlation.rst``). The third trial routed once in 2 h 32 min on 14 threads and passed slack (setup +8.9 ps, hold +1.2 ps at FF), clocks, electrical and routing in a partial sign-off (``runs/closure_layouts.rst``)
    * - top IR drop (``tps_top:ir``)
      - 2.01% on VDD and 1.64% on VSS against 1.5% at the one node where the sign-off draws each partition's current; the only item open in the top's sign-off
      - a ``tool:`` row. The flat figure stands in: 0.909% and 0.950% for the top's part, 1.715% and 1.789% in all
    * - flat timing (``flat_timing``)
      - hold at FF -2.8 ps on 46 endpoints in func and in shift (TNS -50.4 ps), -0.4 ps across ``u_bank1`` to ``tps_top``
-     - the worst ten are the result outputs ``res_data``, whose registers are clocked 41.9 ps before the output's reference register in bank 1, with 49.1 ps from clock to port. The top's own sign-off passes hold (+0.2 ps). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40. On the second one-route trial, with two bank branch stages taken out before routing, only one input path misses (-14.7 ps at FF, ``runs/flat_timing.rst``)
+     - the worst ten are the result outputs ``res_data``, whose registers are clocked 41.9 ps before the output's reference register in bank 1, with 49.1 ps from clock to port. The top's own sign-off passes hold (+0.2 ps). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40. On the third one-route trial only bank 1's return data into the accumulator misses, by up to 2.3 ps at FF, where the top's own timing with the bank's view reads +16.4 ps at SS (``runs/flat_timing.rst``); the gap between the view and the flat timing of that path was not traced
    * - shift SDC view of the top
      - AHB inputs into ``D`` pins of gated descriptor registers read -30.8 ps of hold at SS in plain ``sta``
      - in shift every scan register captures its ``SI``, so these checks carry no data, but the SDC does not say so; the sign-off's shift hold item passes (+20.6 ps at SS)
@@ -1039,4 +1039,4 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - proved by ``make front-equiv`` to change no output, but the sign-off command still counts it
    * - process
      - the layouts were built from scripts with the commands of ``flow/physical.mk``
-     - one ``make signoff`` from a clean checkout has not run. From the stage times of the last runs it is about 8.5 hours on 15 cores, longer than a working session; the estimate is not a measured run
+     - ``make signoff`` from an empty folder built and signed off both partitions (SIGNOFF PASS, byte for byte the layouts of record) and the top to the start of its detailed route in 3 h 38 min, then was stopped (``runs/clean_build.rst``). The whole run is about 8 hours on 15 cores by the stage times, longer than the six hours in which a session lands, so it resumes from its stamps; the estimate is not a measured run

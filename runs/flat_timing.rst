@@ -219,3 +219,21 @@ Second one-route trial of the top
 
 The one failing endpoint is the input path that the trial's own sign-off fails (``quad_data[259]`` into ``desc_index[3]_reg/D``, clocked at 335.3 ps at FF against the flat reference at 290.1 ps). The ``res_data`` outputs no longer miss: with bank 0's and bank 3's branch stages taken out, the flat mean register arrival is nearer the top's own. Every boundary passes in both directions; the closest is ``u_bank1`` into the top at +0.5 ps of hold at FF (-0.4 ps on the top of record). Setup is met everywhere (worst +5.8 ps in the sequencer at SS, +7.3 ps at the top). Hold buffers: bank 1,778, sequencer 222, top 4,156.
 The bank's budget table still shows outside shares below zero at FF on ``ret_data`` in three copies (-42.1 ps in ``u_bank1``), ``miss_data`` and ``miss_valid``, whose flat hold passes; the figure is the bank's own outside share that the context leaves, not a miss.
+
+Third one-route trial of the top
+--------------------------------
+
+``make flat-timing CPUS=0-14 THREADS=8 FIGURES_DIR=build/figures_topV SIGNOFF_DIR_tps_top=build/signoff_topV_partial`` on the third one-route trial (``build/topV``, flow of commit ``97467a8``, with the parasitics of its partial sign-off) and the signed-off partitions, four sessions in 22 minutes:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0       -0.1        -0.1        1
+   func/FF           174.1         0.0        0       -2.3        -5.4        6
+   shift/SS          595.5         0.0        0       -0.1        -0.1        1
+   shift/FF          801.7         0.0        0       -2.3        -5.4        6
+
+   MISS  hold func/FF across u_bank1 to tps_top: -2.3 ps (at least 0)
+   MISS  hold func/SS across u_bank1 to tps_top: -0.1 ps (at least 0)
+
+The input path that failed in the second trial passes. All six failing endpoints are bank 1's return data into the top's accumulator, the worst ``u_bank1/ret_data[99]_reg`` (clocked at 289.1 ps at FF) into ``u_accumulator.g_recv[1].u_buffer.entry[97]_reg`` (343.8 ps), -2.3 ps, then ``ret_data[128]``, ``[132]``, ``[100]``, ``[113]`` and ``[131]`` up to -0.1 ps. The trial's own sign-off, which times the bank by its Liberty view, reads the same path at +16.4 ps at SS, its worst hold at that corner, where the flat run reads -0.1 ps: the view's clock-to-output arc stands for bank 1's copy less well than for the others (the other boundaries pass at FF by +5.1 ps from the sequencer, +7.1 ps from bank 3 and +11.5 ps from bank 2). Inside every level hold and setup are met (the bank +3.5 ps at FF, the sequencer +6.8 ps). Setup is met everywhere. This is not a run of record, and the gap between the view and the flat timing of bank 1's return path was not traced further.

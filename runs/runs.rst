@@ -516,3 +516,33 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0 router markers in 2 h 1 min on 14 threads; 1 pin at 25.3 fF
      -
      - ``closure_layouts.rst``
+   * - estimate against extraction on the second trial (``scripts/estimate_hold_probe.tcl``, ``build/probe_topU``)
+     - top
+     - probe, no database written
+     - 
+     - 
+     - estimate reads hold up to 39.7 ps better than the extraction at FF (``desc_index[3]_reg``); 16.1 ps with data wires derated to 0.4
+     - 
+     - 
+     - 
+     - ``estimate_correlation.rst``
+   * - hold on derated data wires, 30% capacitance margin (``build/topV``, flow of commit ``97467a8``); partial sign-off
+     - top
+     - GDS; sign-off of slack, clocks, electrical and routing only: all pass
+     - +8.9 (sign-off)
+     - 0.0
+     - +1.2 ps at FF; flat: -2.3 ps at FF on 6 endpoints from bank 1 into the top
+     - 0
+     - 0 router markers in 2 h 32 min on 14 threads; worst pin 11.1 fF
+     -
+     - ``closure_layouts.rst``, ``flat_timing.rst``
+   * - ``make -j 2 signoff`` from an empty folder (commit ``97467a8``), stopped at the top's detailed route
+     - all
+     - partitions signed off; top to its touch-up stage
+     - bank +13.2, sequencer +5.8 (sign-off); top +5.5 (estimate)
+     - 0.0
+     - bank +3.5, sequencer +6.8 ps at FF; top +8.1 ps (estimate)
+     - 0
+     - partitions 0
+     -
+     - ``clean_build.rst``

@@ -14,10 +14,11 @@ The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, 
 - `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
 - `tps_top`: SIGNOFF OPEN, 28 passed, on the top routed three times (detailed route, slew ECO, touch-up ECO, each a whole route) with the flavour round of its setup ECO (flow of commit `80dfa7d`): routing, DRC, LVS, slack, clocks, electrical, power, levels and the bench pass; open is only the sign-off's one-node IR figure (2.01% and 1.64%), a `tool:` row, for which the flat figure stands in and passes (1.715% and 1.789% in all, 0.909% and 0.950% for the top's part). Setup +5.2 ps at SS, hold +0.2 ps at FF, port-register skew 37.3 ps at SS, clock-pin slew 42.9 ps at TT (`runs/closure_layouts.rst`).
 - Flat timing of the three levels (`make flat-timing`): setup met in every session; hold at FF misses by 2.8 ps on 46 of the top's endpoints, the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the partition register that the output budget refers to, and by 0.4 ps across bank 1 into the top (`runs/flat_timing.rst`).
-- The flow of this commit repairs the top once before its one detailed route (`flow/touch_eco.tcl`, `STAGE=estimate`), gives the clock nets above the leaves M4 to M7, takes partition branch delay stages out where the global route shows them late, moves buffers that placement left far out of their way, aims port registers at the mean at SS and FF, and repairs hold in both modes with more margin on port paths. Its second trial (`build/topU`: 0 router markers in one route of 2 h 1 min on 14 threads) passes clocks (port-register skew 42.1 ps at SS, clock-pin slew 44.6 ps), routing and setup (+7.3 ps) in a partial sign-off with no slew miss left, and misses hold at FF by 21.9 ps on one input path (`quad_data[259]`) and the capacitance limit by 2.3 fF at one pin (`runs/closure_layouts.rst`); its flat timing misses hold at FF on that input path alone (-14.7 ps), with the `res_data` and boundary misses of the top of record gone (`runs/flat_timing.rst`). The layout of record above is that of commit `80dfa7d`'s flow.
+- The flow of this commit repairs the top once before its one detailed route (`flow/touch_eco.tcl`, `STAGE=estimate`): clock nets above the leaves on M4 to M7, partition branch delay stages taken out where the global route shows them late, buffers moved back onto their way, port registers aimed at the mean at SS and FF, and hold repaired in both modes with more margin on port paths, with the early delay of data wires derated to 0.4, since the global route's estimate read the wire of the one path that missed hold in the second trial 40 ps slower than its extraction (`runs/estimate_correlation.rst`), and with 30% of the capacitance limit kept free. Its third trial (`build/topV`, 0 router markers in one route of 2 h 32 min on 14 threads) passes slack, clocks, electrical and routing in a partial sign-off: setup +8.9 ps at SS, hold +1.2 ps at FF, port-register skew 41.3 ps at SS, clock-pin slew 44.9 ps, worst pin 11.1 fF (`runs/closure_layouts.rst`). Its flat timing misses hold by 2.3 ps at FF from bank 1 into the top's accumulator, where the top's own sign-off, timing the bank by its view, reads the worst of these paths (`u_bank1/ret_data[99]` into the accumulator) at +16.4 ps at SS and the flat run at -0.1 ps (`runs/flat_timing.rst`). The layout of record above is that of commit `80dfa7d`'s flow.
+- `make signoff` from an empty folder (`runs/clean_build.rst`): both partitions came out byte for byte as their layouts of record and say **SIGNOFF PASS** (sequencer 27 passed, bank 28 passed), 2 h 39 min after the start for the bank. The top was built to the start of its detailed route (3 h 38 min from the start) and the run was stopped there; it resumes from its stamps.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `80dfa7d` (slew ECO, touch-up ECO, flavour round), with the configuration of commit `dc7c9b5` (`runs/closure_layouts.rst`); `make flat-timing`, `make ir-levels`, `make target-figures` and `make scan-sim reset-sim` on those three signed-off layouts (`runs/flat_timing.rst`, `runs/ir_levels.rst`); where marked *no ECO*, the top's earlier record on its layout without the slew ECO (flow of commit `f393fa3`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The one-route trials (`build/topS`, flow of commit `e1f9cf9`, and `build/topU`, flow of commit `cce946c`) have partial sign-off runs only, which are not of record. The README's figures are those of its own commit's records.
+Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `80dfa7d` (slew ECO, touch-up ECO, flavour round), with the configuration of commit `dc7c9b5` (`runs/closure_layouts.rst`); `make flat-timing`, `make ir-levels`, `make target-figures` and `make scan-sim reset-sim` on those three signed-off layouts (`runs/flat_timing.rst`, `runs/ir_levels.rst`); where marked *no ECO*, the top's earlier record on its layout without the slew ECO (flow of commit `f393fa3`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The one-route trials (`build/topS`, flow of commit `e1f9cf9`, `build/topU`, flow of commit `cce946c`, and `build/topV`, flow of commit `97467a8`) have partial sign-off runs only, which are not of record. The clean build's partition verdicts come from `make signoff` on commit `97467a8` in an empty folder (`runs/clean_build.rst`). The README's figures are those of its own commit's records.
 
 ## Targets and results
 
@@ -77,12 +78,13 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `make synth` | synthesis of every level at the SS corner |
 | `make place-tps_bank` (and the other levels) | floorplan, power grid, scan, placement |
 | `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, global route, touch-up before detailed routing (top), detailed route, slew ECO (partitions), fill, setup ECO, final database, timing views and GDS |
-| `make signoff` | every level to GDS and its `signoff run`, then flat timing, the scan and reset simulations, the target figures, the flat IR drop and the hand-off views |
+| `make -j 2 signoff CPUS=0-14` | every level to GDS and its `signoff run` (the partitions side by side on 8 threads each, the top on 14: `THREADS_<level>`), then flat timing, the scan and reset simulations, the target figures, the flat IR drop and the hand-off views; a stage runs again only when its inputs' content changes, so a stopped run goes on where it stopped |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level, from the final databases, with their checks (`make views-selftest`) |
 | `make ir-levels` | static IR drop of the assembled layout, flat, with every partition cell drawing its own current (`make ir-levels-selftest`) |
 | `make layout-picture` | the top's layout drawn from its GDS (`make layout-picture-selftest`) |
 | `make pin-order-selftest` | the pin tables of `doc/interface.rst` against their generator (in CI) |
 | `python3 scripts/hold_census.py` | hold buffers of a level's final database by endpoint group, with the need at other margins |
+| `openroad -exit scripts/estimate_hold_probe.tcl` | hold at FF of every endpoint of the top on its global-route estimate or on a SPEF, set against each other by `scripts/hold_estimate_compare.py`; `scripts/rc_correlation.py` compares wire R and C by layer (`runs/estimate_correlation.rst`) |
 | `openroad -exit scripts/grid_probe.tcl` | a level's grid drop with part of its power, for designing the grid (`runs/power_grid.rst`) |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -90,15 +92,15 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched, and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit routes the top once. Its second trial (`build/topU`) leaves one hold miss of 21.9 ps at FF on `quad_data[259]` into `desc_index[3]_reg`, whose wire the global route ran with 22.0 fF and the detailed route with 8.3 fF, and whose leaf got two skew delay stages while the SDC's port reference register sits 20 ps before the mean at FF; and one pin at 25.3 fF against 23.04 fF (`_33952_/Y`). The slew misses of the first trial are gone. No sign-off of it is of record. Next: aim input-port registers at the SDC's reference register rather than the mean, and a post-route hold repair that routes only the nets it touches.
+- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched, and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit routes the top once. Its third trial (`build/topV`) passes slack, clocks, electrical and routing in a partial sign-off (`runs/closure_layouts.rst`); DRC, LVS and the rest were not run on it, and no sign-off of it is of record. In the clean build's top two port registers read 44.9 ps late at SS on the touch-up stage's estimate behind an all-SLVT clock path, which the routed skew would take to about 52 ps against 50; the stage of this commit upsizes the slowest buffer on such a path (in the clean build's touch-up database, `wire7248` from BUFx6f to BUFx12f), and no route of that change has run.
 - Top port-register skew: met on the top of record (37.3 ps at SS against 50 ps) by the touch-up ECO's delay buffers ahead of the early leaves. The cause, the tree builder's coarse balance of gated against free branches, stays; a rebuilt top should balance them in its clock stage.
-- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40.
+- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). On the third trial only bank 1's return data into the accumulator misses (-2.3 ps at FF on six endpoints), which the top's own timing with the bank's view reads at +16.4 ps at SS; the gap between the view and the flat timing of that path was not traced.
 - Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). The top's views were written with the commands of `flow/views.mk`, not by `make views`, which set out to rebuild the bank's grid stage whose script changed after the bank was built.
 - Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (run again on the top of record), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the top of record is 1.715% and 1.789%, 0.909% and 0.950% for the top's part.
-- Hold buffers at the top: 4,156 in the second one-route trial (3,970 on the top of record, 4,520 in the first trial). With the clock nets above the leaves on M4 to M7, global route adds 348 instead of 1,442 (TNS at the start of that repair -1.38 ns instead of -7.43 ns); the router keeps the 1,090 leaf nets on M2 and M3 whatever the clock layer range, and the touch-up before detailed routing adds 1,655, most of them behind the leaves that its skew delay stages make later (`runs/hold_buffers.rst`).
+- Hold buffers at the top: 4,295 in the third one-route trial and 4,156 in the second (3,970 on the top of record, 4,520 in the first trial). With the clock nets above the leaves on M4 to M7, global route adds 348 instead of 1,442 (TNS at the start of that repair -1.38 ns instead of -7.43 ns); the router keeps the 1,090 leaf nets on M2 and M3 whatever the clock layer range, and the touch-up before detailed routing adds 1,655, most of them behind the leaves that its skew delay stages make later (`runs/hold_buffers.rst`).
 - Top channels: the channels between the partitions and beside the west edge hold no rows, so a repeater that repair places in a channel is moved up to 140 um into a strip by legalization, and the channel's wire stays undriven in between (`runs/closure_layouts.rst`). Rows in the channels need the top built again from its floorplan.
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: the layouts were built from scripts with the stage commands of `flow/physical.mk` in separate folders, so they are not the output of one `make signoff`. `make signoff` has not run from a clean checkout in one piece. From the stage times of the last runs, a clean run is about 8.5 hours on 15 cores (a bank to its views about 3 h, the top from floorplan to GDS about 3.5 h with its 2 h route on 14 threads, the top's sign-off with DRC about 1.5 h), longer than a working session; the estimate is not a measured run.
+- Process: the layouts of record were built from scripts with the stage commands of `flow/physical.mk` in separate folders. `make signoff` from an empty folder (`runs/clean_build.rst`) built both partitions byte for byte as their layouts of record and signed them off (SIGNOFF PASS), and built the top to the start of its detailed route in 3 h 38 min; it was stopped there and resumes from its stamps. By the stage times the whole run takes about 8 hours on 15 cores (not a measured figure), longer than the six hours in which a session lands its work.
 - Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed); on the top of record it says SIGNOFF FAIL with 29 passed, failed only on the `ir` tool row, which the release bars do not let stand open (`runs/closure_layouts.rst`).
