@@ -1027,7 +1027,7 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - a ``tool:`` row. The flat figure stands in: 0.909% and 0.950% for the top's part, 1.715% and 1.789% in all
    * - flat timing (``flat_timing``)
      - hold at FF -2.8 ps on 46 endpoints in func and in shift (TNS -50.4 ps), -0.4 ps across ``u_bank1`` to ``tps_top``
-     - the worst ten are the result outputs ``res_data``, whose registers are clocked 41.9 ps before the output's reference register in bank 1, with 49.1 ps from clock to port. The top's own sign-off passes hold (+0.2 ps). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40. On the third one-route trial only bank 1's return data into the accumulator misses, by up to 2.3 ps at FF, where the top's own timing with the bank's view reads +16.4 ps at SS (``runs/flat_timing.rst``); the gap between the view and the flat timing of that path was not traced
+     - the worst ten are the result outputs ``res_data``, whose registers are clocked 41.9 ps before the output's reference register in bank 1, with 49.1 ps from clock to port. The top's own sign-off passes hold (+0.2 ps). The touch-up before routing aims the port registers at 30 ps of the mean instead of 40. On the third one-route trial only bank 1's return data into the accumulator misses, by up to 2.3 ps at FF, where the top's own timing with the bank's view reads +16.4 ps at SS: the view's arc reaches the top 16.5 ps (5%) later than the flat timing of that copy (``runs/flat_timing.rst``). The touch-up stage now repairs hold with the partitions' arcs derated to 0.90 early; no route of that change has run
    * - shift SDC view of the top
      - AHB inputs into ``D`` pins of gated descriptor registers read -30.8 ps of hold at SS in plain ``sta``
      - in shift every scan register captures its ``SI``, so these checks carry no data, but the SDC does not say so; the sign-off's shift hold item passes (+20.6 ps at SS)

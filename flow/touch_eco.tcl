@@ -524,6 +524,19 @@ if {$repair_session} {
   # estimated and 25.3 fF extracted (the estimate's M6 capacitance is 0.89
   # times the extraction at the median), so repair keeps 30% of the limit free.
   set hold_net_derate [expr {[info exists touch_grt_hold_net_derate] ? $touch_grt_hold_net_derate : 0.4}]
+  # Early derate of the partitions' own arcs (clock to output, from their
+  # Liberty views) in hold repair, in place of the SDC's 0.95. In the flat
+  # timing of the third trial bank 1's return path u_bank1/ret_data[99] into
+  # the accumulator reached the top 16.5 ps earlier at SS than the bank's view
+  # put it (547.5 against 564.0 ps, on a view arc of 330.7 ps, 5%), and missed
+  # hold by 2.3 ps at FF where the trial's own timing passed.
+  set block_hold_derate [expr {[info exists touch_grt_block_hold_derate] ? $touch_grt_block_hold_derate : 0.90}]
+  set block_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_cells [get_cells [$inst getName]]
+    }
+  }
   set cap_margin [expr {[info exists touch_grt_cap_margin] ? $touch_grt_cap_margin : 30}]
   set hop_buffer BUFx12f_ASAP7_75t_R
   set hop_min 40.0
@@ -590,7 +603,7 @@ if {$repair_session} {
   # in place of the SDC's 0.95); the clock wires keep the SDC's derate, so the
   # skew that hold is timed against does not move.
   proc repair_hold_modes {} {
-    global eco_hold_margin utilization_placed_max port_margin hold_net_derate
+    global eco_hold_margin utilization_placed_max port_margin hold_net_derate block_hold_derate block_cells
     set ::port_hold_margin $port_margin
     foreach mode {func shift} {
       set ::env(SIGNOFF_MODE) $mode
@@ -599,11 +612,17 @@ if {$repair_session} {
         unset_case_analysis [get_ports scan_en]
       }
       set_timing_derate -early -data -net_delay $hold_net_derate
+      if {[llength $block_cells]} {
+        set_timing_derate -early -cell_delay $block_hold_derate $block_cells
+      }
       puts "Touch-up before detailed routing: hold repair in $mode"
       repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {100 * $utilization_placed_max}] \
         -max_buffer_percent 10
     }
     unset ::port_hold_margin
+    # The partitions' derates would outlast the SDC, which sets design-wide
+    # derates only.
+    unset_timing_derate
     set ::env(SIGNOFF_MODE) func
     read_sdc $::env(SDC)
   }
@@ -643,6 +662,7 @@ if {$repair_session} {
   }
   global_route -start_incremental
   legalize_and_route
+  report_port_skew "After the first repair and legalization (routed estimate)" $clock
   report_state "After the first repair and legalization (routed estimate)"
   report_check_types -max_slew -max_capacitance -violators -scenes slow
 

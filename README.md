@@ -92,9 +92,9 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched, and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit routes the top once. Its third trial (`build/topV`) passes slack, clocks, electrical and routing in a partial sign-off (`runs/closure_layouts.rst`); DRC, LVS and the rest were not run on it, and no sign-off of it is of record. In the clean build's top two port registers read 44.9 ps late at SS on the touch-up stage's estimate behind an all-SLVT clock path, which the routed skew would take to about 52 ps against 50; the stage of this commit upsizes the slowest buffer on such a path (in the clean build's touch-up database, `wire7248` from BUFx6f to BUFx12f), and no route of that change has run.
+- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched, and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit routes the top once. Its third trial (`build/topV`) passes slack, clocks, electrical and routing in a partial sign-off (`runs/closure_layouts.rst`); DRC, LVS and the rest were not run on it, and no sign-off of it is of record. In the clean build's top two L2 request port registers read 44.9 ps late at SS on the touch-up stage's estimate, behind a clock path that is SLVT throughout, which the routed skew would take to about 52 ps against 50 if it moves as in the third trial; upsizing the slowest buffer on that path (`wire7248`, BUFx6f to BUFx12f) gained 2.4 ps at SS and lost 3.1 ps at FF on the estimate and was not kept (`runs/clean_build.rst`). The stage of this commit also repairs hold with the partitions' clock-to-output arcs derated to 0.90 early, for the 16.5 ps by which bank 1's view put its return path later than the flat timing; no route of that change has run.
 - Top port-register skew: met on the top of record (37.3 ps at SS against 50 ps) by the touch-up ECO's delay buffers ahead of the early leaves. The cause, the tree builder's coarse balance of gated against free branches, stays; a rebuilt top should balance them in its clock stage.
-- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). On the third trial only bank 1's return data into the accumulator misses (-2.3 ps at FF on six endpoints), which the top's own timing with the bank's view reads at +16.4 ps at SS; the gap between the view and the flat timing of that path was not traced.
+- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). On the third trial only bank 1's return data into the accumulator misses (-2.3 ps at FF on six endpoints), which the top's own timing with the bank's view reads at +16.4 ps at SS: the view's arc reaches the top 16.5 ps later than the flat timing of that copy, which the touch-up stage now covers in hold repair (not yet routed).
 - Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). The top's views were written with the commands of `flow/views.mk`, not by `make views`, which set out to rebuild the bank's grid stage whose script changed after the bank was built.
 - Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (run again on the top of record), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the top of record is 1.715% and 1.789%, 0.909% and 0.950% for the top's part.
 - Hold buffers at the top: 4,295 in the third one-route trial and 4,156 in the second (3,970 on the top of record, 4,520 in the first trial). With the clock nets above the leaves on M4 to M7, global route adds 348 instead of 1,442 (TNS at the start of that repair -1.38 ns instead of -7.43 ns); the router keeps the 1,090 leaf nets on M2 and M3 whatever the clock layer range, and the touch-up before detailed routing adds 1,655, most of them behind the leaves that its skew delay stages make later (`runs/hold_buffers.rst`).
