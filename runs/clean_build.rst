@@ -47,7 +47,7 @@ Two changes to the touch-up stage were tried on the clean build's own touch-up i
 - The partitions' clock-to-output arcs derated to 0.90 early in hold repair (in place of the SDC's 0.95), for the gap that the third trial's flat timing showed on bank 1's return path (``runs/flat_timing.rst``): the first hold repair in func found 1,208 endpoints and added 1,728 buffers, against 1,070 and 1,663 without it. The change is in the stage of this commit; no route of it has run.
 - The slowest buffer above a late port register whose clock path is SLVT throughout upsized inside the first legalization: ``wire7248`` went from BUFx6f (47.5 ps of output slew at SS) to BUFx12f, and the two L2 request registers moved on the estimate from 44.9 to 42.5 ps after the mean at SS, from 37.2 to 38.5 ps at TT and from 33.0 to 36.1 ps at FF, as the larger input slowed the stage above it. The change was taken out again. Their leaves and every free leaf within 35 um (``clknet_leaf_21``, ``22`` and ``23_clk_regs``) arrive 52 to 62 ps after the mean at SS on this estimate (an ad hoc session on ``build/tps_top/5_1_touch.odb``), so the delay sits above them in the branch, not in a leaf.
 
-When the run is started again, the touch-up stage runs again (its script changed) and the detailed route follows.
+The top's touch-up stage was then made again on commit ``226f885`` by make alone (``make build/tps_top/5_1_touch.odb THREADS=14 CPUS=0-14``, 23:55 to 00:34; the partitions' touch-up stages passed their databases on with the same bytes, and nothing else of theirs ran). On its final estimate: 2,116 cells added in repair, port-register skew 44.9, 37.2 and 33.0 ps at SS, TT and FF as before. A new start of ``make signoff`` in this folder begins at the top's detailed route.
 
 Wall time
 ---------
