@@ -245,6 +245,15 @@ The slack is the worst of the top's sign-off run in func (setup at SS, hold at F
      - +110.0 ps
      - +169.0 ps
 
+Timing views and hold
+---------------------
+
+Each level's Liberty view (``make views``) holds one delay table per arc, written from the level's latest arrival at that corner without derates; the SDC of the level reading it applies its own early and late derates once.
+A hold check that reads the view therefore takes the latest clock-to-output delay where the level's own earliest is shorter: for the bank, by a median of 19.2 ps and at most 35.4 ps over its 185 outputs at SS, and by a median of 8.4 ps and at most 10.6 ps at FF; for the sequencer by 15.8 (at most 40.8) and 6.7 (at most 9.7) ps (``scripts/view_spread_probe.tcl``, ``runs/flat_timing.rst``).
+The early path is the same register and cells, with the cells' smaller pin capacitances on every net and the other edge at the port.
+The top's own hold repair takes the partitions' arcs at 0.90 early for this, and flat timing with every copy's netlist and SPEF (``make flat-timing``) is the check of record across the boundaries.
+Hold paths out of a Shikoku-TPS view at the chip level need the same allowance, or flat timing with the top's netlist and SPEF; the probe was not run on the top's own view.
+
 Partition budgets
 -----------------
 

@@ -237,3 +237,21 @@ Third one-route trial of the top
    MISS  hold func/SS across u_bank1 to tps_top: -0.1 ps (at least 0)
 
 The input path that failed in the second trial passes. All six failing endpoints are bank 1's return data into the top's accumulator, the worst ``u_bank1/ret_data[99]_reg`` (clocked at 289.1 ps at FF) into ``u_accumulator.g_recv[1].u_buffer.entry[97]_reg`` (343.8 ps), -2.3 ps, then ``ret_data[128]``, ``[132]``, ``[100]``, ``[113]`` and ``[131]`` up to -0.1 ps. The trial's own sign-off, which times the bank by its Liberty view, reads the same path at +16.4 ps at SS, its worst hold at that corner, where the flat run reads -0.1 ps: the view's clock-to-output arc stands for bank 1's copy less well than for the others (the other boundaries pass at FF by +5.1 ps from the sequencer, +7.1 ps from bank 3 and +11.5 ps from bank 2). Inside every level hold and setup are met (the bank +3.5 ps at FF, the sequencer +6.8 ps). Setup is met everywhere. At SS the two timings of ``ret_data[99]`` part at the bank: the sign-off takes bank 1's clock pin at 230.9 ps and the view's arc to ``ret_data[99]`` at 330.7 ps, so the data reaches the accumulator at 564.0 ps; the flat run clocks the register inside the bank at 430.5 ps and the data arrives at 547.5 ps, 16.5 ps (5% of the arc) earlier, against the same capture clock (544.3 ps). Why the view's arc is slower than the bank's own tree in this copy's context (clock-pin slew, the view's characterization) was not traced. The touch-up stage now repairs hold with the partitions' arcs derated to 0.90 early for it (``runs/clean_build.rst``). This is not a run of record.
+
+Why the partitions' views read hold later than flat timing
+----------------------------------------------------------
+
+``scripts/view_spread_probe.tcl`` (one OpenROAD session a level and corner, one thread each, 2 minutes) on the bank and sequencer of record (``build/tps_bank``, ``build/tps_seq``, the same bytes as the clean build's) reads each partition as the view stage does (final database, its SPEF, the SDC with ``::timing_view``, source latency 0) and writes the view twice, with the SDC's derates and with ``unset_timing_derate``. Then, without derates, it times every output port for its latest and its earliest data arrival:
+
+.. code-block:: text
+
+   view spread tps_bank slow: 185 output ports, median 19.2 ps, p90 23.9 ps, max 35.4 ps at ret_data[58] (latest 427.9, earliest 392.5 ps)
+   view spread tps_bank fast: 185 output ports, median 8.4 ps, p90 9.8 ps, max 10.6 ps at ret_data[30] (latest 278.0, earliest 267.4 ps)
+   view spread tps_seq slow: 370 output ports, median 15.8 ps, p90 22.2 ps, max 40.8 ps at grp_req[305] (latest 475.2, earliest 434.4 ps)
+   view spread tps_seq fast: 370 output ports, median 6.7 ps, p90 7.0 ps, max 9.7 ps at grp_req[218] (latest 240.2, earliest 230.5 ps)
+
+- The views written with and without the derates are the same table for table, and the same as the views of record (``diff`` with the library names left out: no line). So ``write_timing_model`` writes no derate; the top applies its own 0.95 and 1.05 to the block's arcs, once.
+- Each arc has one table, and its values are the latest arrival: for ``ret_data[99]`` at SS the table gives about 350 ps at 5 fF, and the session reads 350.3 ps late and 330.6 ps early. At the top the sign-off read the arc at 330.7 ps, which is 0.95 of the late value (348 ps in bank 1's context).
+- The early path is the same register and the same cells. It is 12.2 ps shorter in the clock tree (222.3 against 210.1 ps to ``ret_data[99]_reg/CLK``) and 7.5 ps shorter from the clock pin to the port. Every net on it carries less load in the min analysis (11.3 against 11.8 fF at the clock port, 4.4 against 5.0 fF after ``clkbuf_0_clk``), since the min analysis takes the cells' smaller pin capacitances, and the early edge at the port is the other one (falling rather than rising).
+- So a top that times a partition by its view reads every hold path out of it about 19 ps (SS) or 8 to 10 ps (FF) later than the flat timing does, before the 0.95 early derate. This is the 16.5 ps that the third one-route trial showed on ``ret_data[99]`` at SS (``ret_data[99]``: 19.5 ps at SS and 10.0 ps at FF in the bank alone). The touch-up stage's 0.90 early derate on the partitions' arcs in hold repair (``flow/touch_eco.tcl``) takes 5% of the arc more than the derate of the SDC: 17 ps of a 350 ps arc at SS and 11 ps of a 215 ps arc at FF, against spreads of 19.5 and 10.0 ps on ``ret_data[99]``.
+- The top's own views, which the integration reads, are written by the same stage and so have the same property. The probe was not run on the top.
