@@ -118,14 +118,17 @@ early-tps_bank: gpl-tps_bank
 early: early-tps_bank early-tps_seq early-tps_top
 
 # Each level is built to GDS and signed off, partitions first, and the project's
-# own checks across the levels follow. Each of them runs even when another fails,
-# and the target figures read the flat IR analysis. A level whose sign-off says
-# FAIL still leaves its folder for them, so they run after it as well, and the
-# run fails at the end if any part failed.
+# own checks across the levels follow. Each of them runs even when another fails.
+# The target figures read the flat timing sessions and the flat IR analysis, so
+# they run in a make of their own once those have ended (under -j the checks of
+# one make run side by side). A level whose sign-off says FAIL still leaves its
+# folder for the checks, so they run after it as well, and the run fails at the
+# end if any part failed.
 signoff:
 	status=0; \
 	$(MAKE) -k $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
-	$(MAKE) -k ir-levels flat-timing scan-sim reset-sim views target-figures || status=1; \
+	$(MAKE) -k ir-levels flat-timing scan-sim reset-sim views || status=1; \
+	$(MAKE) target-figures || status=1; \
 	exit $$status
 
 signoff-tps_top: signoff-tps_bank signoff-tps_seq
