@@ -49,7 +49,92 @@ Two changes to the touch-up stage were tried on the clean build's own touch-up i
 
 The top's touch-up stage was then made again on commit ``226f885`` by make alone (``make build/tps_top/5_1_touch.odb THREADS=14 CPUS=0-14``, 23:55 to 00:34; the partitions' touch-up stages passed their databases on with the same bytes, and nothing else of theirs ran). On its final estimate: 2,116 cells added in repair, port-register skew 44.9, 37.2 and 33.0 ps at SS, TT and FF as before. A new start of ``make signoff`` in this folder begins at the top's detailed route.
 
+Resumed run
+-----------
+
+``make -k -j 2 signoff CPUS=0-14`` started again at 00:53:56 in the same folder on commit ``11ead53`` (the flow of ``226f885``; the commits between change records only). make took every stage whose inputs' content was unchanged as made, and ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - sign-off of both partitions, side by side (``signoff run -j 8`` each)
+     - 00:54 to 01:10 (sequencer) and 01:15 (bank)
+     - ``SIGNOFF PASS tps_seq: 27 passed``; ``SIGNOFF PASS tps_bank: 28 passed``, the figures of the first clean run
+   * - top detailed route, 14 threads
+     - 01:15:46 to 03:41:54 (2 h 26 min)
+     - 0 markers after 7 iterations: 18,231, 2,437, 1,425, 33, 7, 7, 0
+   * - top fill, setup ECO and final database, GDS
+     - to 03:59
+     - ECO on the extraction: 13 endpoints under 5 ps, 93 cells to SLVT in two rounds, then none; one slew ECO (``wire10263`` to SLVT)
+   * - top sign-off (``signoff run -j 14``)
+     - about 04:00 to 05:10
+     - ``SIGNOFF FAIL tps_top (not signed off): 28 passed; failed: electrical; open: ir``
+
+The top's sign-off, from ``build/signoff/tps_top/report.json``:
+
+.. code-block:: text
+
+   setup/func/SS   pass 0.009489 ns   u_accumulator.g_recv[1].u_buffer.read_ptr[2]_reg/QN to u_accumulator.lane_sum[0][47]_reg/D
+   hold/func/FF    pass 0.005174 ns   u_accumulator.g_recv[0].u_buffer.entry[507]_reg/QN to ...entry[771]_reg/SI
+   output_hold/func/FF pass 0.02855 ns  u_result_port.out_data_n[198]_reg/QN to res_data[198]
+   port_skew/func/SS/clk pass 0.044956 ns (at most 0.05), l2req_valid_q_reg/CLK at 0.5067, mean 0.4618
+   port_skew/func/TT/clk pass 0.036964 ns;  port_skew/func/FF/clk pass 0.032879 ns
+   slew/func/TT    pass 42.132 ps (at most 60), descriptors[806]_reg/CLK
+   routing         pass 0 violations, 0 shorts, 0 of 41908 signal nets open
+   drc             pass ran 258 rules (4,241 s)
+   lvs             pass 0 shorts, 0 of 41910 nets open
+   slew/func/SS    fail 2 pins over; worst wire10897/A 0.3473 ns (at most 0.32), wire3116/A 0.3296 ns (at most 0.32)
+   drop/VDD        open 2.0066 % (at most 1.5), at u_bank3 (406.518, 137.718)   [tool: row]
+   drop/VSS        open 1.6399 % (at most 1.5), at u_bank3 (406.326, 137.714)   [tool: row]
+
+- The port-register skew read 44.96 ps at SS, as the touch-up stage's estimate had put it (44.9 ps): the route did not move it.
+- Placed cells 40,627, hold buffers 4,460 (instances named ``hold<n>`` in ``final.v``), power 184.7 mW at the workload, wire 582,916 um.
+- The two slew misses are the same corner-independent wire: each pin ends a run of M3 in the channel between the west die edge and ``u_bank0``, which holds no rows.
+
+  - ``wire10897/A`` (BUFx16f at 11.1, 49.4 um) is driven by ``wire10263`` (BUFx16f, SLVT, at 9.4, 225.4 um) over 176.7 um of M3; the chain runs from the ``scan_in[0]`` pin on the north edge to ``u_bank0/scan_in[0]``.
+  - ``wire3116/A`` (at 3.3, 236.0 um) is driven by ``wire12662`` (at 11.1, 49.7 um) over 186.3 um of M3 and 8.1 um of M2; the chain runs from the AHB read-data logic in the south strip to the ``ahb_hrdata[17]`` pin on the west edge.
+  - The global route already gave each net one M3 guide of 177 and 187 um (``5_1_touch.odb``), and the touch-up stage's last estimate listed no slew miss, so its repair left them. The extraction reads 5.6 kOhm and 28.6 fF on ``net10257``, near the platform's M3 figures for that length (6.4 kOhm, 27.2 fF), and 347.3 ps at the pin; an estimate from placement on the same database reads 229.7 ps and 276.8 ps at the two pins (``set_delay_calculator`` ``arnoldi`` on the SPEF: 353.4 and 333.6 ps). A repeater between the two ends has no row to stand in.
+  - The fix needs the channel nets on a lower-resistance layer or a row in the channel. The top's channels hold no rows (an open item of ``runs/closure_layouts.rst``), and the slew ECO after routing only changes the driver's flavour.
+
+make then stopped: the ``signoff`` target's checks across the levels were prerequisites of the recipe that the top's FAIL left unmade. They were started by hand at 05:11 with the recipe's own command (``make -k -j 2 ir-levels flat-timing scan-sim reset-sim views target-figures CPUS=0-14``). The ``Makefile`` of commit ``88bf8bb`` runs them after the levels' sign-offs whatever these say, and fails at the end if any part failed (exercised with a stand-in for ``$(MAKE)`` that fails and one that passes: both parts ran each time, and the target failed and passed in turn).
+
+Checks across the levels
+------------------------
+
+Started by hand at 05:11 in the same folder (``make -k -j 2 ir-levels flat-timing scan-sim reset-sim views target-figures CPUS=0-14``):
+
+.. code-block:: text
+
+   flat static IR drop of tps_top with its partitions, 0.7 V, 184.67 mW
+   VDD worst 1.715% (12.01 mV) at 148.624 86.736 um in u_bank1 (tps_bank): PASS against 3%
+   VDD top part 0.899%: partition pins up to 0.894% (u_bank1), top cells up to 0.899%, within the top's 1.5%
+   VSS worst 1.789% (12.52 mV) in u_bank1: PASS against 3%; top part 0.950%
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0       18.9         0.0        0
+   func/FF           163.9         0.0        0        3.5         0.0        0
+   shift/SS          619.5         0.0        0       18.9         0.0        0
+   shift/FF          809.9         0.0        0        3.5         0.0        0
+   PASS  unannotated drivers shift/FF: 0 drivers (at most 0)
+   Hold buffers (instances named hold[0-9]*): tps_bank 1778, tps_seq 222, tps_top 4460
+
+   SCAN-SIM PASS: 23 chains, 31697 flops, 144476 scan_out bits compared over 7673 cycles with one capture
+   RESET-SIM PASS: 24 control outputs known in 300 samples over 300 clk cycles after reset
+
+- Flat timing (four ``sta`` sessions, 05:11 to 05:53) misses nowhere. Inside the levels at FF: top +5.2 ps, banks +3.5 ps, sequencer +6.8 ps of hold. Across the boundaries at FF the least hold margin is +11.3 ps (``u_bank2`` into the top), then ``u_bank1`` +12.8, ``u_seq`` +15.0 and ``u_bank3`` +18.8 ps. On the third one-route trial ``u_bank1`` into the top had missed by 2.3 ps; this flow's hold repair takes the partitions' arcs at 0.90 early.
+- ``make`` ran the target figures beside the unfinished flat timing (both were free to start under ``-j 2``), and three of their figures read session files that were not yet written (``ERROR clock_shift_SS``, ``clock_func_FF``, ``clock_shift_FF``). They were made again by ``make target-figures CPUS=0-14`` at 05:54 once flat timing had ended, and passed (rc 0): every judged figure passes, among them the clock balance of each copy against the top's registers, SS / FF: ``u_bank0`` +2.3 / +18.4 ps, ``u_bank1`` +8.3 / +17.7, ``u_bank2`` -7.5 / +2.0, ``u_bank3`` +11.9 / +21.1, ``u_seq`` +11.1 / +13.4 ps (limit 50). Clock skew over all levels 97.2 ps at SS (insertion 465.7 ps) and 71.5 ps at FF (310.0 ps). The ``Makefile`` of commit ``42028e7`` runs the target figures in a make of their own after the other checks.
+- The layout picture of this top (``runs/tps_top_layout.png``) was drawn by ``make layout-picture`` from ``build/tps_top/final.gds`` at 05:55.
+
 Wall time
 ---------
 
-From the empty folder to the start of the top's detailed route took 3 h 38 min (18:53 to 22:31, with the restart at 19:20). From the second trial's stage times (detailed route about 2 hours on 14 threads, fill to GDS 16 minutes, the top's sign-off about 75 minutes on 14 jobs, then flat timing, IR, simulations, views and target figures) the whole run is about 8 hours on 15 cores. It is not a measured figure, and it is longer than the six hours in which a working session lands its work, so the run is resumed from its stamps.
+``make signoff`` from the empty folder ran in two parts, each resumed from its stamps, with the machine's 15 cores (partitions 8 threads each side by side, the top 14):
+
+- 18:53 to 22:31 on 26 December: empty folder to the start of the top's detailed route, 3 h 38 min (restart at 19:20 on a new commit, whose stages up to then kept their outputs).
+- 23:55 to 00:34: the top's touch-up stage made again on the final flow, 39 min.
+- 00:54 to VIEWS_END on 27 December: both partitions' sign-offs again (the recipe always runs them), the top's detailed route, fill, ECO, final database, its sign-off and the checks across the levels.
+
+In one piece the run would take about 8 h 40 min by these parts (the partitions' second sign-off, 21 minutes, and the touch-up's second making aside). That figure is not measured in one piece.

@@ -238,6 +238,21 @@ Third one-route trial of the top
 
 The input path that failed in the second trial passes. All six failing endpoints are bank 1's return data into the top's accumulator, the worst ``u_bank1/ret_data[99]_reg`` (clocked at 289.1 ps at FF) into ``u_accumulator.g_recv[1].u_buffer.entry[97]_reg`` (343.8 ps), -2.3 ps, then ``ret_data[128]``, ``[132]``, ``[100]``, ``[113]`` and ``[131]`` up to -0.1 ps. The trial's own sign-off, which times the bank by its Liberty view, reads the same path at +16.4 ps at SS, its worst hold at that corner, where the flat run reads -0.1 ps: the view's clock-to-output arc stands for bank 1's copy less well than for the others (the other boundaries pass at FF by +5.1 ps from the sequencer, +7.1 ps from bank 3 and +11.5 ps from bank 2). Inside every level hold and setup are met (the bank +3.5 ps at FF, the sequencer +6.8 ps). Setup is met everywhere. At SS the two timings of ``ret_data[99]`` part at the bank: the sign-off takes bank 1's clock pin at 230.9 ps and the view's arc to ``ret_data[99]`` at 330.7 ps, so the data reaches the accumulator at 564.0 ps; the flat run clocks the register inside the bank at 430.5 ps and the data arrives at 547.5 ps, 16.5 ps (5% of the arc) earlier, against the same capture clock (544.3 ps). Why the view's arc is slower than the bank's own tree in this copy's context (clock-pin slew, the view's characterization) was not traced. The touch-up stage now repairs hold with the partitions' arcs derated to 0.90 early for it (``runs/clean_build.rst``). This is not a run of record.
 
+Clean build
+-----------
+
+``make flat-timing`` inside the clean build's tail (``make -k -j 2 ir-levels flat-timing ...``, ``runs/clean_build.rst``) on its three levels, the bank and sequencer at SIGNOFF PASS and the top at SIGNOFF FAIL on two slew pins, four sessions of 4 threads from 05:11 to 05:53:
+
+.. code-block:: text
+
+   mode/corner   setup WNS   setup TNS  failing   hold WNS    hold TNS  failing
+   func/SS             5.8         0.0        0       18.9         0.0        0
+   func/FF           163.9         0.0        0        3.5         0.0        0
+   shift/SS          619.5         0.0        0       18.9         0.0        0
+   shift/FF          809.9         0.0        0        3.5         0.0        0
+
+No endpoint misses, inside any level or across any boundary. At FF: top +5.2 ps, every bank +3.5 ps, sequencer +6.8 ps; from the partitions into the top ``u_bank2`` +11.3, ``u_bank1`` +12.8, ``u_seq`` +15.0, ``u_bank3`` +18.8 and ``u_bank0`` +99.5 ps; from the top into them +34.7 ps or more. Bank 1's return path, which missed by 2.3 ps on the third trial, now has 12.8 ps: the touch-up stage repaired hold with the partitions' arcs at 0.90 early (next section). 1,146 drivers without a load, 0 unannotated. This is the flat timing of record.
+
 Why the partitions' views read hold later than flat timing
 ----------------------------------------------------------
 

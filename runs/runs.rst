@@ -546,3 +546,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - partitions 0
      -
      - ``clean_build.rst``
+   * - ``make -k -j 2 signoff`` resumed in the same folder (commit ``11ead53``, flow of ``226f885``); checks across the levels started by hand after the top's FAIL
+     - all
+     - GDS and views of every level; bank and sequencer SIGNOFF PASS, top SIGNOFF FAIL (electrical: 2 slew pins in the west channel; ir open, ``tool:`` row)
+     - bank +13.2, sequencer +5.8, top +9.5 (sign-off); flat +5.8
+     - 0.0
+     - bank +3.5, sequencer +6.8, top +5.2 ps at FF (sign-off); flat +3.5 ps, every boundary +11.3 ps or more
+     - 0
+     - top 0 router markers in 2 h 26 min on 14 threads; DRC and LVS pass; port skew 45.0 ps at SS
+     - flat 1.715% / 1.789%, top part 0.899% / 0.950%
+     - ``clean_build.rst``, ``flat_timing.rst``
+   * - timing views against the partitions' earliest paths (``scripts/view_spread_probe.tcl``, ``build/probe_view2``)
+     - bank, sequencer
+     - probe, no database written
+     -
+     -
+     - view arcs hold the latest arrival: bank spread 19.2 ps median at SS, 8.4 ps at FF; sequencer 15.8 and 6.7 ps
+     -
+     -
+     -
+     - ``flat_timing.rst``

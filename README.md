@@ -6,50 +6,49 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top of this landing, with its slew ECO, touch-up ECO and flavour round, drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top of the clean build (`make signoff` from an empty folder, commit `11ead53`), drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions; the dark column at the west edge is the channel without rows that holds the top's two slew misses.
 
-The design is **not signed off**. `tps_bank` and `tps_seq` are at SIGNOFF PASS, and both pass `signoff run --release`; the top says SIGNOFF OPEN with only its IR item open, under a `tool:` row (its release run fails on that row alone), and flat timing across the levels misses hold at FF by 2.8 ps.
+**Release 1.0** is the build of commit `11ead53` by `make signoff` from an empty folder, views included (`runs/clean_build.rst`). **The design is not signed off**: the top says SIGNOFF FAIL.
 
-- `tps_bank`: SIGNOFF PASS, 27 passed, after its slew ECO with the rule that upsizes clock drivers below BUFx12 and splits larger ones: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, IR drop 0.83% (`runs/closure_layouts.rst`). `signoff run --release` on the same layout: SIGNOFF PASS, 28 passed.
-- `tps_seq`: SIGNOFF PASS, 26 passed, after its slew ECO with an 8 ps hold repair on extracted wiring: setup +5.8 ps, hold +6.8 ps. `signoff run --release` also passes (27 passed).
-- `tps_top`: SIGNOFF OPEN, 28 passed, on the top routed three times (detailed route, slew ECO, touch-up ECO, each a whole route) with the flavour round of its setup ECO (flow of commit `80dfa7d`): routing, DRC, LVS, slack, clocks, electrical, power, levels and the bench pass; open is only the sign-off's one-node IR figure (2.01% and 1.64%), a `tool:` row, for which the flat figure stands in and passes (1.715% and 1.789% in all, 0.909% and 0.950% for the top's part). Setup +5.2 ps at SS, hold +0.2 ps at FF, port-register skew 37.3 ps at SS, clock-pin slew 42.9 ps at TT (`runs/closure_layouts.rst`).
-- Flat timing of the three levels (`make flat-timing`): setup met in every session; hold at FF misses by 2.8 ps on 46 of the top's endpoints, the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the partition register that the output budget refers to, and by 0.4 ps across bank 1 into the top (`runs/flat_timing.rst`).
-- The flow of this commit repairs the top once before its one detailed route (`flow/touch_eco.tcl`, `STAGE=estimate`): clock nets above the leaves on M4 to M7, partition branch delay stages taken out where the global route shows them late, buffers moved back onto their way, port registers aimed at the mean at SS and FF, and hold repaired in both modes with more margin on port paths, with the early delay of data wires derated to 0.4, since the global route's estimate read the wire of the one path that missed hold in the second trial 40 ps slower than its extraction (`runs/estimate_correlation.rst`), and with 30% of the capacitance limit kept free. Its third trial (`build/topV`, 0 router markers in one route of 2 h 32 min on 14 threads) passes slack, clocks, electrical and routing in a partial sign-off: setup +8.9 ps at SS, hold +1.2 ps at FF, port-register skew 41.3 ps at SS, clock-pin slew 44.9 ps, worst pin 11.1 fF (`runs/closure_layouts.rst`). Its flat timing misses hold by 2.3 ps at FF from bank 1 into the top's accumulator, where the top's own sign-off, timing the bank by its view, reads the worst of these paths (`u_bank1/ret_data[99]` into the accumulator) at +16.4 ps at SS and the flat run at -0.1 ps (`runs/flat_timing.rst`). The layout of record above is that of commit `80dfa7d`'s flow.
-- `make signoff` from an empty folder (`runs/clean_build.rst`): both partitions came out byte for byte as their layouts of record and say **SIGNOFF PASS** (sequencer 27 passed, bank 28 passed), 2 h 39 min after the start for the bank. The top was built to the start of its detailed route (3 h 38 min from the start) and the run was stopped there; it resumes from its stamps.
+- `tps_bank`: **SIGNOFF PASS**, 28 passed: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS). `signoff run --release` on the clean build's bank: SIGNOFF PASS, 28 passed.
+- `tps_seq`: **SIGNOFF PASS**, 27 passed: setup +5.8 ps, hold +6.8 ps, clock-pin slew 17.5 ps, port-register skew 9.2 ps. Its release run passed on the same layout in an earlier landing (27 passed); it was not run on the clean build.
+- `tps_top`: **SIGNOFF FAIL**, 28 passed; failed: electrical; open: ir. Two data pins in the channel beside the west edge exceed the 320 ps slew limit at every corner (`wire10897/A` 347.3 ps, `wire3116/A` 329.6 ps at SS): each ends a 177 or 187 um run of M3 that the global route chose and that has no row for a repeater. The IR item is the `tool:` row (the sign-off's one-node figure 2.01% and 1.64%), for which the flat figure stands in and passes. Everything else passes: setup +9.5 ps at SS, hold +5.2 ps at FF, port-register skew 45.0, 37.0 and 32.9 ps at SS, TT and FF on `clk` (at most 50), clock-pin slew 42.1 ps, 0 router markers, DRC and LVS clean. The hand-off views of the top come from this layout (`build/tps_top/final.odb` of the clean build), and `signoff run --release` was not run on it: the release bars fail on the open IR row alone, as they did on the earlier top of record.
+- Checks across the levels, on the clean build: flat timing met in every session (setup +5.8 ps at SS, hold +3.5 ps at FF, every boundary +11.3 ps of hold or more, 0 unannotated drivers); flat IR drop 1.715% and 1.789% in all, 0.899% and 0.950% for the top's part; scan shift (23 chains, 31,697 flops) and reset simulations pass; the target figures pass, with the clock balance of every copy within 21.1 ps (`runs/clean_build.rst`, `runs/flat_timing.rst`).
+- The partitions' Liberty views hold each arc's latest arrival, so a top that times them by their views reads hold out of them 8 to 10 ps (FF) and about 19 ps (SS) later than flat timing does; the top's hold repair allows for it (`runs/flat_timing.rst`, `doc/integration.rst`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from: the bank's and the sequencer's `signoff run --record` on their layouts of the flow of commit `3d04009` (`runs/closure_layouts.rst`); the top's `signoff run --record` on its layout of the flow of commit `80dfa7d` (slew ECO, touch-up ECO, flavour round), with the configuration of commit `dc7c9b5` (`runs/closure_layouts.rst`); `make flat-timing`, `make ir-levels`, `make target-figures` and `make scan-sim reset-sim` on those three signed-off layouts (`runs/flat_timing.rst`, `runs/ir_levels.rst`); where marked *no ECO*, the top's earlier record on its layout without the slew ECO (flow of commit `f393fa3`); and, where marked first pass, the top's run on the layout of the flow of commit `ca1c2ad` (`runs/top_signoff.rst`). The one-route trials (`build/topS`, flow of commit `e1f9cf9`, `build/topU`, flow of commit `cce946c`, and `build/topV`, flow of commit `97467a8`) have partial sign-off runs only, which are not of record. The clean build's partition verdicts come from `make signoff` on commit `97467a8` in an empty folder (`runs/clean_build.rst`). The README's figures are those of its own commit's records.
+Figures in the table come from the clean build: `make signoff` on commit `11ead53` (the flow of commit `226f885`) in an empty folder, over two sessions (`runs/clean_build.rst`); its partitions are byte for byte the layouts of record of the flow of commit `3d04009`. Where marked *earlier*, a figure comes from the earlier top of record (flow of commit `80dfa7d`, `runs/closure_layouts.rst`) or the first pass (flow of commit `ca1c2ad`, `runs/top_signoff.rst`). The README's figures are those of its own commit's records; commits after `11ead53` change the `signoff` target's order of checks, records, documents and a probe script, and no stage's inputs.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +5.2 ps (+6.7 ps no ECO, after 49 cells moved to SLVT from -26.0 ps) | `signoff run`, `runs/closure_layouts.rst` |
-| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top +0.2 ps (-2.8 ps on 5 of 18,082 endpoints no ECO; -5.5 ps on 10 endpoints in the first pass) | `signoff run` |
-| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer met; top 42.9 ps (66.6 ps on 3 of 8,590 pins no ECO; 103.3 ps on 6 pins in the first pass) | `signoff run` |
-| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 37.3, 31.7 and 31.4 ps at SS, TT and FF on `clk`, 62.8 ps on `hclk` against 100 ps (64.9 ps at SS on 162 of 1,186 port registers no ECO) | `signoff run`, `flow/touch_eco.tcl` |
-| data slew at SS | at most 320 ps | bank, sequencer and top met (top no ECO: 377.6 ps, 67 pins over, and one pin at 24.5 fF against 23.04 fF; first pass: 409 ps on 64 pins) | `signoff run` |
-| router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in each of its three whole routes (the last: 15,960, 2,534, 1,974, 208, 23, 9, 7, 7, 0 in 2 h 29 min on 14 threads), DRC and LVS pass (first pass: 5 markers and 3 shorts at the sequencer's pin row) | `signoff run`, `runs/closure_layouts.rst` |
-| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.909% and 0.950% for the top's part (partition pins up to 0.894% and 0.950%, top cells up to 0.909% and 0.832%), standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
+| main clock, setup at SS 0.63 V 100 C | 1.0 GHz | bank +13.2 ps; sequencer +5.8 ps; top +9.5 ps (earlier top of record +5.2 ps) | `signoff run`, `runs/clean_build.rst` |
+| hold at FF | met | bank +3.5 ps; sequencer +6.8 ps; top +5.2 ps (earlier: +0.2 ps; first pass -5.5 ps on 10 endpoints) | `signoff run` |
+| clock-pin slew at TT | at most 60 ps | bank 52.0 ps; sequencer 17.5 ps; top 42.1 ps (first pass 103.3 ps on 6 pins) | `signoff run` |
+| port-register skew | within 5% of the period of the mean at every corner (50 ps on `clk`) | bank 16.2 ps at SS; sequencer 9.2 ps; top 45.0, 37.0 and 32.9 ps at SS, TT and FF on `clk` (`l2req_valid_q_reg`, as the touch-up estimate put it), 52.1 ps on `hclk` against 100 ps | `signoff run`, `flow/touch_eco.tcl` |
+| data slew at SS | at most 320 ps | bank and sequencer met; **top missed**: 2 pins over at every corner, `wire10897/A` 347.3 ps and `wire3116/A` 329.6 ps at SS, the ends of 177 and 187 um of M3 in the row-less west channel (earlier top of record met; first pass 409 ps on 64 pins) | `signoff run`, `runs/clean_build.rst` |
+| router, DRC and LVS | none | bank 0, sequencer 0; top 0 router markers in one detailed route of 2 h 26 min on 14 threads (18,231, 2,437, 1,425, 33, 7, 7, 0), DRC (258 rules) and LVS pass | `signoff run`, `runs/clean_build.rst` |
+| static IR drop | 3% per rail: 1.5% top, 1.5% each partition | bank 0.83% on VDD and 0.82% on VSS; sequencer 0.21% and 0.20%; top: flat 1.715% and 1.789% in all, 0.899% and 0.950% for the top's part (partition pins up to 0.894% and 0.950%, top cells up to 0.899% and 0.910%), standing in for the sign-off's one-node figure of 2.01% and 1.64%, a `tool:` row | `signoff run`, `make ir-levels`, `runs/ir_levels.rst` |
 | die area | at most 113,440 um2 | 113,440 um2 (461.7 x 245.7 um) | top floorplan |
-| hold buffers | recorded | bank 1,391 at the tree, 1,778 final (4,888 in the first pass); sequencer 222 final (2,230); top 3,970 final: 2,153 at the tree, 1,442 at global route, the rest in its ECOs (8,715 in the first pass); traced to clock wires timed at M5's resistance while 97% of them route on M2 to M4 | `runs/hold_buffers.rst`, `make flat-timing` |
+| hold buffers | recorded | bank 1,778 final (4,888 in the first pass); sequencer 222 (2,230); top 4,460 (8,715 in the first pass); traced to clock wires timed at M5's resistance while 97% of them route on M2 to M4, and at the top to leaves made later by skew delay stages and the allowance for the views' latest-arrival arcs | `runs/hold_buffers.rst`, `make flat-timing` |
 | coverage | 90% of lines and branches | 100% of 1,011 lines and 407 branches | `signoff run` (top; in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
 | 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
 | 1:1 stream | recorded | 2.16 cycles a quad | bench `test=workload` |
 | `PROBES` | 2 to 4 | 2, the value nearest the first estimate | `runs/synth_probes.rst` |
-| placed cells | recorded (first estimate about 120,000) | 241,538 in the final databases of this landing (bank 42,671 x 4, sequencer 30,902, top 39,952); 260,416 in the first pass; the specification's Size section gives the split | `make target-figures`, `signoff run` |
+| placed cells | recorded (first estimate about 120,000) | 242,213 in the clean build (bank 42,671 x 4, sequencer 30,902, top 40,627); 260,416 in the first pass; the specification's Size section gives the split | `make target-figures`, `signoff run` |
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 28,560, 31,310 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.8% | floorplan check |
 | channels between partitions | at most 12 um | 12 um | floorplan check |
-| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 14.2% | `make synth`, `make target-figures` |
-| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.4 mW in all (171.7 mW in the partitions) | `signoff run` |
+| SLVT cells | at most 35% per level | 19.3%, 15.4%, 15.6% (synthesis); routed: bank 15.1%, sequencer 13.0%, top 14.3% | `make synth`, `make target-figures` |
+| power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 11.1 mW, top 184.7 mW in all (171.7 mW in the partitions) | `signoff run` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
 | bench | every run passes | top 15 of 15, gatesim 22 of 22 on the flat routed netlist; partitions 14 of 14 and gatesim 22 of 22 each | `signoff run` |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
-| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the three signed-off levels of this landing) | `make scan-sim reset-sim` |
-| flat timing | met | setup met in every session (worst +5.2 ps at SS); hold at FF -2.8 ps on 46 of the top's endpoints (TNS -50.4 ps; the worst ten at the `res_data` outputs) and -0.4 ps from bank 1 into the top; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +49.0 ps, u_bank3 at FF); skew over all levels 121.9 ps, insertion 488.8 ps at SS (no ECO: hold -2.8 ps on 34 endpoints; first pass: -15.1 ps on 37) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
+| scan shift and reset simulations | pass | 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the clean build) | `make scan-sim reset-sim` |
+| flat timing | met | met in every session: setup +5.8 ps at SS (the sequencer; the top's own logic +9.5 ps), hold +3.5 ps at FF (inside the banks), every boundary +11.3 ps of hold or more; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +21.1 ps, `u_bank3` at FF); skew over all levels 97.2 ps, insertion 465.7 ps at SS (earlier top of record: hold -2.8 ps on 46 endpoints; first pass -15.1 ps on 37) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
 
 ## Layout of the repository
 
@@ -85,6 +84,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `make pin-order-selftest` | the pin tables of `doc/interface.rst` against their generator (in CI) |
 | `python3 scripts/hold_census.py` | hold buffers of a level's final database by endpoint group, with the need at other margins |
 | `openroad -exit scripts/estimate_hold_probe.tcl` | hold at FF of every endpoint of the top on its global-route estimate or on a SPEF, set against each other by `scripts/hold_estimate_compare.py`; `scripts/rc_correlation.py` compares wire R and C by layer (`runs/estimate_correlation.rst`) |
+| `openroad -exit scripts/view_spread_probe.tcl` | a partition's latest against earliest arrival at each output, next to its timing view, at one corner (`runs/flat_timing.rst`) |
 | `openroad -exit scripts/grid_probe.tcl` | a level's grid drop with part of its power, for designing the grid (`runs/power_grid.rst`) |
 | `make model` | the Murphi protocol models (outside CI) |
 
@@ -92,15 +92,14 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss with its figure and cause. Open, by class:
 
-- Top, one route: the top of record was routed in full three times, since the slew ECO's and the touch-up ECO's incremental routes each stopped on DRT-1231 (no access point) at a scan pin that the ECO had not touched, and each of those whole routes took 2 h 20 min to 2 h 54 min. The flow of this commit routes the top once. Its third trial (`build/topV`) passes slack, clocks, electrical and routing in a partial sign-off (`runs/closure_layouts.rst`); DRC, LVS and the rest were not run on it, and no sign-off of it is of record. In the clean build's top two L2 request port registers read 44.9 ps late at SS on the touch-up stage's estimate, behind a clock path that is SLVT throughout, which the routed skew would take to about 52 ps against 50 if it moves as in the third trial; upsizing the slowest buffer on that path (`wire7248`, BUFx6f to BUFx12f) gained 2.4 ps at SS and lost 3.1 ps at FF on the estimate and was not kept (`runs/clean_build.rst`). The stage of this commit also repairs hold with the partitions' clock-to-output arcs derated to 0.90 early, for the 16.5 ps by which bank 1's view put its return path later than the flat timing; no route of that change has run.
-- Top port-register skew: met on the top of record (37.3 ps at SS against 50 ps) by the touch-up ECO's delay buffers ahead of the early leaves. The cause, the tree builder's coarse balance of gated against free branches, stays; a rebuilt top should balance them in its clock stage.
-- Flat timing: hold at FF -2.8 ps on 46 of the top's endpoints (the worst ten at the `res_data` outputs, whose result registers are clocked 41.9 ps before the output's reference register in bank 1) and -0.4 ps from bank 1 into the top, while the top's own sign-off passes hold at +0.2 ps (`runs/flat_timing.rst`). On the third trial only bank 1's return data into the accumulator misses (-2.3 ps at FF on six endpoints), which the top's own timing with the bank's view reads at +16.4 ps at SS: the view's arc reaches the top 16.5 ps later than the flat timing of that copy, which the touch-up stage now covers in hold repair (not yet routed).
-- Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). The top's views were written with the commands of `flow/views.mk`, not by `make views`, which set out to rebuild the bank's grid stage whose script changed after the bank was built.
-- Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (run again on the top of record), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in (`runs/ir_levels.rst`). The one node reads 2.01% and 1.64% (13.86% and 17.19% on the first-pass grid); the flat figure on the top of record is 1.715% and 1.789%, 0.909% and 0.950% for the top's part.
-- Hold buffers at the top: 4,295 in the third one-route trial and 4,156 in the second (3,970 on the top of record, 4,520 in the first trial). With the clock nets above the leaves on M4 to M7, global route adds 348 instead of 1,442 (TNS at the start of that repair -1.38 ns instead of -7.43 ns); the router keeps the 1,090 leaf nets on M2 and M3 whatever the clock layer range, and the touch-up before detailed routing adds 1,655, most of them behind the leaves that its skew delay stages make later (`runs/hold_buffers.rst`).
-- Top channels: the channels between the partitions and beside the west edge hold no rows, so a repeater that repair places in a channel is moved up to 140 um into a strip by legalization, and the channel's wire stays undriven in between (`runs/closure_layouts.rst`). Rows in the channels need the top built again from its floorplan.
+- Top data slew (`tps_top:electrical`): two pins over 320 ps in the clean build, at the ends of 177 and 187 um runs of M3 in the channel between the west die edge and `u_bank0` (`scan_in[0]` into `u_bank0`, and the AHB read data out to `ahb_hrdata[17]`). The channel holds no rows, so no repeater can stand between the ends; the global route chose M3, and the touch-up stage's estimate read both under the limit (a placement estimate of the same database reads 229.7 and 276.8 ps where the extraction reads 347.3 and 329.6 ps). The slew ECO after routing only changes the driver's flavour. An incremental detailed route of the two nets with their guides moved to M5 started on a copy and was stopped, since it walks every tile of the die (10% of its first pass in 6 min 39 s on 8 threads). Next: move long channel runs to M5 or M7 in the touch-up stage, before the one detailed route, or give the channels rows (`runs/clean_build.rst`).
+- Top channels: the channels between the partitions and beside the west edge hold no rows, so a repeater that repair places there is moved into a strip, and the channel's wire stays undriven in between (`runs/closure_layouts.rst`). Rows in the channels need the top built again from its floorplan.
+- Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (run again in the clean build: 2.0066% and 1.6399%), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in and passes (`runs/ir_levels.rst`). Under the release bars that row fails the top's release run.
+- Timing views: each arc of a partition's Liberty view is its latest arrival, so hold read through the views is optimistic by the spread between the partition's latest and earliest paths (bank 8.4 ps median and 10.6 ps at most at FF; `runs/flat_timing.rst`). The top's hold repair takes the partitions' arcs at 0.90 early for it, and flat timing is the check across the boundaries; the probe was not run on the top's own view.
+- Views: the shift-mode SDC of the top, read in plain `sta`, times AHB inputs into `D` pins of gated descriptor registers at -30.8 ps of hold at SS on the earlier top of record; in shift those pins carry no data, but the SDC does not say so (`runs/closure_layouts.rst`). Not measured on the clean build.
+- Hold buffers at the top: 4,460 in the clean build. With the clock nets above the leaves on M4 to M7, global route adds few; the leaf nets stay on M2 and M3 whatever the clock layer range, and most buffers before detailed routing serve the leaves that the skew delay stages make later (`runs/hold_buffers.rst`).
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: the layouts of record were built from scripts with the stage commands of `flow/physical.mk` in separate folders. `make signoff` from an empty folder (`runs/clean_build.rst`) built both partitions byte for byte as their layouts of record and signed them off (SIGNOFF PASS), and built the top to the start of its detailed route in 3 h 38 min; it was stopped there and resumes from its stamps. By the stage times the whole run takes about 8 hours on 15 cores (not a measured figure), longer than the six hours in which a session lands its work.
-- Release 1.0 is not declared: it needs one clean `make signoff` with the top signed off. `signoff run --release` passes on the bank (28 passed) and on the sequencer (27 passed); on the top of record it says SIGNOFF FAIL with 29 passed, failed only on the `ir` tool row, which the release bars do not let stand open (`runs/closure_layouts.rst`).
+- Process: `make signoff` from an empty folder ran over two sessions, resumed from its stamps: 3 h 38 min to the start of the top's detailed route, the top's touch-up stage made again on the final flow (39 min), then 5 h 1 min from the restart to the last check. A run in one piece is about 8 h 40 min on 15 cores by these parts (not measured in one piece), longer than a six-hour working session. On commit `11ead53` the `signoff` target stopped before the checks across the levels once the top said FAIL; they were started by hand with the recipe's own command. The target now runs them whatever the levels say, and the target figures after flat timing has ended (the hand-started run had started them beside it, and three of their figures read unfinished sessions; they were made again by `make target-figures` and passed).
+- Release 1.0 is declared on the clean build with the top not signed off. `signoff run --release` passes on the clean build's bank (28 passed) and passed on the sequencer's same layout in an earlier landing (27 passed); it was not run on the clean build's top, where the failed electrical item and the open IR row each fail it.
