@@ -1043,5 +1043,5 @@ Each row stands in ``signoff/pending`` or in the README's open items, with its f
      - survives the sign-off draw
      - proved by ``make front-equiv`` to change no output, but the sign-off command still counts it
    * - process
-     - ``make signoff`` from an empty folder ran over two sessions, resumed from its stamps (3 h 38 min to the top's detailed route, then 5 h 1 min from the restart to the last check)
+     - ``make signoff`` from an empty folder ran over two sessions, resumed from its stamps (3 h 38 min to the top's detailed route, then 5 h 21 min from the restart to the last check)
      - a whole run is about 8 h 40 min on 15 cores by these two parts, longer than a six-hour working session; the ``signoff`` target of the commit that ran stopped before the checks across the levels once the top said FAIL, and they were started by hand with the same command (``runs/clean_build.rst``)

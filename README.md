@@ -101,5 +101,5 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: sequencer mutant 25 survives the sign-off draw and is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: `make signoff` from an empty folder ran over two sessions, resumed from its stamps: 3 h 38 min to the start of the top's detailed route, the top's touch-up stage made again on the final flow (39 min), then 5 h 1 min from the restart to the last check. A run in one piece is about 8 h 40 min on 15 cores by these parts (not measured in one piece), longer than a six-hour working session. On commit `11ead53` the `signoff` target stopped before the checks across the levels once the top said FAIL; they were started by hand with the recipe's own command. The target now runs them whatever the levels say, and the target figures after flat timing has ended (the hand-started run had started them beside it, and three of their figures read unfinished sessions; they were made again by `make target-figures` and passed).
+- Process: `make signoff` from an empty folder ran over two sessions, resumed from its stamps: 3 h 38 min to the start of the top's detailed route, the top's touch-up stage made again on the final flow (39 min), then 5 h 21 min from the restart to the last check. A run in one piece is about 8 h 40 min on 15 cores by these parts (not measured in one piece), longer than a six-hour working session. On commit `11ead53` the `signoff` target stopped before the checks across the levels once the top said FAIL; they were started by hand with the recipe's own command. The target now runs them whatever the levels say, and the target figures after flat timing has ended (the hand-started run had started them beside it, and three of their figures read unfinished sessions; they were made again by `make target-figures` and passed).
 - Release 1.0 is declared on the clean build with the top not signed off. `signoff run --release` passes on the clean build's bank (28 passed) and passed on the sequencer's same layout in an earlier landing (27 passed); it was not run on the clean build's top, where the failed electrical item and the open IR row each fail it.
