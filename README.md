@@ -8,7 +8,7 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The top of the clean build (`make signoff` from an empty folder, commit `11ead53`), drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions; the dark column at the west edge is the channel without rows that holds the top's two slew misses.
 
-**Release 1.0** is the build of commit `11ead53` by `make signoff` from an empty folder, views included (`runs/clean_build.rst`). **The design is not signed off**: the top says SIGNOFF FAIL.
+**Release 1.0** is the build of commit `11ead53` by `make signoff` from an empty folder, views included (`runs/clean_build.rst`). **The design is not signed off**: the top's sign-off in that build said SIGNOFF FAIL. Its slew miss is now a row of `signoff/pending` with its figure and cause; no sign-off has run with that row, and the top stays unsigned either way.
 
 - `tps_bank`: **SIGNOFF PASS**, 28 passed: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS). `signoff run --release` on the clean build's bank: SIGNOFF PASS, 28 passed.
 - `tps_seq`: **SIGNOFF PASS**, 27 passed: setup +5.8 ps, hold +6.8 ps, clock-pin slew 17.5 ps, port-register skew 9.2 ps. Its release run passed on the same layout in an earlier landing (27 passed); it was not run on the clean build.
@@ -17,7 +17,7 @@ The top of the clean build (`make signoff` from an empty folder, commit `11ead53
 - The partitions' Liberty views hold each arc's latest arrival, so a top that times them by their views reads hold out of them 8 to 10 ps (FF) and about 19 ps (SS) later than flat timing does; the top's hold repair allows for it (`runs/flat_timing.rst`, `doc/integration.rst`).
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`.
-Figures in the table come from the clean build: `make signoff` on commit `11ead53` (the flow of commit `226f885`) in an empty folder, over two sessions (`runs/clean_build.rst`); its partitions are byte for byte the layouts of record of the flow of commit `3d04009`. Where marked *earlier*, a figure comes from the earlier top of record (flow of commit `80dfa7d`, `runs/closure_layouts.rst`) or the first pass (flow of commit `ca1c2ad`, `runs/top_signoff.rst`). The README's figures are those of its own commit's records; commits after `11ead53` change the `signoff` target's order of checks, records, documents and a probe script, and no stage's inputs.
+Figures in the table come from the clean build: `make signoff` on commit `11ead53` (the flow of commit `226f885`) in an empty folder, over two sessions (`runs/clean_build.rst`); its partitions are byte for byte the layouts of record of the flow of commit `3d04009`. Where marked *earlier*, a figure comes from the earlier top of record (flow of commit `80dfa7d`, `runs/closure_layouts.rst`) or the first pass (flow of commit `ca1c2ad`, `runs/top_signoff.rst`). The README's figures are those of its own commit's records; commits after `11ead53` change the `signoff` target's order of checks, `signoff/pending`, records, documents and a probe script, and no stage's inputs.
 
 ## Targets and results
 
