@@ -127,6 +127,7 @@ Started by hand at 05:11 in the same folder (``make -k -j 2 ir-levels flat-timin
 - Flat timing (four ``sta`` sessions, 05:11 to 05:53) misses nowhere. Inside the levels at FF: top +5.2 ps, banks +3.5 ps, sequencer +6.8 ps of hold. Across the boundaries at FF the least hold margin is +11.3 ps (``u_bank2`` into the top), then ``u_bank1`` +12.8, ``u_seq`` +15.0 and ``u_bank3`` +18.8 ps. On the third one-route trial ``u_bank1`` into the top had missed by 2.3 ps; this flow's hold repair takes the partitions' arcs at 0.90 early.
 - ``make`` ran the target figures beside the unfinished flat timing (both were free to start under ``-j 2``), and three of their figures read session files that were not yet written (``ERROR clock_shift_SS``, ``clock_func_FF``, ``clock_shift_FF``). They were made again by ``make target-figures CPUS=0-14`` at 05:54 once flat timing had ended, and passed (rc 0): every judged figure passes, among them the clock balance of each copy against the top's registers, SS / FF: ``u_bank0`` +2.3 / +18.4 ps, ``u_bank1`` +8.3 / +17.7, ``u_bank2`` -7.5 / +2.0, ``u_bank3`` +11.9 / +21.1, ``u_seq`` +11.1 / +13.4 ps (limit 50). Clock skew over all levels 97.2 ps at SS (insertion 465.7 ps) and 71.5 ps at FF (310.0 ps). The ``Makefile`` of commit ``42028e7`` runs the target figures in a make of their own after the other checks.
 - ``make views`` (in the same tail, 05:53 to 06:15) wrote GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner and the SDC of each mode for all three levels, and its check said ``15 passed, 0 failed`` (the top: 461.7 x 245.7 um, 993 signal pins as in the Liberty, supply pins on M9; its SDC in func at SS: setup 9.5 ps, hold 18.9 ps). The tail's make ended with rc 2 at 06:14:50, from the target figures of the first item above alone.
+- With the row ``tps_top:electrical:slew/*`` in ``signoff/pending`` (commit ``aa67564``), ``signoff run signoff/tps_top.toml --only electrical -j 8`` on the same layout (06:18 to 06:21) reads all six slew items open with their row's reason: ``SIGNOFF PARTIAL tps_top (not signed off): 0 passed; open: electrical``.
 - The layout picture of this top (``runs/tps_top_layout.png``) was drawn by ``make layout-picture`` from ``build/tps_top/final.gds`` at 05:55.
 
 Wall time

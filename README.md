@@ -8,7 +8,7 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The top of the clean build (`make signoff` from an empty folder, commit `11ead53`), drawn from its GDS (`make layout-picture`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions; the dark column at the west edge is the channel without rows that holds the top's two slew misses.
 
-**Release 1.0** is the build of commit `11ead53` by `make signoff` from an empty folder, views included (`runs/clean_build.rst`). **The design is not signed off**: the top's sign-off in that build said SIGNOFF FAIL. Its slew miss is now a row of `signoff/pending` with its figure and cause; no sign-off has run with that row, and the top stays unsigned either way.
+**Release 1.0** is the build of commit `11ead53` by `make signoff` from an empty folder, views included (`runs/clean_build.rst`). **The design is not signed off**: the top's sign-off in that build said SIGNOFF FAIL. Its slew miss is now a row of `signoff/pending` with its figure and cause; with it, `signoff run --only electrical` on the same layout reads the item open (SIGNOFF PARTIAL), and the top stays unsigned either way.
 
 - `tps_bank`: **SIGNOFF PASS**, 28 passed: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS). `signoff run --release` on the clean build's bank: SIGNOFF PASS, 28 passed.
 - `tps_seq`: **SIGNOFF PASS**, 27 passed: setup +5.8 ps, hold +6.8 ps, clock-pin slew 17.5 ps, port-register skew 9.2 ps. Its release run passed on the same layout in an earlier landing (27 passed); it was not run on the clean build.
