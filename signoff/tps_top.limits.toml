@@ -91,3 +91,14 @@ max = 64
 [[goal]]
 figure = "die_area_um2"
 max = 113440
+
+# The outline fixed at RTL freeze: 461.7 x 245.7 um, long side south.
+[[goal]]
+figure = "die_width_um"
+min = 461.699
+max = 461.701
+
+[[goal]]
+figure = "die_height_um"
+min = 245.699
+max = 245.701
