@@ -29,7 +29,7 @@ include flow/ir_levels.mk
 # The bank is placed in CI up to its stitched scan chains.
 PLACED_tps_bank := $(BUILD)/tps_bank/3_2_scan.odb
 
-.PHONY: FORCE synth bench function model signoff ci early test front-equiv
+.PHONY: FORCE synth bench bench-probes function model signoff ci early test front-equiv
 .SECONDARY:
 
 # CONTENT STAMPS
@@ -146,8 +146,16 @@ signoff-%: FORCE $(LIBERTY_DIR)/ss.done $(PIN_ORDERS)
 	$(MAKE) final-$* THREADS=$(THREADS_$*)
 	$(PIN) signoff run -j $(THREADS_$*) signoff/$*.toml
 
+# The reset-window and quad-rate tests at the other allowed PROBES values, each
+# on a copy of the RTL outside the checkout with the package's PROBES edited.
+BENCH_PROBES ?= 3 4
+BENCH_PROBES_DIR ?= $(TMPDIR)/tps_bench_probes
+
+bench-probes:
+	$(PIN) python3 scripts/bench_probes.py --probes $(BENCH_PROBES) --jobs $(THREADS) --out $(BENCH_PROBES_DIR)
+
 # CONTINUOUS INTEGRATION
-ci: test function front-equiv synth early check-floorplan-tps_bank pin-order-selftest
+ci: test function front-equiv synth early check-floorplan-tps_bank pin-order-selftest bench-probes
 
 # Sequencer mutant 25 of the sign-off draw changes no output. Yosys proves the
 # mutated front equal to the original, and must find the m = 8 change different.

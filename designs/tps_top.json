@@ -78,7 +78,8 @@
       "+test=reset_both",
       "+test=ahb",
       "+test=invalidate",
-      "+test=ready_toggle"
+      "+test=ready_toggle",
+      "+test=quad_rate,reset_window"
     ]
   },
   "spec": "doc/specification.rst",

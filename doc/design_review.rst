@@ -178,8 +178,8 @@ The revised plan (groups folded in the sequencer, 2x2-block tiles, per-pixel ret
    * - R3-6
      - Four quad credits cap 1:1 traffic at half the port rate.
      - moderate
-     - Six credits. At ``PROBES`` = 2 a 1:1 quad needs at least two groups, so the port is not the limit.
-     - ``test=workload``: ``one11_cycles``
+     - Twelve credits, one for each cycle of the quad loop, which ends when the quad's last group leaves the sequencer. A stream of one-group quads is taken at one quad a cycle.
+     - ``test=quad_rate``; ``test=workload``: ``one11_cycles``
    * - R3-7
      - A fabric reset during an invalidate lets the invalidate's late acknowledge complete the next COMMIT.
      - moderate

@@ -48,7 +48,7 @@ package tps_pkg;
   parameter int MISS_W = LINE_HI_W + SLOT_W + ATTR_W;
 
   // QUEUES AND CREDITS
-  parameter int SEQ_QUAD_CREDITS  = 6;     // quads the sequencer can hold past its input register
+  parameter int SEQ_QUAD_CREDITS  = 12;    // quad queue entries, one per cycle of the quad credit loop
   parameter int ORDER_DEPTH       = 32;    // issue-order FIFO
   parameter int BANK_IN_DEPTH     = 8;     // bank input queue, credited to the sequencer
   parameter int RECV_DEPTH        = 6;     // receive buffer per bank at the top

@@ -102,7 +102,6 @@ module tps_top
   logic [L2REQ_W-1:0]       l2_data;
 
   // FILLS AND THE WINDOW AFTER RESET
-  logic                     fill_ready_q;
   logic [WINDOW_W-1:0]      window_count;
   logic                     window;
 
@@ -248,7 +247,10 @@ module tps_top
   // Port handshakes drop as soon as the reset is asserted, ahead of the first clock edge.
   assign res_valid = res_valid_q && top_rst_n;
   assign l2req_valid = l2req_valid_q && top_rst_n;
-  assign fill_ready = fill_ready_q && top_rst_n;
+
+  // The fill port has no back-pressure, so it is ready from the first cycle after
+  // the release. The window after reset then counts only cycles that can take a fill.
+  assign fill_ready = top_rst_n;
 
   // RESULT PORT
   tps_top_skid #(
@@ -311,10 +313,8 @@ module tps_top
   // only the one named in the fill id sees its valid.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
-      fill_ready_q <= 1'b0;
       bank_fill_valid <= '0;
     end else begin
-      fill_ready_q <= 1'b1;
       for (int k = 0; k < BANKS; k++) begin
         bank_fill_valid[k] <= fill_valid && fill_ready && !window && (fill_data[263:262] == BANK_W'(k));
       end

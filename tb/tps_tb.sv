@@ -329,6 +329,30 @@ module tps_tb;
   bit directed_table = 1'b0;
   bit directed_seen [8];
 
+  // Scripted answer of one request: the next request taken gets its beats from the
+  // script, beat 0 in the first cycle of the window after the next rst_n and beat 1
+  // at the last counted cycle that L2_MAX_RESPONSE allows.
+  bit script_next = 1'b0;
+  int script_id = -1;
+  longint script_taken_at = 0;
+  int script_resets = 0;          // main_resets when the request was taken
+  int script_counted = 0;         // edges after acceptance with fill_ready 1
+  int script_beat1_counted = -1;  // counted cycle at which beat 1 was taken
+  longint script_beat0_age = -1;  // main_age at which beat 0 was taken
+
+  // Window watch after rst_n: fill_ready and l2req_valid in the L2_MAX_RESPONSE cycles
+  // after the synchronized reset is released, which is QUIET_RELEASE edges after rst_n rises.
+  bit window_watch = 1'b0;
+  int window_resets = 0;
+  int window_not_ready = 0;
+  longint window_first_not_ready = -1;
+  int window_requests = 0;
+  longint window_cycles_seen = 0;
+
+  // Acceptance cycles for the rate measurement
+  bit rate_watch = 1'b0;
+  longint accept_cycles [$];
+
   // Lines of descriptor 8 of the directed case are fetched once: the trace runs, the LRU
   // quads and the lock quads rely on it.
   logic [DESC_W-1:0] trace_desc;
@@ -446,6 +470,15 @@ module tps_tb;
     l2_due0[id] = cycle + random_range(1, int'(l2_due1[id] - cycle));
     l2_deadline[id] = cycle + L2_MAX_RESPONSE;
     l2_blocked_at[id] = fill_blocked;
+    if (script_next) begin
+      script_next = 1'b0;
+      script_id = id;
+      script_taken_at = cycle;
+      script_resets = main_resets;
+      script_counted = 0;
+      l2_due0[id] = 64'h7fff_ffff_ffff_ffff;
+      l2_due1[id] = 64'h7fff_ffff_ffff_ffff;
+    end
   endfunction
 
   function automatic longint deadline_of(int id);
@@ -475,6 +508,22 @@ module tps_tb;
     fill_data <= {pick[6:0], l2_state[pick] == 2, beat_data(l2_line[pick], l2_state[pick] == 2 ? 1 : 0)};
   endfunction
 
+  // Drives the scripted beats, and keeps the port free for beat 1 in the cycles before it.
+  function automatic bit script_offer();
+    if (script_id < 0 || l2_state[script_id] == 0) return 1'b0;
+    if (l2_state[script_id] == 1) begin
+      if (main_resets == script_resets || !rst_n || main_age < QUIET_RELEASE) return 1'b0;
+      fill_valid <= 1'b1;
+      fill_data <= {script_id[6:0], 1'b0, beat_data(l2_line[script_id], 0)};
+      return 1'b1;
+    end
+    if (script_counted < L2_MAX_RESPONSE - 16) return 1'b0;
+    if (script_counted < L2_MAX_RESPONSE - 1) return 1'b1;
+    fill_valid <= 1'b1;
+    fill_data <= {script_id[6:0], 1'b1, beat_data(l2_line[script_id], 1)};
+    return 1'b1;
+  endfunction
+
   // QUAD ACCEPTANCE AND RESULTS
   function automatic void accept_quad(int index);
     expect_t entry;
@@ -491,6 +540,7 @@ module tps_tb;
     entry.accepted = cycle;
     expect_q.push_back(entry);
     inflight_desc[quad_mem[index][259:256]]++;
+    if (rate_watch) accept_cycles.push_back(cycle);
     accepted_total++;
     if (quad_phase == 1) phase1_pending++;
     if (quad_phase == 2 && !phase2_started) begin
@@ -594,6 +644,15 @@ module tps_tb;
     end
     if (rst_n && main_released && main_age <= L2_MAX_RESPONSE && l2req_valid === 1'b1)
       report_error($sformatf("miss request %0d cycles after rst_n release, inside the fill window", main_age));
+    if (window_watch && rst_n && main_resets > window_resets &&
+        main_age > QUIET_RELEASE && main_age <= QUIET_RELEASE + L2_MAX_RESPONSE) begin
+      window_cycles_seen++;
+      if (fill_ready !== 1'b1) begin
+        if (window_not_ready == 0) window_first_not_ready = main_age - QUIET_RELEASE;
+        window_not_ready++;
+      end
+      if (l2req_valid === 1'b1) window_requests++;
+    end
     if (invalidate_watch && phase1_pending > 0 && $realtime > command_time + 12 * clk_period && quad_ready !== 1'b0)
       report_error($sformatf("quad_ready high during an invalidate with %0d earlier quads outstanding", phase1_pending));
 
@@ -624,10 +683,16 @@ module tps_tb;
 
     // L2 fills
     if (fill_ready !== 1'b1) fill_blocked++;
+    if (script_id >= 0 && l2_state[script_id] != 0 && cycle > script_taken_at && fill_ready === 1'b1) script_counted++;
     fill_taken = fill_valid && fill_ready === 1'b1;
     if (fill_taken) begin
       int id;
       id = int'(fill_data[263:257]);
+      if (id == script_id && fill_data[256]) begin
+        script_beat1_counted = script_counted;
+        script_id = -1;
+      end
+      if (id == script_id && !fill_data[256]) script_beat0_age = main_age;
       if (fill_data[256]) begin
         l2_state[id] = 0;
         if (cycle > deadline_of(id)) l2_late++;
@@ -638,7 +703,7 @@ module tps_tb;
       fill_valid <= 1'b0;
       fill_data <= random_fill_word();
     end
-    if ((!fill_valid || fill_taken) && !(fill_toggle && fill_taken) && !chance(fill_gap_pct)) offer_fill();
+    if ((!fill_valid || fill_taken) && !script_offer() && !(fill_toggle && fill_taken) && !chance(fill_gap_pct)) offer_fill();
 
     // ready inputs
     res_ready <= res_toggle ? !res_ready : chance(res_ready_pct);
@@ -1532,6 +1597,227 @@ module tps_tb;
     wait_drain(200000);
   endtask
 
+  // BENCH-BUILT CASES
+  // Quads of single texels at texel centres on a 64 x 64 texture of level 0 alone. Every
+  // probe then has fx = fy = 0 and weight 256 on its texel, so each channel of a pixel
+  // returns the texel's channel times 257, at any PROBES.
+  function automatic logic [DESC_W-1:0] plain_desc(logic [33:0] base, logic [4:0] attr);
+    return {8'd0, attr, 5'd1, 4'd0, 4'd6, 4'd6, base};
+  endfunction
+
+  function automatic logic [LINE_W-1:0] texel_line(logic [DESC_W-1:0] desc, int x, int y);
+    int tx;
+    int ty;
+    logic [LINE_W-1:0] block;
+    tx = x >> 2;
+    ty = y >> 2;
+    block = LINE_W'(((ty >> 1) << (int'(desc[37:34]) - 3)) | (tx >> 1));
+    return {desc[33:0], 2'b00} + (block << 2) + LINE_W'(2 * (ty & 1) + (tx & 1));
+  endfunction
+
+  task automatic new_case(input string name, input logic [DESC_W-1:0] desc, output int number);
+    number = cases;
+    case_name[number] = name;
+    case_base[number] = quads_loaded;
+    case_size[number] = 0;
+    case_warm[number] = 0;
+    case_measure[number] = 0;
+    case_groups[number] = 0;
+    case_misses[number] = 0;
+    case_partner[number] = -1;
+    for (int k = 0; k < DESCS; k++) case_desc[number * DESCS + k] = desc;
+    cases++;
+  endtask
+
+  // Pixel p sits on texel (x[p], y[p]) of descriptor 0, with derivatives of one texel.
+  task automatic add_texel_quad(input int number, input int x [4], input int y [4], input logic [3:0] mask,
+                                input logic [7:0] tag);
+    logic [QUAD_W-1:0] quad;
+    logic [RES_W-1:0] result;
+    logic [DESC_W-1:0] desc;
+    logic [31:0] value;
+    desc = case_desc[number * DESCS];
+    quad = '0;
+    result = '0;
+    for (int p = 0; p < 4; p++) begin
+      quad[48 * p +: 24] = 24'(256 * x[p] + 128);
+      quad[48 * p + 24 +: 24] = 24'(256 * y[p] + 128);
+      if (mask[p]) begin
+        value = texel(texel_line(desc, x[p], y[p]), y[p] & 3, x[p] & 3);
+        for (int ch = 0; ch < 4; ch++) result[64 * p + 16 * ch +: 16] = 16'(value[8 * ch +: 8]) * 16'd257;
+      end
+    end
+    quad[207:192] = 16'h3c00;
+    quad[255:240] = 16'h3c00;
+    quad[267:260] = tag;
+    quad[271:268] = mask;
+    result[263:256] = tag;
+    quad_mem[quads_loaded] = quad;
+    res_mem[quads_loaded] = result;
+    drain_mem[quads_loaded] = 1'b0;
+    case_of[quads_loaded] = number;
+    case_size[number]++;
+    quads_loaded++;
+  endtask
+
+  // RESET WINDOW RUN
+  // A bank 0 miss is taken at the last clk edge before rst_n falls. Its beat 0 comes in the
+  // first cycle of the window and its beat 1 at its 256th counted cycle, the latest that
+  // L2_MAX_RESPONSE allows, so both must be discarded. Quads on new lines of every bank
+  // wait from the first cycle after release, and their misses reuse the slots.
+  localparam int WINDOW_QUADS = 16;
+
+  task automatic run_reset_window();
+    int c;
+    int x [4];
+    int y [4];
+    longint start;
+    longint requests;
+    set_traffic(100, 100, 0, 0, 24, 64);
+    new_case("reset_window", plain_desc(34'h0_0004_0000, 5'h0b), c);
+    x = '{1, 1, 1, 1};
+    y = '{1, 1, 1, 1};
+    add_texel_quad(c, x, y, 4'b0001, 8'd0);
+    for (int q = 1; q <= WINDOW_QUADS; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        x[p] = 8 * (q % 8) + 4 * (p % 2) + q % 3;
+        y[p] = 8 * (q / 8) + 4 * (p / 2) + (q / 3) % 3;
+      end
+      add_texel_quad(c, x, y, 4'b1111, 8'(q));
+    end
+    step = "reset_window";
+    use_case(c);
+
+    // hold the bank 0 miss on l2req
+    l2_hold = 1'b1;
+    send_range(c, 0, 1);
+    start = cycle;
+    while (l2req_valid !== 1'b1 && cycle - start < 200) @(posedge clk);
+    if (l2req_valid !== 1'b1) begin
+      report_error("bench: the first quad made no miss request");
+      return;
+    end
+    if (l2req_data[42:41] !== 2'd0) report_error($sformatf("first miss names bank %0d, expected bank 0", l2req_data[42:41]));
+
+    // take it at the last edge before rst_n falls
+    #(clk_period * 0.25);
+    requests = l2_requests;
+    script_next = 1'b1;
+    l2_hold = 1'b0;
+    @(posedge clk);
+    #(clk_period * 0.25);
+    l2_hold = 1'b1;
+    @(posedge clk);
+    #(clk_period * 0.3);
+    if (l2_requests != requests + 1 || script_id < 0) begin
+      report_error("bench: the bank 0 miss was not taken at the edge before rst_n falls");
+      return;
+    end
+    $display("reset_window: miss of bank %0d slot %0d for line %09h taken at cycle %0d, rst_n falls %0.1f ns later",
+             script_id / SLOTS, script_id % SLOTS, l2_line[script_id], script_taken_at, clk_period * 0.3);
+    window_watch = 1'b1;
+    window_resets = main_resets;
+    rst_n = 1'b0;
+    send_range(c, 1, WINDOW_QUADS);
+    l2_hold = 1'b0;
+    #(clk_period * MAIN_RESET);
+    rst_n = 1'b1;
+
+    // window
+    while (main_resets == window_resets) @(posedge clk);
+    while (main_age < QUIET_RELEASE + L2_MAX_RESPONSE + 1) @(posedge clk);
+    window_watch = 1'b0;
+    if (window_cycles_seen != L2_MAX_RESPONSE)
+      report_error($sformatf("bench: watched %0d cycles of the window, expected %0d", window_cycles_seen, L2_MAX_RESPONSE));
+    if (window_not_ready > 0)
+      report_error($sformatf("fill_ready is 0 in %0d cycles of the window after rst_n, first in its cycle %0d",
+                             window_not_ready, window_first_not_ready));
+    if (window_requests > 0)
+      report_error($sformatf("l2req_valid is 1 in %0d cycles of the window after rst_n", window_requests));
+    $display("reset_window: stale beat 0 taken %0d cycles after rst_n rose, beat 1 at counted cycle %0d",
+             script_beat0_age, script_beat1_counted);
+    if (script_beat1_counted != L2_MAX_RESPONSE)
+      report_error($sformatf("stale beat 1 was taken at counted cycle %0d, not at %0d", script_beat1_counted, L2_MAX_RESPONSE));
+    if (script_beat0_age < 0) report_error("stale beat 0 was never taken");
+
+    step = "reset_window drain";
+    wait_drain(20000);
+    wait_fills(2000);
+    $display("reset_window: %0d miss requests after the reset", l2_requests - requests - 1);
+    if (l2_requests - requests - 1 < BANKS * WINDOW_QUADS)
+      report_error($sformatf("only %0d miss requests after the reset, the quads have %0d new lines",
+                             l2_requests - requests - 1, BANKS * WINDOW_QUADS));
+  endtask
+
+  // QUAD RATE RUN
+  // All-hit 1:1 quads whose probes all sit on one texel and make one issue group,
+  // then quads with mask 0, each sent back to back with results always taken.
+  localparam int RATE_QUADS = 200;
+  localparam int RATE_SETTLE = 24;   // quads of each stream left out of the measurement
+
+  function automatic real rate_of(int first, int last);
+    return real'(accept_cycles[last] - accept_cycles[first]) / real'(last - first);
+  endfunction
+
+  function automatic longint longest_gap(int first, int last);
+    longint gap = 0;
+    for (int k = first + 1; k <= last; k++)
+      if (accept_cycles[k] - accept_cycles[k - 1] > gap) gap = accept_cycles[k] - accept_cycles[k - 1];
+    return gap;
+  endfunction
+
+  task automatic run_quad_rate();
+    int c;
+    int x [4];
+    int y [4];
+    int hit_first;
+    int hit_last;
+    int empty_first;
+    int empty_last;
+    real hit_rate;
+    real empty_rate;
+    logic [3:0] mask;
+    set_traffic(100, 100, 0, 0, 8, 48);
+    new_case("quad_rate", plain_desc(34'h0_0008_0000, 5'h05), c);
+    mask = 4'((1 << (PROBES < 4 ? PROBES : 4)) - 1);
+    x = '{5, 5, 5, 5};
+    y = '{6, 6, 6, 6};
+    for (int q = 0; q <= RATE_QUADS; q++) add_texel_quad(c, x, y, mask, 8'(q));
+    for (int q = 0; q < RATE_QUADS; q++) add_texel_quad(c, x, y, 4'b0000, 8'(RATE_QUADS + 1 + q));
+    step = "quad_rate";
+    use_case(c);
+
+    // load the line
+    send_range(c, 0, 1);
+    wait_drain(5000);
+    wait_fills(1000);
+
+    step = "quad_rate streams";
+    rate_watch = 1'b1;
+    accept_cycles.delete();
+    send_range(c, 1, 2 * RATE_QUADS);
+    wait_drain(20000);
+    rate_watch = 1'b0;
+    if (accept_cycles.size() != 2 * RATE_QUADS) begin
+      report_error($sformatf("bench: %0d quads accepted, %0d sent", accept_cycles.size(), 2 * RATE_QUADS));
+      return;
+    end
+    hit_first = RATE_SETTLE;
+    hit_last = RATE_QUADS - 1;
+    empty_first = RATE_QUADS + RATE_SETTLE;
+    empty_last = 2 * RATE_QUADS - 1;
+    hit_rate = rate_of(hit_first, hit_last);
+    empty_rate = rate_of(empty_first, empty_last);
+    $display("quad_rate: mask %b quads %0.2f cycles a quad (longest gap %0d), mask 0 quads %0.2f (longest gap %0d)",
+             mask, hit_rate, longest_gap(hit_first, hit_last), empty_rate, longest_gap(empty_first, empty_last));
+    $display("FIGURE quad_interval_cycles %0.2f", hit_rate);
+    $display("FIGURE empty_quad_interval_cycles %0.2f", empty_rate);
+    if (accept_cycles[hit_last] - accept_cycles[hit_first] != longint'(hit_last - hit_first))
+      report_error($sformatf("one-group quads are taken every %0.2f cycles, not one a cycle", hit_rate));
+    if (accept_cycles[empty_last] - accept_cycles[empty_first] != longint'(empty_last - empty_first))
+      report_error($sformatf("mask 0 quads are taken every %0.2f cycles, not one a cycle", empty_rate));
+  endtask
+
   // FINAL CHECKS
   task automatic finish_run();
     int reads;
@@ -1546,6 +1832,25 @@ module tps_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  // A run may name several tests, separated by commas, which follow each other in one simulation.
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "directed":     run_directed();
+      "stall":        run_stall();
+      "reset_main":   run_reset_main();
+      "reset_ahb":    run_reset_ahb();
+      "reset_both":   run_reset_both();
+      "ahb":          run_ahb();
+      "invalidate":   run_invalidate();
+      "ready_toggle": run_ready_toggle();
+      "reset_window": run_reset_window();
+      "quad_rate":    run_quad_rate();
+      default:        report_error($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // MAIN
@@ -1594,19 +1899,15 @@ module tps_tb;
     $asserton;
     clk_cycles(4);
 
-    case (test_name)
-      "workload":     run_workload();
-      "random":       run_random();
-      "directed":     run_directed();
-      "stall":        run_stall();
-      "reset_main":   run_reset_main();
-      "reset_ahb":    run_reset_ahb();
-      "reset_both":   run_reset_both();
-      "ahb":          run_ahb();
-      "invalidate":   run_invalidate();
-      "ready_toggle": run_ready_toggle();
-      default:        report_error($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
     finish_run();
   end
 
