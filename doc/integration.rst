@@ -118,7 +118,8 @@ Resets
 - ``rst_n`` may be asserted at any time. The 8 cycles cover the synchronizer (2), the partition registers (2) and the deepest control pipeline that must be cleared in one go. Each partition takes the synchronized reset from a top register and registers it once more.
 - ``ahb_hresetn`` is used directly as a synchronous reset. It is timed like the other AHB-Lite inputs.
 - Either reset may be asserted alone, in any order and with any overlap. What each does to traffic is in :doc:`interface`.
-- The constraints bound ``rst_n`` to one ``clk`` period from the pin and give it no hold check, since it reaches only the synchronizer's asynchronous clear.
+- ``rst_n`` reaches the asynchronous clear and preset of the synchronizer. Through the preset it drops ``fill_ready``, and through one more gate each ``quad_ready``, ``res_valid`` and ``l2req_valid``, when it falls, at any point of the ``clk`` cycle, so a neighbour that keeps running sees these four outputs change asynchronously.
+- The constraints bound ``rst_n`` to one ``clk`` period from the pin and give it no hold check.
 
 Scan
 ----
@@ -158,7 +159,7 @@ The scan ports get 4.0 ns outside in shift. In func they carry no data and get 2
 Port timing
 -----------
 
-Every data and valid input is registered next to its pin, and every output leaves a register. Ready inputs reach their skid buffer's load enable through one gate.
+Every data and valid input is registered next to its pin, and every output leaves a register. ``quad_ready``, ``res_valid`` and ``l2req_valid`` are also gated by the synchronized reset, and ``fill_ready`` is the synchronized reset itself. Ready inputs reach their skid buffer's load enable through one gate.
 The external delays below are counted from the mean clock arrival at the top's registers, which the constraints take from the register nearest that mean at each corner (``port_data[1]_reg`` at SS, ``u_miss.g_queue[2].u_queue.entry[72]_reg`` at FF, and ``descriptors[880]_reg`` and ``descriptors[366]_reg`` for ``hclk``).
 The minimum external delay is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
 The slack is the worst of the top's sign-off run in func (setup at SS, hold at FF). For inputs it counts the endpoints whose worst path starts at the port, which includes every port register.

@@ -433,9 +433,11 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain.
+It invalidates every line of every bank.
 It must stay low for at least 8 ``clk`` cycles.
 It is synchronized by two flops at the top; the partitions take the synchronized reset through one more register.
-From the first ``clk`` edge after ``rst_n`` falls until the synchronized reset is released, ``quad_ready`` and ``fill_ready`` are 0, and ``res_valid`` and ``l2req_valid`` are 0. A transfer at that first edge is dropped with the rest of the traffic.
+From the first ``clk`` edge after ``rst_n`` falls until the synchronized reset is released, ``quad_ready`` and ``fill_ready`` are 0, and ``res_valid`` and ``l2req_valid`` are 0.
+``quad_ready`` may rise at any edge after the release.
 A reset drops every quad in flight: no result is returned for a quad accepted before the reset.
 For ``L2_MAX_RESPONSE`` cycles after the synchronized reset is released, the unit sends no miss request and accepts and discards every fill, so that a fill for a request made before the reset never reaches a reused miss slot.
 Quads may be accepted during that window; their misses wait until it ends.
@@ -446,8 +448,10 @@ A command under way on the AHB-Lite side (commit or invalidate) is carried out a
 It must stay low for at least 4 ``hclk`` cycles.
 It is used directly as a synchronous reset, so the master can start a transfer in the first ``hclk`` cycle after its release.
 From the first ``hclk`` edge at which it is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
-It clears the command and busy state and does not change the descriptor registers, whose contents are undefined after power-up until written.
-A command cut short by the reset is abandoned by the ``clk`` side as soon as it sees the request fall. A new command waits until the ``clk`` side has dropped its acknowledge, and the ``clk`` side takes the command code only when it sees the request rise.
+It clears the command request and does not change the descriptor registers, whose contents are undefined after power-up until written.
+A write whose data phase ends at the first edge with ``ahb_hresetn`` low may or may not take effect.
+A command cut short by the reset is abandoned by the ``clk`` side as soon as it sees the request fall.
+A new command waits until the ``clk`` side has dropped its acknowledge. Until then ``STATUS`` reads 1, and writes to a descriptor, ``COMMIT`` or ``INVALIDATE`` are held. The ``clk`` side takes the command code only when it sees the request rise.
 An ``hclk`` reset does not disturb quads in flight.
 
 The two resets may be asserted in any order and overlap in any way.
@@ -485,9 +489,10 @@ Unmapped addresses read 0 and ignore writes. ``COMMIT`` and ``INVALIDATE`` read 
    * - ``0x088``
      - ``STATUS``
      - R
-     - bit 0: a command is in progress
+     - bit 0: a command is in progress; bits 31:1 read 0
 
-While a command is in progress, a write to a descriptor, ``COMMIT`` or ``INVALIDATE`` is held with wait states (``ahb_hreadyout`` low in its data phase) until the command completes, whatever the value written. Reads never wait.
+While a command is in progress, an aligned word write to a descriptor, ``COMMIT`` or ``INVALIDATE`` is held with wait states (``ahb_hreadyout`` low in its data phase) until the command completes, whatever the value written.
+Every other write completes at once, and reads never wait.
 
 Descriptor
 ~~~~~~~~~~
@@ -527,7 +532,7 @@ A commit copies all 16 descriptors into the shadow registers of the ``clk`` doma
 A quad reads its descriptor from the shadow registers in one cycle, so it sees either every descriptor from before the copy or every one from after it.
 A quad accepted before ``COMMIT`` is written uses the old descriptors; a quad accepted after ``STATUS`` reads 0 again uses the new ones; for a quad accepted between, the choice is free.
 
-An invalidate stops the acceptance of quads (``quad_ready`` low), waits until every accepted quad has returned its result, which implies that every fill for those quads has arrived, clears the valid bit of every line in every bank, and then completes. Quads are accepted again from the cycle after the valid bits are cleared, which may be before ``STATUS`` reads 0.
+An invalidate stops the acceptance of quads (``quad_ready`` low), waits until every accepted quad has computed its result, which may still wait for ``res_ready``, which implies that every fill for those quads has arrived, clears the valid bit of every line in every bank, and then completes. Quads are accepted again from the cycle after the valid bits are cleared, which may be before ``STATUS`` reads 0.
 A quad accepted after ``STATUS`` reads 0 again fetches every line from L2 anew.
 
 Ordering at shared resources
@@ -593,7 +598,7 @@ A credit pulse is a one-cycle high on the credit output for each entry freed.
    * - ``in_credit``
      - out
      - 1
-     - one quad slot freed; the top starts with ``SEQ_QUAD_CREDITS`` = 6
+     - one quad slot freed; the top starts with ``SEQ_QUAD_CREDITS`` = 12
    * - ``grp_valid``
      - out
      - 1
@@ -632,9 +637,9 @@ The top registers each request of a group and passes it on to its bank, so the r
    * - credit loop
      - cycles
      - credits
-   * - quad: top, sequencer queue, back
-     - 8
-     - ``SEQ_QUAD_CREDITS`` = 6
+   * - quad: top, sequencer queue, last group sent, back
+     - 12
+     - ``SEQ_QUAD_CREDITS`` = 12
    * - request: sequencer, top, bank input queue, back through the top
      - 6
      - ``BANK_IN_DEPTH`` = 8

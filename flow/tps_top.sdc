@@ -74,9 +74,12 @@ port_budget $outside [dict get $budget ahb] \
 port_budget $outside [dict get $budget scan_hclk] [get_ports {scan_in[22]}] [get_ports {scan_out[22]}]
 
 # ASYNCHRONOUS INPUTS
-# rst_n is asserted and released with no relation to clk and reaches only the
-# asynchronous clear and preset of the reset synchronizer. It keeps a bound of
-# one clk period from the pin, and its removal check has no meaning.
+# rst_n is asserted and released with no relation to clk. It reaches the
+# asynchronous clear and preset of the reset synchronizer, and through the
+# preset the synchronous reset of every clk flop, fill_ready, and one gate each
+# on quad_ready, res_valid and l2req_valid. These four outputs fall with it at
+# any point of the cycle. It keeps a bound of one clk period from the pin, and its
+# removal check has no meaning.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -96,6 +96,30 @@ def legalized(level):
     return on_sites == len(cells)
 
 
+def check_outline(report, level, limits):
+    die = box_um(level, level.die())
+    core = box_um(level, level.core())
+    width, height = die[2] - die[0], die[3] - die[1]
+    figures = {"die_width_um": width, "die_height_um": height, "die_area_um2": width * height}
+    print(f"note: die {width:.3f} x {height:.3f} um")
+    for goal in limits.get("goal", []):
+        if goal.get("figure") not in figures:
+            continue
+        value = figures[goal["figure"]]
+        low, high = goal.get("min", float("-inf")), goal.get("max", float("inf"))
+        report.check(low <= value <= high, f"{goal['figure']} within the locked bound",
+                     f"{value:.3f} against {low} to {high}")
+    frozen = level.setting("die_size", "")
+    if frozen:
+        frozen_width, frozen_height = (float(value) for value in frozen.split())
+        report.check(abs(width - frozen_width) < 1e-3 and abs(height - frozen_height) < 1e-3,
+                     "die at the frozen outline", f"{width:.3f} x {height:.3f} against {frozen_width} x {frozen_height} um")
+    margin = float(level.setting("core_margin"))
+    inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+    report.check(all(abs(side - margin) < 1e-3 for side in inset), f"core {margin} um inside the die on every side",
+                 " ".join(f"{side:.3f}" for side in inset))
+
+
 def check_macros(report, level, halo):
     macros = macros_of(level)
     if not macros:
@@ -323,13 +347,15 @@ def check_scan(report, level):
 
 def main():
     level_name, floorplan_path, placed_path = sys.argv[1:4]
+    limits_path = sys.argv[4] if len(sys.argv) > 4 else f"signoff/{level_name}.limits.toml"
     report = Report()
     start = Level(level_name, floorplan_path)
     placed = Level(level_name, placed_path)
-    with open(f"signoff/{level_name}.limits.toml", "rb") as limits_file:
+    with open(limits_path, "rb") as limits_file:
         limits = tomllib.load(limits_file)
     halo = float(placed.setting("macro_halo"))
 
+    check_outline(report, start, limits)
     check_utilization(report, start, placed, halo)
     check_macros(report, placed, halo)
     check_pins(report, placed)

@@ -82,7 +82,7 @@ reason = "NONSEQ and SEQ transfers are served alike, so only HTRANS[1] decides w
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n clears the two-flop reset synchronizer asynchronously and is released through it on clk"
+reason = "rst_n clears and presets the two-flop reset synchronizer asynchronously and is released through it on clk; through the preset it also reaches the synchronous reset of every clk flop, fill_ready, and the reset gates on quad_ready, res_valid and l2req_valid, so these four outputs fall with it asynchronously"
 
 [[crossing]]
 scheme = "synchroniser"

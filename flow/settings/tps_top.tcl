@@ -1,5 +1,6 @@
 # FLOORPLAN
-# The outline follows the partitions until it is fixed at RTL freeze (die_size).
+# The outline fixed at RTL freeze. The partitions' row and the strips must fit inside it.
+set die_size {461.7 245.7}
 set core_margin 2.16
 set utilization_band {0.02 0.60}     ;# no utilization target for the top's own logic
 set utilization_placed_max 0.70
