@@ -216,7 +216,7 @@ Throughput
 ----------
 
 With the major axis along u, the four successive probes of a pixel in one group lie on one texel row and span at most 5 texel columns, so their pieces need at most two tile columns and two tile rows, at most one line and row pair per bank.
-Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``ceil(64 / PROBES)`` cycles at full hit rate (16 at 4, 32 at 2). Groups may span pixels, so at 3 it takes 22.
+Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``ceil(64 / PROBES)`` cycles at full hit rate (16 at 4, 32 at 2). At 3 a group does not always take probes of the next pixel, and the bench measured 28 cycles (``runs/reset_window_quad_rate.rst``).
 At 45 degrees successive probes step to new rows, so a line needs a second row pair every two probes or so, and a group holds two to three probes.
 Along v each probe needs its own row pair in most lines, so a group holds one or two probes.
 The bench measures ``aniso16_cycles``, ``aniso16d_cycles`` and ``aniso16v_cycles`` at 0, 45 and 90 degrees.
@@ -328,18 +328,20 @@ All four wide interfaces enter from the south, so the requests rise from the str
      - 81.54 x 171.18
      - cells at 54% of the core less the macros and their 2 um halos, core about 2.15 times as tall as wide
    * - ``tps_seq``
-     - 58.86 x 120.42
+     - 71.28 x 147.42
      - cells at 58% of the core, about 2.1 times as tall as wide
    * - ``tps_top``
      - 461.7 x 245.7
-     - four banks and the sequencer with 12 um channels, a 50 um south strip and a 20 um north strip
+     - fixed at RTL freeze; four banks and the sequencer with equal channels of about 10 um, a 50 um south strip and a 20 um north strip
 
-The partition outlines follow from their starting utilizations. The row of four banks and the sequencer with 12 um channels sets the die's width, and the bank height with the two strips sets its height.
+The partition outlines follow from their starting utilizations, and the die is fixed (RTL freeze below).
+The row of four banks and the sequencer fills the die's width with equal channels of at most 12 um, and the bank height with the two strips fills its height.
+With the sequencer's 12-entry quad queue the channels are about 10 um wide. The floorplan check fails if a partition leaves the core or overlaps another.
 
 - In the bank, the two data macros stand against the west and east edges in the north half, the west one mirrored so that both face the centre. The tag macros and the FIFO sit near the south edge, where requests enter, with room for the input queue between them and the pins.
 - Partition pins are on the south edge on M3 and M5, identical in all four bank copies. Fill and return pins sit under the data macro that holds their rows, and request and miss pins in the middle.
 - The top's south pins run west to east: fill, quad, result and L2 request, each least significant bit first, on M5 and M7. AHB-Lite is on the west edge, and ``clk``, ``rst_n`` and the scan pins on the north edge.
-- The channels between partitions are plain, 12 um wide. The long buses to the banks run over the partitions on M6 and M7.
+- The channels between partitions are plain, about 10 um wide. The long buses to the banks run over the partitions on M6 and M7.
 
 Size
 ----
@@ -382,8 +384,11 @@ The placed figures are those of the final databases of the layouts named in the 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e3ed7e3``, the last change to ``rtl/``. Every later RTL change names the report, review finding or failing test that needs it.
-The die is fixed with it:
+The RTL is frozen at commit ``e3ed7e3``. Every later RTL change names the report, review finding or failing test that needs it:
+
+- commit ``baf2f3a``: ``fill_ready`` is the synchronized reset, so the window after reset holds 256 cycles that can take a fill (``test=reset_window``), and ``SEQ_QUAD_CREDITS`` is 12, the length of the quad credit loop, so one-group quads are taken one a cycle (``test=quad_rate``).
+
+The die is fixed with the freeze, in ``flow/settings/tps_top.tcl``, and the floorplan check holds it there:
 
 .. list-table::
    :header-rows: 1
