@@ -79,7 +79,7 @@
       "+test=ahb",
       "+test=invalidate",
       "+test=ready_toggle",
-      "+test=quad_rate,reset_window"
+      "+test=quad_rate,reset_window,lock_conflict"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1632,11 +1632,16 @@ module tps_tb;
   // Pixel p sits on texel (x[p], y[p]) of descriptor 0, with derivatives of one texel.
   task automatic add_texel_quad(input int number, input int x [4], input int y [4], input logic [3:0] mask,
                                 input logic [7:0] tag);
+    add_desc_quad(number, 0, x, y, mask, tag);
+  endtask
+
+  task automatic add_desc_quad(input int number, input int index, input int x [4], input int y [4],
+                               input logic [3:0] mask, input logic [7:0] tag);
     logic [QUAD_W-1:0] quad;
     logic [RES_W-1:0] result;
     logic [DESC_W-1:0] desc;
     logic [31:0] value;
-    desc = case_desc[number * DESCS];
+    desc = case_desc[number * DESCS + index];
     quad = '0;
     result = '0;
     for (int p = 0; p < 4; p++) begin
@@ -1649,6 +1654,7 @@ module tps_tb;
     end
     quad[207:192] = 16'h3c00;
     quad[255:240] = 16'h3c00;
+    quad[259:256] = 4'(index);
     quad[267:260] = tag;
     quad[271:268] = mask;
     result[263:256] = tag;
@@ -1818,6 +1824,83 @@ module tps_tb;
       report_error($sformatf("mask 0 quads are taken every %0.2f cycles, not one a cycle", empty_rate));
   endtask
 
+  // LOCK CONFLICT RUN
+  // Descriptor k starts 64 k lines above LOCK_BASE, so one texel position gives lines of one
+  // set under every descriptor, and a quad's four pixels sit in the four banks. Lines A and
+  // B are loaded, then res_ready is held low while reads of both pile up in the tag-ahead
+  // FIFOs behind a stuck head. Line C then misses into that set. A victim taken under a
+  // waiting read is refilled with C, and that read returns C's texels.
+  localparam logic [33:0] LOCK_BASE = 34'h0_000c_0000;
+  localparam int LOCK_TILE     = 6;     // even tile column and row of pixel 0
+  localparam int LOCK_A_READS  = 12;
+  localparam int LOCK_B_READS  = 4;
+  localparam int LOCK_HOLD     = 300;   // clk cycles with res_ready low after the last quad is taken
+  localparam int LOCK_ROUNDS   = 2;
+
+  task automatic add_lock_quad(input int number, input int index, input int variant, input logic [7:0] tag);
+    int x [4];
+    int y [4];
+    for (int p = 0; p < 4; p++) begin
+      x[p] = 4 * (LOCK_TILE + p % 2) + (variant + p) % 4;
+      y[p] = 4 * (LOCK_TILE + p / 2) + (variant / 4 + p) % 4;
+    end
+    add_desc_quad(number, index, x, y, 4'b1111, tag);
+  endtask
+
+  task automatic run_lock_conflict();
+    int c;
+    int first;
+    int held;
+    int tag;
+    longint start;
+    set_traffic(100, 100, 0, 0, 8, 48);
+    new_case("lock_conflict", plain_desc(LOCK_BASE, 5'h0d), c);
+    for (int k = 1; k < DESCS; k++) case_desc[c * DESCS + k] = plain_desc(LOCK_BASE + 34'(64 * k), 5'h0d);
+
+    // A and B lead each round, C closes it; the rounds swap A and B
+    tag = 0;
+    for (int round = 0; round < LOCK_ROUNDS; round++) begin
+      int line_a;
+      int line_b;
+      line_a = round % 2 == 0 ? 1 : 2;
+      line_b = round % 2 == 0 ? 2 : 1;
+      add_lock_quad(c, line_a, 0, 8'(tag++));
+      add_lock_quad(c, line_b, 0, 8'(tag++));
+      for (int q = 0; q < LOCK_A_READS; q++) add_lock_quad(c, line_a, q + 1, 8'(tag++));
+      for (int q = 0; q < LOCK_B_READS; q++) add_lock_quad(c, line_b, q + 5, 8'(tag++));
+      add_lock_quad(c, 3 + round, 3, 8'(tag++));
+    end
+    step = "lock_conflict";
+    use_case(c);
+
+    held = LOCK_A_READS + LOCK_B_READS + 1;
+    for (int round = 0; round < LOCK_ROUNDS; round++) begin
+      first = round * (held + 2);
+      step = $sformatf("lock_conflict round %0d load", round);
+      res_ready_pct = 100;
+      send_range(c, first, 2);
+      wait_drain(5000);
+      wait_fills(1000);
+
+      // reads pile up behind res_ready
+      step = $sformatf("lock_conflict round %0d held", round);
+      res_ready_pct = 0;
+      send_range(c, first + 2, held);
+      start = cycle;
+      while ((send_q.size() > 0 || quad_valid) && cycle - start < 2000) @(posedge clk);
+      if (send_q.size() > 0 || quad_valid) begin
+        report_error($sformatf("bench: %0d lock quads not taken with res_ready low", send_q.size() + int'(quad_valid)));
+        feed_stop();
+      end
+      clk_cycles(LOCK_HOLD);
+
+      step = $sformatf("lock_conflict round %0d drain", round);
+      res_ready_pct = 100;
+      wait_drain(20000);
+      wait_fills(2000);
+    end
+  endtask
+
   // FINAL CHECKS
   task automatic finish_run();
     int reads;
@@ -1849,6 +1932,7 @@ module tps_tb;
       "ready_toggle": run_ready_toggle();
       "reset_window": run_reset_window();
       "quad_rate":    run_quad_rate();
+      "lock_conflict": run_lock_conflict();
       default:        report_error($sformatf("unknown test %s", name));
     endcase
   endtask
