@@ -168,7 +168,7 @@ The revised plan (groups folded in the sequencer, 2x2-block tiles, per-pixel ret
    * - R3-4
      - The top's queues alone exceed its cell budget.
      - serious
-     - No crossbar queues, six-entry receive buffers of one sum per lane, and a tag queue sized from the credits. The top has 31,310 cells against 36,000 allowed in synthesis, still above the 24,000 planned.
+     - No crossbar queues, six-entry receive buffers of one sum per lane, and a tag queue sized from the credits. The top has 31,427 cells against 36,000 allowed in synthesis, still above the 24,000 planned.
      - ``runs/synth_probes.rst``
    * - R3-5
      - Weight folding in every bank lane multiplies the blend hardware by four.

@@ -347,7 +347,7 @@ Size
 ----
 
 The first estimate was about 120,000 placed cells: 22,000 a bank, 20,000 for the sequencer and 12,000 for the top's own logic.
-Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the final databases hold 260,416 cells, taps and fill aside, and the design is neither padded nor cut to meet the first figure.
+Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the first pass's final databases held 260,416 cells, taps and fill aside, and the design is neither padded nor cut to meet the first figure.
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +364,22 @@ Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the
      - 4,888
    * - ``tps_seq``
      - 20,000
-     - 28,560
+     - 42,008
      - 32,890
      - 2,230
    * - ``tps_top``, own logic
      - 12,000
-     - 31,310
+     - 31,427
      - 44,414
      - 8,715
    * - all levels
      - 120,000
-     - 218,518
+     - 232,083
      - 260,416
      - 30,497
 
-Synthesis gives 1.8 times the estimate. The bank's blend holds 16 lane products a lane, and the top's port queues and descriptor registers are flops. Placement adds the clock trees, repair buffers and the hold buffers, which are the largest share at the top.
-The placed figures are those of the final databases of the layouts named in the README.
+Synthesis gives 1.9 times the estimate. The bank's blend holds 16 lane products a lane, and the top's port queues and descriptor registers are flops. Placement adds the clock trees, repair buffers and the hold buffers, which are the largest share at the top.
+The synthesized figures are those of the current RTL, with the sequencer's 12-entry quad queue. The placed figures are those of the first pass, on the RTL with 6 quad credits; the README gives the placed cells of the later builds.
 
 RTL freeze
 ----------

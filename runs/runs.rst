@@ -616,3 +616,43 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - port-register skew 44.9 ps at SS (estimate); channel probe PASS
      -
      - ``channel_slew.rst``
+   * - bench tests ``reset_window`` and ``quad_rate`` on the RTL of commit ``2940397`` and of ``baf2f3a``, at ``PROBES`` = 2, 3 and 4
+     - top bench
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_window_quad_rate.rst``
+   * - 12-credit RTL, ``make -k signoff-tps_bank`` and ``signoff-tps_seq`` in an empty folder, then ``signoff run --record``
+     - bank
+     - SIGNOFF PASS (27 passed), figures as in the clean build
+     - +13.2 (sign-off)
+     - 0.0
+     - +3.5 ps at FF
+     - 0
+     - 0
+     - 5,639
+     - ``credit_rebuild.rst``
+   * - the same build
+     - sequencer
+     - SIGNOFF PASS (26 passed)
+     - +10.2 (sign-off)
+     - 0.0
+     - +3.7 ps at FF
+     - 0
+     - 0
+     - 6,097
+     - ``credit_rebuild.rst``
+   * - the same build, top to its touch-up stage at the frozen die
+     - top
+     - touch-up before detailed routing, 35 channel runs moved up
+     - +7.0 (estimate); ``hclk`` -18.0
+     -
+     - +8.1 ps at FF (estimate)
+     - 0
+     - port-register skew 25.4 ps at SS (estimate); channel probe PASS
+     -
+     - ``credit_rebuild.rst``
