@@ -324,6 +324,9 @@ module tps_tb;
   bit lines_phase3 [logic [LINE_W-1:0]];
   bit attr_check = 1'b1;
   bit l2_hold = 1'b0;            // l2req_ready held low
+  bit lock_watch = 1'b0;         // misses on lock_watch_desc are counted
+  logic [DESC_W-1:0] lock_watch_desc;
+  int lock_watch_misses = 0;
   bit rr_watch = 1'b0;           // banks of the transfers are recorded in rr_banks
   int rr_banks [$];
   bit directed_table = 1'b0;
@@ -459,6 +462,7 @@ module tps_tb;
       trace_fetched[line] = 1'b1;
     end
     if (rr_watch) rr_banks.push_back(int'(bank));
+    if (lock_watch && line_in_texture(line, lock_watch_desc)) lock_watch_misses++;
     if (l2_phase == 1) lines_phase1[line] = 1'b1;
     if (l2_phase == 2) lines_phase2[line] = 1'b1;
     if (l2_phase == 3) lines_phase3[line] = 1'b1;
@@ -1826,23 +1830,27 @@ module tps_tb;
 
   // LOCK CONFLICT RUN
   // Descriptor k starts 64 k lines above LOCK_BASE, so one texel position gives lines of one
-  // set under every descriptor, and a quad's four pixels sit in the four banks. Lines A and
-  // B are loaded, then res_ready is held low while reads of both pile up in the tag-ahead
-  // FIFOs behind a stuck head. Line C then misses into that set. A victim taken under a
-  // waiting read is refilled with C, and that read returns C's texels.
+  // set under every descriptor, and a quad's four pixels sit in the four banks. Texels stay
+  // off the right and bottom edges of their line, so each pixel reads one line. Lines A and B
+  // are loaded, then res_ready is held low while alternating reads of both pile up, and line C
+  // misses into that set. With results held, about 20 quads get past the sequencer and each
+  // bank sends the first 12 into the return path, so LOCK_READS leaves 3 reads of A and 3 of B
+  // waiting in the tag-ahead FIFO and still lets C reach its lookup. C then has no victim and
+  // must retry for the whole hold. A victim taken under a waiting read is refilled with C, and
+  // that read returns C's texels.
   localparam logic [33:0] LOCK_BASE = 34'h0_000c_0000;
-  localparam int LOCK_TILE     = 6;     // even tile column and row of pixel 0
-  localparam int LOCK_A_READS  = 12;
-  localparam int LOCK_B_READS  = 4;
-  localparam int LOCK_HOLD     = 300;   // clk cycles with res_ready low after the last quad is taken
+  localparam int LOCK_TILE_X   = 4;     // even tile column of pixel 0
+  localparam int LOCK_TILE_Y   = 10;    // even tile row of pixel 0, which puts the lines in set 42
+  localparam int LOCK_READS    = 18;    // alternating reads of A and B
+  localparam int LOCK_HOLD     = 400;   // clk cycles with res_ready low after the last quad is taken
   localparam int LOCK_ROUNDS   = 2;
 
   task automatic add_lock_quad(input int number, input int index, input int variant, input logic [7:0] tag);
     int x [4];
     int y [4];
     for (int p = 0; p < 4; p++) begin
-      x[p] = 4 * (LOCK_TILE + p % 2) + (variant + p) % 4;
-      y[p] = 4 * (LOCK_TILE + p / 2) + (variant / 4 + p) % 4;
+      x[p] = 4 * (LOCK_TILE_X + p % 2) + (variant + p) % 3;
+      y[p] = 4 * (LOCK_TILE_Y + p / 2) + (variant / 3 + p) % 3;
     end
     add_desc_quad(number, index, x, y, 4'b1111, tag);
   endtask
@@ -1866,14 +1874,13 @@ module tps_tb;
       line_b = round % 2 == 0 ? 2 : 1;
       add_lock_quad(c, line_a, 0, 8'(tag++));
       add_lock_quad(c, line_b, 0, 8'(tag++));
-      for (int q = 0; q < LOCK_A_READS; q++) add_lock_quad(c, line_a, q + 1, 8'(tag++));
-      for (int q = 0; q < LOCK_B_READS; q++) add_lock_quad(c, line_b, q + 5, 8'(tag++));
+      for (int q = 0; q < LOCK_READS; q++) add_lock_quad(c, q % 2 == 0 ? line_a : line_b, (q / 2 + 1) % 9, 8'(tag++));
       add_lock_quad(c, 3 + round, 3, 8'(tag++));
     end
     step = "lock_conflict";
     use_case(c);
 
-    held = LOCK_A_READS + LOCK_B_READS + 1;
+    held = LOCK_READS + 1;
     for (int round = 0; round < LOCK_ROUNDS; round++) begin
       first = round * (held + 2);
       step = $sformatf("lock_conflict round %0d load", round);
@@ -1885,6 +1892,9 @@ module tps_tb;
       // reads pile up behind res_ready
       step = $sformatf("lock_conflict round %0d held", round);
       res_ready_pct = 0;
+      lock_watch_desc = case_desc[c * DESCS + 3 + round];
+      lock_watch_misses = 0;
+      lock_watch = 1'b1;
       send_range(c, first + 2, held);
       start = cycle;
       while ((send_q.size() > 0 || quad_valid) && cycle - start < 2000) @(posedge clk);
@@ -1893,6 +1903,12 @@ module tps_tb;
         feed_stop();
       end
       clk_cycles(LOCK_HOLD);
+
+      // C's lookup has no victim while both ways hold waiting reads, which cannot issue before res_ready rises.
+      lock_watch = 1'b0;
+      if (lock_watch_misses > 0)
+        report_error($sformatf("%0d miss requests for line C with both ways of its set locked and res_ready low",
+                               lock_watch_misses));
 
       step = $sformatf("lock_conflict round %0d drain", round);
       res_ready_pct = 100;
