@@ -108,7 +108,9 @@ The touch-up stage's final estimate (``build/tps_top/5_1_touch.log``):
 The clean build's estimate read +5.5 ps on ``clk`` and -31.7 ps on ``hclk`` at SS and 44.9 ps of port-register skew; its extraction passed ``hclk``.
 The estimate also lists clock drivers over the stage's slew target at TT, among them ``wire7464`` (a BUFx10 at 70.9 ps, over the sign-off's 60 ps) and two gated AHB word clocks (67.4 and 80.2 ps before the stage split one of them). The routed clock-pin slew is not known.
 
+Its detailed route was started as ``make build/tps_top/5_2_route.odb THREADS=14 CPUS=0-9`` at 22:53, beside a bench engineer's runs on the other five cores, only to see how its first iteration goes, and was stopped at 23:51 with the session's end near: the first iteration had reached 80% with 11,939 markers after 41 min (the clean build's first iteration ended with 18,231).
+
 Not run
 -------
 
-The top's detailed route, fill, ECO, final database and sign-off, flat timing, flat IR drop, the scan and reset simulations, the target figures and the views. The detailed route takes about 2 h 30 min on 14 threads and the top's sign-off about 70 min, which did not fit in the session after the partitions. The top has no layout on this RTL, and the README's top sign-off figures are those of the clean build.
+The top's detailed route to its end, fill, ECO, final database and sign-off, flat timing, flat IR drop, the scan and reset simulations, the target figures and the views. The detailed route takes about 2 h 30 min on 14 threads and the top's sign-off about 70 min, which did not fit in the session after the partitions. The top has no layout on this RTL, and the README's top sign-off figures are those of the clean build.

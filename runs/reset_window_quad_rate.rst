@@ -63,6 +63,29 @@ Runs
 - ``make bench-probes`` (``scripts/bench_probes.py``) builds the bench with Verilator on a copy of the RTL with ``PROBES`` edited, outside the checkout, and runs both tests at ``PROBES`` = 3 and 4. On the old RTL it said ``BENCH-PROBES FAIL: PROBES 3 test=reset_window, PROBES 3 test=quad_rate, PROBES 4 test=reset_window, PROBES 4 test=quad_rate``; on the new RTL both pass at both values.
 - Synthesis of the sequencer at SS (``make synth-timing-tps_seq``, ideal clocks): 28,560 cells, 4,349 flops and 3,581 um2 before, 42,008 cells, 6,952 flops and 5,305 um2 after. The worst setup slack moved from +57.3 ps (the stepper into ``pos_pu``) to +81.9 ps (``in_valid`` to the write enables of the queue's coordinates). The top went from 31,310 to 31,427 cells.
 
+Surviving mutant
+----------------
+
+On the new RTL the sign-off's mutant draw on the top's bench left one survivor (``29 of 30 caught``, CI run of commit ``36e2372``): ``rtl/tps_bank_tag.sv:284: u_bank1.u_tag.unlock stuck at 1``, which the draw applies to the lock count of one line of bank 1, line index 84 (set 42, way 0).
+There the count of the line at the head of the tag-ahead FIFO falls every cycle without an unlock and wraps every 64 cycles, so a line with reads waiting can read as free.
+The bench had no case where a miss needs a victim while both ways of its set hold waiting reads.
+
+``test=lock_conflict`` (in the last bench run, ``+test=quad_rate,reset_window,lock_conflict``) loads two lines A and B of set 42 in every bank, holds ``res_ready`` low, and sends 18 alternating reads of them and then a quad on a third line C of the same set.
+About 20 quads pass the sequencer while results are held and each bank sends 12 reads into the return path, so 3 reads of A and 3 of B wait with their lines locked, and C's lookup finds no victim and waits for the 400 cycles of the hold.
+The test checks that no miss for C's descriptor leaves during the hold and checks every result. A second round swaps A and B.
+The first version of the test aimed at set 27, where the drawn mutant changes nothing, and the mutant survived it.
+
+On the sign-off's own mutant build with random initial values (``+verilator+rand+reset+1``, seeds 1, 2 and 3; ``+verilator+rand+reset+2``, seeds 4 and 9) the test fails:
+
+.. code-block:: text
+
+   ERROR [lock_conflict round 0 held] cycle 1921: 1 miss requests for line C with both ways of its set locked and res_ready low
+   ERROR [lock_conflict round 0 drain] cycle 1945: quad 14 of case lock_conflict (tag 0e, accepted at cycle 1509) returned a wrong result
+
+and ``signoff run signoff/tps_top.toml --only design,bench,mutants`` then reads ``all 100 % (at least 85), 30 of 30 caught`` and ``control 100 % ..., 20 of 20 caught``.
+The case depends on the measured depths: with ``RECV_DEPTH``, ``ORDER_DEPTH`` or the skid buffers changed, C may stay upstream of the tag stage (the case then passes without testing anything) or A and B may drain (the early-miss check then fails on a correct design).
+The kill also depends on the draw choosing line 84 and on A taking way 0 in the first round.
+
 Open
 ----
 

@@ -656,3 +656,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - port-register skew 25.4 ps at SS (estimate); channel probe PASS
      -
      - ``credit_rebuild.rst``
+   * - bench test ``lock_conflict`` against the surviving mutant ``rtl/tps_bank_tag.sv:284`` (``signoff run --only design,bench,mutants``)
+     - top bench
+     - mutants 30 of 30 and 20 of 20 (29 of 30 before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_window_quad_rate.rst``
+   * - the same build, top detailed route started and stopped (``CPUS=0-9``, 14 threads)
+     - top
+     - 80% of the first iteration, 11,939 markers after 41 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``credit_rebuild.rst``

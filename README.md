@@ -19,7 +19,7 @@ The top of the clean build (`make signoff` from an empty folder, commit `11ead53
 **Release 1.0** is the clean build of commit `11ead53`, views included (`runs/clean_build.rst`), on the RTL before `baf2f3a`; it does not hold the two mends, and no release has been made of the current RTL.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`; the one RTL change since is `baf2f3a`.
-The README's figures are those of its own commit's records. Partition figures and the top's estimate come from the build of commit `bd3640e` by make in an empty folder (`runs/credit_rebuild.rst`; the commits after it change documents, records and the bench). The top's sign-off figures, and every figure marked *clean build*, come from `make signoff` on commit `11ead53` (the flow of commit `226f885`, `runs/clean_build.rst`). Where marked *earlier*, a figure comes from the earlier top of record (flow of commit `80dfa7d`, `runs/closure_layouts.rst`) or the first pass (flow of commit `ca1c2ad`, `runs/top_signoff.rst`). The flow's touch-up stage that moves long M2 and M3 runs in the row-less channels up in the guides (`flow/channel_guides.tcl`, commit `7409af8`) ran in this build; no detailed route of it has run.
+The README's figures are those of its own commit's records. Partition figures and the top's estimate come from the build of commit `bd3640e` by make in an empty folder (`runs/credit_rebuild.rst`; the commits after it change documents, records and the bench). The top's sign-off figures, and every figure marked *clean build*, come from `make signoff` on commit `11ead53` (the flow of commit `226f885`, `runs/clean_build.rst`). Where marked *earlier*, a figure comes from the earlier top of record (flow of commit `80dfa7d`, `runs/closure_layouts.rst`) or the first pass (flow of commit `ca1c2ad`, `runs/top_signoff.rst`). The flow's touch-up stage that moves long M2 and M3 runs in the row-less channels up in the guides (`flow/channel_guides.tcl`, commit `7409af8`) ran in this build; its detailed route was started and stopped at 80% of its first iteration (11,939 markers), so none has been completed.
 
 ## Targets and results
 
@@ -49,8 +49,8 @@ The README's figures are those of its own commit's records. Partition figures an
 | SLVT cells | at most 35% per level | 19.3%, 17.4%, 14.7% (synthesis); routed, in the clean build: bank 15.1%, sequencer 13.0%, top 14.3% | `make synth`, `make target-figures` |
 | power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 16.4 mW (11.1 mW with 6 credits), top 184.7 mW in all in the clean build (171.7 mW in the partitions) | `signoff run` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 on the current RTL | global route |
-| bench | every run passes | top 16 of 16 (CI); partitions 14 of 14 and gatesim 22 of 22 each; top gatesim 22 of 22 on the clean build's flat routed netlist | `signoff run` |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/partition_mutants.rst` |
+| bench | every run passes | top 16 of 16; partitions 14 of 14 and gatesim 22 of 22 each; top gatesim 22 of 22 on the clean build's flat routed netlist | `signoff run` |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 with `test=lock_conflict` (29 of 30 on the new RTL without it); bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/reset_window_quad_rate.rst`, `runs/partition_mutants.rst` |
 | scan shift and reset simulations | pass | clean build: 23 chains, 31,697 flops, 144,476 `scan_out` bits compared over 7,673 cycles; 24 control outputs known after reset (final netlists of the clean build) | `make scan-sim reset-sim` |
 | flat timing | met | clean build, met in every session: setup +5.8 ps at SS (the sequencer; the top's own logic +9.5 ps), hold +3.5 ps at FF (inside the banks), every boundary +11.3 ps of hold or more; 0 unannotated drivers; clock balance of every copy within 50 ps (worst +21.1 ps, `u_bank3` at FF); skew over all levels 97.2 ps, insertion 465.7 ps at SS (earlier top of record: hold -2.8 ps on 46 endpoints; first pass -15.1 ps on 37) | `make flat-timing target-figures`, `runs/flat_timing.rst` |
 
@@ -108,9 +108,9 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
 - Bench: the sequencer's one surviving mutant (number 29 of the draw on the current RTL, 25 before) is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
-- Process: a whole `make signoff` from an empty folder is longer than a working session. The clean build ran over two sessions, resumed from its stamps (about 8 h 40 min by parts on 15 cores). On the current RTL the partitions took 2 h 25 min and 2 h to GDS side by side and the top 1 h 20 min to its touch-up stage (`runs/credit_rebuild.rst`); its detailed route (about 2 h 30 min), fill, ECO, sign-off (about 70 min) and the checks across the levels (about 45 min) remain. The `signoff` target runs the checks across the levels whatever the levels say, and the target figures after flat timing has ended.
+- Process: a whole `make signoff` from an empty folder is longer than a working session, and the build folder did not outlast the session before this build. The clean build ran over two sessions, resumed from its stamps (about 8 h 40 min by parts on 15 cores). On the current RTL the partitions took 2 h 25 min and 2 h to GDS side by side and the top 1 h 20 min to its touch-up stage (`runs/credit_rebuild.rst`); its detailed route (about 2 h 30 min), fill, ECO, sign-off (about 70 min) and the checks across the levels (about 45 min) remain. The `signoff` target runs the checks across the levels whatever the levels say, and the target figures after flat timing has ended.
 - Release 1.0 is declared on the clean build with the top not signed off, on the RTL before `baf2f3a`. `signoff run --release` passed on the clean build's bank (28 passed) and sequencer (27 passed); it was not run on the clean build's top, where the failed electrical item and the open IR row each fail it. The current RTL has no release.
 - Top on the current RTL: not routed, so none of its sign-off items, flat timing, flat IR drop, scan and reset simulations, target figures or views has run on it. Its touch-up estimate lists a clock driver (`wire7464`) at 70.9 ps of slew at TT, over the 60 ps limit on clock pins.
 - Sequencer size: the 12-entry quad queue takes it from 28,560 to 42,008 cells in synthesis and from 11.1 to 16.4 mW, most of it in 2,600 more flops with their enable muxes and the 12-way read ports. Clock gates per entry, or a shorter entry lifetime with fewer credits, would cut it; neither is built (`runs/reset_window_quad_rate.rst`).
 - `PROBES` = 3: a 16:1 quad along u takes 28 cycles, not `ceil(64 / 3)` = 22, before and after the credit change; the value of record is 2 (`runs/reset_window_quad_rate.rst`).
-- Reset-window test: it takes the synchronized release at two edges after `rst_n` rises and covers one stale miss on bank 0 at one reset timing.
+- Reset-window test: it takes the synchronized release at two edges after `rst_n` rises and covers one stale miss on bank 0 at one reset timing. The lock-conflict test depends on the measured queue depths and on the mutant draw's line (`runs/reset_window_quad_rate.rst`).
