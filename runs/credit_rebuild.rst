@@ -35,6 +35,15 @@ Both were then run with ``--record`` (``signoff run signoff/<level>.toml --recor
    SIGNOFF PASS tps_seq: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
    SIGNOFF PASS tps_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+A plain ``signoff run signoff/tps_seq.toml -j 4`` on the same sequencer at commit ``4653b30`` (its bench with ``test=lock_conflict``, 23:52 to 00:25) compares the record as well:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tps_seq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The bank's plain run was not repeated after ``--record``.
+
 .. list-table::
    :header-rows: 1
 

@@ -11,7 +11,7 @@ The top of the clean build (`make signoff` from an empty folder, commit `11ead53
 **The design is not signed off.** Commit `baf2f3a` changed the RTL: `fill_ready` is now the synchronized reset, so the window after reset holds all 256 cycles in which the L2 may answer, and the sequencer takes 12 quad credits, the length of the quad loop, so one-group quads are taken one a cycle (`runs/reset_window_quad_rate.rst`). Commit `bd3640e` fixed the die at the frozen 461.7 x 245.7 um in the top's settings. On this RTL and flow both partitions were built by make in an empty folder and signed off (`runs/credit_rebuild.rst`). The top was built only up to its touch-up before detailed routing, since its detailed route (about 2 h 30 min) and sign-off (about 70 min) did not fit in the same working session; it has no routed layout, sign-off or hand-off views on the current RTL.
 
 - `tps_bank`: **SIGNOFF PASS**, 27 passed, in the run that wrote its figures to `runs/signoff.csv` (`--record`): setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS), mutants 30 of 30 and 20 of 20. Its synthesized netlist is unchanged, and every figure is that of the clean build.
-- `tps_seq`: **SIGNOFF PASS**, 26 passed, in the run that wrote its figures to `runs/signoff.csv` (`--record`): setup +10.2 ps at SS (`in_valid` into the quad queue's coordinates), hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20. It grew with the 12-entry quad queue: 42,008 cells in synthesis (28,560 before), 43,210 placed with 304 hold buffers, 71.28 x 147.42 um (58.86 x 120.42 before).
+- `tps_seq`: **SIGNOFF PASS**, 27 passed (`signoff run` on the same layout at commit `4653b30`, its record item 20 of 20 against `runs/signoff.csv`): setup +10.2 ps at SS (`in_valid` into the quad queue's coordinates), hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20. It grew with the 12-entry quad queue: 42,008 cells in synthesis (28,560 before), 43,210 placed with 304 hold buffers, 71.28 x 147.42 um (58.86 x 120.42 before).
 - `tps_top` on the current RTL: floorplan at the frozen die with channels of 9.99 um, placement, clock tree, global route with no overflow and the touch-up stage. On the stage's estimate: setup +7.0 ps at SS on `clk` and -18.0 ps on `hclk` (the clean build's estimate read -31.7 ps there and its extraction passed), hold +8.1 ps at FF, port-register skew 25.4, 30.3 and 33.0 ps at SS, TT and FF (44.9 ps at SS in the clean build), 35 long channel runs moved up in the guides (`scripts/channel_guides_probe.tcl` passes). One clock driver estimates at 70.9 ps of slew at TT, over the 60 ps limit.
 - `tps_top` of the clean build (RTL before `baf2f3a`): **SIGNOFF FAIL**, 28 passed; failed: electrical; open: ir. Two data pins in the channel beside the west edge exceeded the 320 ps slew limit at every corner (`wire10897/A` 347.3 ps, `wire3116/A` 329.6 ps at SS), each at the end of a 177 or 187 um run of M3 with no row for a repeater. The IR item is the `tool:` row (the sign-off's one-node figure 2.01% and 1.64%), for which the flat figure stood in and passed. Everything else passed: setup +9.5 ps at SS, hold +5.2 ps at FF, port-register skew 45.0, 37.0 and 32.9 ps at SS, TT and FF on `clk` (at most 50), clock-pin slew 42.1 ps, 0 router markers, DRC and LVS clean. Flat timing of that build met (setup +5.8 ps at SS, hold +3.5 ps at FF, every boundary +11.3 ps of hold or more), flat IR drop was 1.715% and 1.789% in all, and the scan shift and reset simulations passed (`runs/clean_build.rst`, `runs/flat_timing.rst`).
 - The partitions' Liberty views hold each arc's latest arrival, so a top that times them by their views reads hold out of them 8 to 10 ps (FF) and about 19 ps (SS) later than flat timing does; the top's hold repair allows for it (`runs/flat_timing.rst`, `doc/integration.rst`).
