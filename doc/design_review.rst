@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it and worked only from the requirements and the plan.
-Each row gives the failing case they showed, its severity, what changed, and the bench run or flow run that covers it.
+The plan had two reviews, each worked only from the requirements and the plan.
+Each row gives the failing case that the review found, its severity, what changed, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=directed`` and so on).
 
 First review

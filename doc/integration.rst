@@ -6,7 +6,7 @@ It holds one sequencer partition (``u_seq``) and four copies of one bank partiti
 These notes give what the shader cluster, the L2 and the chip's clock, reset, scan and supply networks must provide, and what we measured at those boundaries.
 
 The design is not signed off. Every figure below names the run that made it.
-Every layout figure here is of the RTL before commit ``baf2f3a``, which holds 6 quad credits and a 255-cycle window after reset. The current RTL's sequencer has been laid out and signed off (``runs/credit_rebuild.rst``), but its top has not been routed, so no boundary figure of the current RTL has been measured.
+Every layout figure here is of the RTL before commit ``baf2f3a``, which holds 6 quad credits and a 255-cycle window after reset. The current RTL has been laid out at every level; its sign-off figures, flat timing and flat IR drop stand in ``runs/credit_rebuild.rst``, and the tables here have not been written again from them. On the current RTL flat timing met in all four sessions, with every boundary at +7.5 ps of hold or more (``u_bank2`` to the top at FF) and the top's own logic at +0.1 ps of hold at FF; its top is not signed off (one clock pin and one data pin over their slew limits).
 Sign-off figures come from the ``signoff run --record`` runs of ``runs/closure_layouts.rst``: the top on the layout of the flow of commit ``80dfa7d`` with its slew ECO, touch-up ECO and flavour round (SIGNOFF OPEN on the IR item alone, a ``tool:`` row), and the bank and the sequencer on their closure layouts (SIGNOFF PASS).
 Figures marked *flat run* come from ``make flat-timing`` on the final data of those three layouts, with four sessions (func and shift at SS and FF) on 7 threads (``runs/flat_timing.rst``).
 

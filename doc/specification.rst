@@ -347,7 +347,7 @@ Size
 ----
 
 The first estimate was about 120,000 placed cells: 22,000 a bank, 20,000 for the sequencer and 12,000 for the top's own logic.
-Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the first pass's final databases held 260,416 cells, taps and fill aside, and the design is neither padded nor cut to meet the first figure.
+Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the final databases of the current RTL hold 254,581 cells, taps and fill aside (``runs/credit_rebuild.rst``), and the design is neither padded nor cut to meet the first figure.
 
 .. list-table::
    :header-rows: 1
@@ -360,26 +360,26 @@ Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the
    * - ``tps_bank``, each of four
      - 22,000
      - 39,662
-     - 45,778
-     - 4,888
+     - 42,671
+     - 1,778
    * - ``tps_seq``
      - 20,000
      - 42,008
-     - 32,890
-     - 2,230
+     - 43,210
+     - 304
    * - ``tps_top``, own logic
      - 12,000
      - 31,427
-     - 44,414
-     - 8,715
+     - 40,687
+     - 4,390
    * - all levels
      - 120,000
      - 232,083
-     - 260,416
-     - 30,497
+     - 254,581
+     - 11,806
 
 Synthesis gives 1.9 times the estimate. The bank's blend holds 16 lane products a lane, and the top's port queues and descriptor registers are flops. Placement adds the clock trees, repair buffers and the hold buffers, which are the largest share at the top.
-The synthesized figures are those of the current RTL, with the sequencer's 12-entry quad queue. The placed figures are those of the first pass, on the RTL with 6 quad credits; the README gives the placed cells of the later builds.
+Both columns are those of the current RTL, with the sequencer's 12-entry quad queue.
 
 RTL freeze
 ----------

@@ -676,3 +676,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      -
      -
      - ``credit_rebuild.rst``
+   * - the same build, top from its touch-up stage to GDS and sign-off (``make final-tps_top THREADS=14``, ``signoff run --record``)
+     - top
+     - SIGNOFF FAIL (26 passed; failed: clocks; open: ir, electrical): one clock pin 60.98 ps at TT, one data pin 322.5 ps at SS
+     - +7.1 (sign-off)
+     - 0.0
+     - +0.1 ps at FF
+     - 0
+     - 0 router markers after 7 iterations; DRC and LVS pass
+     - 6,634
+     - ``credit_rebuild.rst``
+   * - the same build, flat timing, scan and reset simulations, views
+     - all levels
+     - flat timing met in 4 sessions; ``SCAN-SIM PASS``, ``RESET-SIM PASS``; views 15 passed
+     - +7.1 (flat, SS)
+     - 0.0
+     - +0.1 ps at FF (flat), boundaries +7.5 ps or more
+     -
+     -
+     -
+     - ``credit_rebuild.rst``

@@ -44,17 +44,17 @@ tps_top,bench_hit_latency_cycles,28
 tps_top,bench_one11_cycles,2
 tps_top,bench_probes_per_cycle,2
 tps_top,bench_quad_interval_cycles,1
-tps_top,cell_area_um2,6512.78
+tps_top,cell_area_um2,6634.18
 tps_top,core_area_um2,110402
 tps_top,die_area_um2,113440
 tps_top,excepted_endpoints,4184
 tps_top,exceptions,7
 tps_top,hit_latency,28
-tps_top,hold_slack_ns,0.0002
+tps_top,hold_slack_ns,0.000117
 tps_top,max_delays_ns,1
 tps_top,period_ns,1
-tps_top,power_mw,184.436
-tps_top,setup_slack_ns,0.005202
-tps_top,synth_cells,31310
-tps_top,timed_endpoints,38964
-tps_top,wire_length_um,582564
+tps_top,power_mw,190.134
+tps_top,setup_slack_ns,0.007059
+tps_top,synth_cells,31427
+tps_top,timed_endpoints,39172
+tps_top,wire_length_um,590296
