@@ -181,6 +181,8 @@ The two misses, each on one pin:
 - **Clock pin** ``g_request[0].u_request.req_data[86]_reg/CLK``, 60.98 ps at TT against 60. Its leaf ``wire7464`` (a BUFx10_ASAP7_75t_SL, 11.7 fF of wire, 13 port registers of the first L2 request port from x = 91 to 148 um) is the driver that the touch-up stage's estimate had put at 70.9 ps and left "not resized": the stage splits or steps up leaves along the ladder BUFx4, BUFx8, BUFx12, BUFx16f, BUFx24 (``flow/touch_eco.tcl``, CLOCK LEAVES), and a BUFx10 is on no rung, so it is neither split nor resized. The split (a copy of the driver taking the far half of the sinks) needs routing.
 - **Data pin** ``place5436/A``, 322.5 ps at SS against 320 (330.3 ps in flat timing). Its net ``u_miss.g_queue[1].u_queue.push_data[20]`` runs 135.5 um (65.5 um on M6, 24.4 on M5, 16.9 on M4, 16.5 on M3, 12.2 on M2; 31.3 fF of wire) from ``u_bank1/miss_data[20]`` to a repair buffer 94 um east of it in the south strip. The bank's output driver is sized for the 5 fF output load of ``flow/tps_bank.sdc``; the touch-up stage repairs data slew on its estimate with a 25% margin (240 ps) and left the net. A buffer at the partition pin needs routing as well.
 
+``scripts/slew_census_probe.tcl`` on the final database and its SPEF lists 241 cell inputs over 250 ps at SS, 41 of them on nets that a partition drives; ``place5436/A`` is the only one over 320 ps, and the next partition-driven pin reads 279.3 ps (``g_request[0].u_request.req_data[73]_reg/D`` from ``u_seq/grp_req[73]``), so the miss is one net, not a class. With ``SLEW_PROBE_PS=320`` the probe lists ``place5436/A`` alone.
+
 Neither has a mend without routing: ``wire7464`` is already the SLVT flavour, and a flavour swap of ``place5436`` changes its input capacitance by under 0.1 fF of the net's 32.5 fF. The ECO that splits the leaf and buffers the partition output on the routed top was not run; the router took 33 to 37 minutes an iteration on the routed top in the trial of ``scripts/channel_eco_trial.tcl`` (``runs/channel_slew.rst``).
 
 Flat timing (``make flat-timing``, ``build/figures/flat``), in ps:

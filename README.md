@@ -12,7 +12,7 @@ The top on the current RTL, drawn from its GDS (`make layout-picture`; build of 
 
 - `tps_bank`: **SIGNOFF PASS**, 27 passed (the `--record` run): setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS), mutants 30 of 30 and 20 of 20.
 - `tps_seq`: **SIGNOFF PASS**, 27 passed (plain run, its record item 20 of 20 against `runs/signoff.csv`): setup +10.2 ps at SS, hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20; 43,210 placed cells, 71.28 x 147.42 um.
-- `tps_top`: **SIGNOFF FAIL** (not signed off), 26 passed; failed: clocks; open: ir, electrical (the `--record` run, `signoff run -j 10 --record`). Setup +7.1 ps at SS, hold +0.1 ps at FF, port-register skew 28.0, 28.9 and 30.7 ps at SS, TT and FF on `clk` (at most 50) and 39.9 ps on `hclk` (at most 100), 0 router markers after 7 iterations of one detailed route (2 h 51 min on 14 threads), DRC and LVS pass, mutants 30 of 30 and 20 of 20, bench 16 of 16, gatesim 24 of 24. Misses: `g_request[0].u_request.req_data[86]_reg/CLK` at 60.98 ps of slew at TT (its leaf driver, a BUFx10, is on no rung of the touch-up stage's ladder, so the stage neither split nor resized it), and `place5436/A` at 322.5 ps at SS (a 135.5 um net from `u_bank1/miss_data[20]`, whose driver inside the bank is sized for a 5 fF load). The IR item is the `tool:` row (the sign-off's one-node figure 2.02% and 1.62%), for which the flat figure stands in.
+- `tps_top`: **SIGNOFF FAIL** (not signed off), 26 passed; failed: clocks; open: ir, electrical (the `--record` run, `signoff run -j 10 --record`). Setup +7.1 ps at SS, hold +0.1 ps at FF, port-register skew 28.0, 28.9 and 30.7 ps at SS, TT and FF on `clk` (at most 50) and 39.9 ps on `hclk` (at most 100), 0 router markers after 7 iterations of one detailed route (2 h 51 min on 14 threads), DRC (on the 235 of the die's 1,175 windows that the sign-off drew) and LVS pass, mutants 30 of 30 and 20 of 20, bench 16 of 16, gatesim 24 of 24. Misses: `g_request[0].u_request.req_data[86]_reg/CLK` at 60.98 ps of slew at TT (its leaf driver, a BUFx10, is on no rung of the touch-up stage's ladder, so the stage neither split nor resized it), and `place5436/A` at 322.5 ps at SS (a 135.5 um net from `u_bank1/miss_data[20]`, whose driver inside the bank is sized for a 5 fF load). The IR item is the `tool:` row (the sign-off's one-node figure 2.02% and 1.62%), for which the flat figure stands in.
 - Across the levels: flat timing met in all four sessions (setup +7.1 ps at SS, hold +0.1 ps at FF, every boundary +7.5 ps of hold or more), the flat IR drop is 1.727% on VDD and 1.802% on VSS in all (0.899% and 0.959% for the top's part, against 3% and 1.5%), and the scan shift and reset simulations and the view checks passed (`runs/credit_rebuild.rst`).
 - The partitions' Liberty views hold each arc's latest arrival, so a top that times them by their views reads hold out of them 8 to 10 ps (FF) and about 19 ps (SS) later than flat timing does; the top's hold repair allows for it (`runs/flat_timing.rst`, `doc/integration.rst`).
 
@@ -90,6 +90,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `python3 scripts/hold_census.py` | hold buffers of a level's final database by endpoint group, with the need at other margins |
 | `openroad -exit scripts/estimate_hold_probe.tcl` | hold at FF of every endpoint of the top on its global-route estimate or on a SPEF, set against each other by `scripts/hold_estimate_compare.py`; `scripts/rc_correlation.py` compares wire R and C by layer (`runs/estimate_correlation.rst`) |
 | `openroad -exit scripts/view_spread_probe.tcl` | a partition's latest against earliest arrival at each output, next to its timing view, at one corner (`runs/flat_timing.rst`) |
+| `openroad -no_init -exit scripts/slew_census_probe.tcl` | cell inputs of the routed top over a slew threshold at SS (`SLEW_PROBE_PS`, 250 ps unless set), marking those driven by a partition (`runs/credit_rebuild.rst`) |
 | `openroad -exit scripts/channel_guides_probe.tcl` | global-route guides on M2 and M3 inside the top's row-less channels, failing on a run over 20 um (`runs/channel_slew.rst`) |
 | `openroad -exit scripts/grid_probe.tcl` | a level's grid drop with part of its power, for designing the grid (`runs/power_grid.rst`) |
 | `make model` | the Murphi protocol models (outside CI) |
@@ -99,7 +100,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 `signoff/pending` lists every sign-off miss that has a row, with its figure and cause. Open, by class:
 
 - Top clock-pin slew (`tps_top:clocks`, failed, no row): `g_request[0].u_request.req_data[86]_reg/CLK` reads 60.98 ps at TT against 60. Its leaf driver `wire7464`, a BUFx10_ASAP7_75t_SL with 13 port registers over 57 um, was estimated at 70.9 ps before detailed routing, but the touch-up stage's clock-leaf repair (`flow/touch_eco.tcl`, CLOCK LEAVES) only splits or steps up drivers on its ladder of BUFx4, BUFx8, BUFx12, BUFx16f and BUFx24, so it left this one as it was. The driver is already SLVT; splitting its sinks needs routing.
-- Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
+- Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. It is the only pin over 320 ps, and the next partition-driven pin reads 279.3 ps (`scripts/slew_census_probe.tcl`). A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
 - Both pins need the top routed again: either the touch-up stage mended (leaves off the ladder split, partition outputs on long nets buffered at the pin) and the top rebuilt from that stage (about 40 minutes, then a detailed route of about 2 h 50 min and its sign-off of about 1 h 30 min), or an ECO on the routed top, whose router took 33 to 37 minutes an iteration in the channel trial. Neither has run.
 - Top hold: +0.1 ps at FF in the sign-off and in flat timing, on a scan path inside the accumulator's receive buffer; it meets, with no margin.
 - Top output slew: the AHB output buffers are BUFx2 cells in the south strip, 106 to 169 um of wire from their west-edge pins; the clean build's extraction read up to 359.4 ps at `ahb_hrdata[5]` into the SDC's 5 fF. The sign-off sets no slew limit on ports, but a receiving cell at the chip level would see it (`runs/channel_slew.rst`). Not measured on this build.
