@@ -228,7 +228,19 @@ The scan shift simulation: ``SCAN-SIM PASS: 23 chains, 34349 flops, 143016 scan_
 
 The target figures (``make target-figures``, to 05:30) passed every item: routed SLVT shares 15.13% (bank), 13.41% (sequencer) and 13.56% (top); clock balance of every copy within 50 ps of the top's mean register arrival (worst +20.4 ps, ``u_bank3`` at FF; +16.1 ps at SS); clock skew over all levels 125.2 ps and mean insertion 493.4 ps at SS (76.6 and 321.6 ps at FF); SRAM clocks 18.7 ps after their bank's registers at SS.
 
+Release runs of the partitions
+------------------------------
+
+``signoff run -j 7 --release`` on each partition of this build, side by side on cores 0 to 6 and 7 to 13, 05:44 to 06:04, each compared its record with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tps_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tps_seq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 Not run
 -------
 
-The ECO or rebuild that would mend the two pins; ``signoff run --release`` on any level of this build; the probe of the views' latest-arrival spread on the top's own view; the output-slew measurement of the AHB ports on this build.
+The ECO or rebuild that would mend the two pins; ``signoff run --release`` on the top; the probe of the views' latest-arrival spread on the top's own view; the output-slew measurement of the AHB ports on this build.

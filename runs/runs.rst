@@ -696,3 +696,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      -
      -
      - ``credit_rebuild.rst``
+   * - the same build, ``signoff run --release`` on both partitions
+     - bank, sequencer
+     - SIGNOFF PASS (bank 28 passed, sequencer 27 passed), record 20 of 20 each
+     - +13.2, +10.2 (sign-off)
+     - 0.0
+     - +3.5 and +3.7 ps at FF
+     - 0
+     - 0
+     -
+     - ``credit_rebuild.rst``

@@ -10,13 +10,13 @@ The top on the current RTL, drawn from its GDS (`make layout-picture`; build of 
 
 **The design is not signed off.** Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
 
-- `tps_bank`: **SIGNOFF PASS**, 27 passed (the `--record` run): setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS), mutants 30 of 30 and 20 of 20.
-- `tps_seq`: **SIGNOFF PASS**, 27 passed (plain run, its record item 20 of 20 against `runs/signoff.csv`): setup +10.2 ps at SS, hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20; 43,210 placed cells, 71.28 x 147.42 um.
+- `tps_bank`: **SIGNOFF PASS**, 28 passed in `signoff run --release`, its record item 20 of 20 against `runs/signoff.csv`: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS), mutants 30 of 30 and 20 of 20.
+- `tps_seq`: **SIGNOFF PASS**, 27 passed in `signoff run --release`, its record item 20 of 20: setup +10.2 ps at SS, hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20; 43,210 placed cells, 71.28 x 147.42 um.
 - `tps_top`: **SIGNOFF FAIL** (not signed off), 26 passed; failed: clocks; open: ir, electrical (the `--record` run, `signoff run -j 10 --record`). Setup +7.1 ps at SS, hold +0.1 ps at FF, port-register skew 28.0, 28.9 and 30.7 ps at SS, TT and FF on `clk` (at most 50) and 39.9 ps on `hclk` (at most 100), 0 router markers after 7 iterations of one detailed route (2 h 51 min on 14 threads), DRC (on the 235 of the die's 1,175 windows that the sign-off drew) and LVS pass, mutants 30 of 30 and 20 of 20, bench 16 of 16, gatesim 24 of 24. Misses: `g_request[0].u_request.req_data[86]_reg/CLK` at 60.98 ps of slew at TT (its leaf driver, a BUFx10, is on no rung of the touch-up stage's ladder, so the stage neither split nor resized it), and `place5436/A` at 322.5 ps at SS (a 135.5 um net from `u_bank1/miss_data[20]`, whose driver inside the bank is sized for a 5 fF load). The IR item is the `tool:` row (the sign-off's one-node figure 2.02% and 1.62%), for which the flat figure stands in.
 - Across the levels: flat timing met in all four sessions (setup +7.1 ps at SS, hold +0.1 ps at FF, every boundary +7.5 ps of hold or more), the flat IR drop is 1.727% on VDD and 1.802% on VSS in all (0.899% and 0.959% for the top's part, against 3% and 1.5%), and the scan shift and reset simulations and the view checks passed (`runs/credit_rebuild.rst`).
 - The partitions' Liberty views hold each arc's latest arrival, so a top that times them by their views reads hold out of them 8 to 10 ps (FF) and about 19 ps (SS) later than flat timing does; the top's hold repair allows for it (`runs/flat_timing.rst`, `doc/integration.rst`).
 
-**Release 1.0** is the clean build of commit `11ead53`, views included (`runs/clean_build.rst`), on the RTL before `baf2f3a`; it does not hold the RTL mends of `baf2f3a`. The current RTL has no release, since its top is not signed off; its best routed databases and views are those of the build named below.
+**Release 1.0** is the clean build of commit `11ead53`, views included (`runs/clean_build.rst`), on the RTL before `baf2f3a`; it does not hold the RTL mends of `baf2f3a`. The current RTL has no release, since its top is not signed off: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed) and was not run on its top, where the failed clock item, the electrical row and the IR `tool:` row would each fail it. Its best routed databases and views are those of the build named below.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`; the one RTL change since is `baf2f3a`.
 The README's figures come from one build by make in an empty folder, on the RTL and flow of commit `bd3640e` (`runs/credit_rebuild.rst`): the partitions were built and signed off on `bd3640e` (the sequencer's plain sign-off ran at `4653b30`), and the top was routed and signed off at `8f33fd8`, whose RTL and flow are those of `bd3640e`. Figures marked *clean build* come from `make signoff` on commit `11ead53` (the RTL before `baf2f3a`, `runs/clean_build.rst`).
@@ -114,7 +114,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Bench: the sequencer's one surviving mutant (number 29 of the draw) is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
 - Process: a whole `make signoff` from an empty folder is longer than a working session. This build ran over two sessions, resumed from its stamps: the partitions took 2 h 25 min and 2 h to GDS side by side, the top 1 h 20 min to its touch-up stage, 3 h 5 min from there to GDS and 1 h 28 min for its sign-off; the checks across the levels ran beside the sign-off. `make views` ran the top's final stage a second time for a reason not found, with the same database as the result (`runs/credit_rebuild.rst`).
 - Integration notes: the tables of `doc/integration.rst` give the clean build's layout figures (the RTL before `baf2f3a`); this build's flat timing, IR drop and sign-off figures stand in `runs/credit_rebuild.rst` and above.
-- Release 1.0 is of the RTL before `baf2f3a`. `signoff run --release` passed on the clean build's bank (28 passed) and sequencer (27 passed) and was not run on its top. The current RTL has no release.
+- Release 1.0 is of the RTL before `baf2f3a`. The current RTL has no release: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed), and was not run on its top.
 - Sequencer size: the 12-entry quad queue takes it from 28,560 to 42,008 cells in synthesis and from 11.1 to 16.4 mW, most of it in 2,600 more flops with their enable muxes and the 12-way read ports. Clock gates per entry, or a shorter entry lifetime with fewer credits, would cut it; neither is built (`runs/reset_window_quad_rate.rst`).
 - `PROBES` = 3: a 16:1 quad along u takes 28 cycles, not `ceil(64 / 3)` = 22; the value of record is 2 (`runs/reset_window_quad_rate.rst`).
 - Reset-window test: it takes the synchronized release at two edges after `rst_n` rises and covers one stale miss on bank 0 at one reset timing. The lock-conflict test depends on the measured queue depths and on the mutant draw's line (`runs/reset_window_quad_rate.rst`).
