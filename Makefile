@@ -146,8 +146,8 @@ signoff-%: FORCE $(LIBERTY_DIR)/ss.done $(PIN_ORDERS)
 	$(MAKE) final-$* THREADS=$(THREADS_$*)
 	$(PIN) signoff run -j $(THREADS_$*) signoff/$*.toml
 
-# The reset-window and quad-rate tests at the other allowed PROBES values, each
-# on a copy of the RTL outside the checkout with the package's PROBES edited.
+# The reset-window, quad-rate and 16:1 rate tests at the other allowed PROBES
+# values, each on a copy of the RTL outside the checkout with PROBES edited.
 BENCH_PROBES ?= 3 4
 BENCH_PROBES_DIR ?= $(TMPDIR)/tps_bench_probes
 

@@ -68,7 +68,7 @@ def simulate(model, test, log):
     verdicts = [line for line in lines if line in ("BENCH PASS", "BENCH FAIL")]
     passed = verdicts == ["BENCH PASS"] and not any(line.startswith("ERROR") for line in lines)
     for line in lines:
-        if line.startswith(("ERROR", "FIGURE", "quad_rate:", "reset_window:")):
+        if line.startswith(("ERROR", "FIGURE", "quad_rate:", "reset_window:", "aniso_rate:")):
             print(f"    {line}")
     return passed
 
@@ -76,7 +76,7 @@ def simulate(model, test, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--probes", type=int, nargs="+", default=[3, 4])
-    parser.add_argument("--tests", nargs="+", default=["reset_window", "quad_rate"])
+    parser.add_argument("--tests", nargs="+", default=["reset_window", "quad_rate", "aniso_rate"])
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--source", type=Path, default=ROOT, help="checkout whose rtl/ is copied")
     parser.add_argument("--out", type=Path, required=True)

@@ -1828,6 +1828,61 @@ module tps_tb;
       report_error($sformatf("mask 0 quads are taken every %0.2f cycles, not one a cycle", empty_rate));
   endtask
 
+  // ANISOTROPIC RATE RUN
+  // Copies of the first aniso_u quad (16:1 along u, 64 probes) on a resident 64 x 64 texture,
+  // sent back to back with results always taken. Every issue group holds PROBES probes, so a
+  // copy must return every ceil(64 / PROBES) cycles once the stream has settled.
+  localparam int ANISO_COPIES = 30;
+  localparam int ANISO_SETTLE = 10;   // copies left out of the measurement
+  localparam int ANISO_PROBES = 64;
+
+  task automatic run_aniso_rate();
+    int c;
+    int groups;
+    int first;
+    int last;
+    longint span;
+    longint gap;
+    longint requests;
+    real rate;
+    set_traffic(100, 100, 0, 0, 8, 48);
+    load_case("aniso_u", c);
+    step = "aniso_rate";
+    use_case(c);
+
+    // load the lines
+    send_range(c, 0, 1);
+    wait_drain(5000);
+    wait_fills(1000);
+
+    step = "aniso_rate stream";
+    requests = l2_requests;
+    result_cycles.delete();
+    for (int k = 0; k < ANISO_COPIES; k++) send_range(c, 0, 1);
+    wait_drain(ANISO_COPIES * 200);
+    if (result_cycles.size() != ANISO_COPIES) begin
+      report_error($sformatf("bench: %0d results of the %0d copies", result_cycles.size(), ANISO_COPIES));
+      return;
+    end
+    if (l2_requests != requests)
+      report_error($sformatf("%0d miss requests while the copies ran on resident lines", l2_requests - requests));
+
+    groups = (ANISO_PROBES + PROBES - 1) / PROBES;
+    first = ANISO_SETTLE;
+    last = ANISO_COPIES - 1;
+    span = result_cycles[last] - result_cycles[first];
+    rate = real'(span) / real'(last - first);
+    gap = 0;
+    for (int k = first + 1; k <= last; k++)
+      if (result_cycles[k] - result_cycles[k - 1] > gap) gap = result_cycles[k] - result_cycles[k - 1];
+    $display("aniso_rate: 16:1 quads along u %0.2f cycles a quad over copies %0d to %0d (longest gap %0d), %0d groups at PROBES %0d",
+             rate, first, last, gap, groups, PROBES);
+    $display("FIGURE aniso_rate_cycles %0.2f", rate);
+    if (span > longint'(groups * (last - first)))
+      report_error($sformatf("16:1 quads along u return every %0.2f cycles, more than the %0d groups of %0d probes at PROBES %0d",
+                             rate, groups, ANISO_PROBES, PROBES));
+  endtask
+
   // LOCK CONFLICT RUN
   // Descriptor k starts 64 k lines above LOCK_BASE, so one texel position gives lines of one
   // set under every descriptor, and a quad's four pixels sit in the four banks. Texels stay
@@ -1948,6 +2003,7 @@ module tps_tb;
       "ready_toggle": run_ready_toggle();
       "reset_window": run_reset_window();
       "quad_rate":    run_quad_rate();
+      "aniso_rate":   run_aniso_rate();
       "lock_conflict": run_lock_conflict();
       default:        report_error($sformatf("unknown test %s", name));
     endcase

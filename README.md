@@ -78,7 +78,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 | `bash .ci/run` | the test command: installs what it needs, then `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench` and mutants, the proof of `make front-equiv`, synthesis of every level, `signoff run --early` on every level, the bank through global placement and scan, the floorplan check, and `make bench-probes` |
 | `make front-equiv` | Yosys proof that the sequencer's surviving mutant of the sign-off draw (a constant bit in `rtl/tps_seq_front.sv`) changes no output, and its self-test |
-| `make bench-probes` | the bench's `reset_window` and `quad_rate` tests at `PROBES` = 3 and 4, on a copy of the RTL outside the checkout (Verilator) |
+| `make bench-probes` | the bench's `reset_window`, `quad_rate` and `aniso_rate` tests at `PROBES` = 3 and 4, on a copy of the RTL outside the checkout (Verilator) |
 | `make synth` | synthesis of every level at the SS corner |
 | `make place-tps_bank` (and the other levels) | floorplan, power grid, scan, placement |
 | `make final-tps_bank` (and the other levels) | clock tree, repair at both corners, global route, touch-up before detailed routing (top), detailed route, slew ECO (partitions), fill, setup ECO, final database, timing views and GDS |
