@@ -216,7 +216,7 @@ Throughput
 ----------
 
 With the major axis along u, the four successive probes of a pixel in one group lie on one texel row and span at most 5 texel columns, so their pieces need at most two tile columns and two tile rows, at most one line and row pair per bank.
-Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``ceil(64 / PROBES)`` cycles at full hit rate (16 at 4, 32 at 2). At 3 a group does not always take probes of the next pixel, and the bench measured 28 cycles (``runs/reset_window_quad_rate.rst``).
+Every group then holds ``PROBES`` probes, and a 16:1 quad of 64 probes takes ``ceil(64 / PROBES)`` cycles at full hit rate (16 at 4, 22 at 3, 32 at 2).
 At 45 degrees successive probes step to new rows, so a line needs a second row pair every two probes or so, and a group holds two to three probes.
 Along v each probe needs its own row pair in most lines, so a group holds one or two probes.
 The bench measures ``aniso16_cycles``, ``aniso16d_cycles`` and ``aniso16v_cycles`` at 0, 45 and 90 degrees.

@@ -42,7 +42,7 @@ module tps_seq_group
   output logic [BANKS*BREQ_W-1:0]   grp_req
 );
 
-  localparam int BATCHES = 3;
+  localparam int BATCHES = 4;
   localparam int LANE_IDX_W = (PROBES > 2) ? 2 : 1;
 
   typedef struct packed {
@@ -121,7 +121,7 @@ module tps_seq_group
   end
 
   // PROBE RING
-  // Three batches of PROBES lanes, written whole. The window reads the next
+  // Four batches of PROBES lanes, written whole. The window reads the next
   // PROBES probes across the head batch and the one after it.
   probe_t              ring      [BATCHES][PROBES];
   logic [IDX_W-1:0]    ring_quad [BATCHES];
@@ -133,8 +133,8 @@ module tps_seq_group
   logic [1:0]          head_next;
   logic [1:0]          tail_next;
 
-  assign head_next = (head == 2'd2) ? 2'd0 : head + 2'd1;
-  assign tail_next = (tail == 2'd2) ? 2'd0 : tail + 2'd1;
+  assign head_next = head + 2'd1;
+  assign tail_next = tail + 2'd1;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -147,14 +147,15 @@ module tps_seq_group
   end
 
   // Room counts the batch in the stepper register, so a batch issued now
-  // always finds a free slot two cycles later.
+  // always finds a free slot two cycles later. The fourth slot lets the
+  // stepper run ahead while a window straddles two batches.
   always_comb begin
     logic [2:0] held;
     held = 3'(in_valid);
     for (int s = 0; s < BATCHES; s++) begin
       held = held + 3'(occupied[s]);
     end
-    room = held <= 3'd2;
+    room = held <= 3'd3;
   end
 
   // WINDOW
@@ -324,7 +325,7 @@ module tps_seq_group
           occupied[head_next] <= 1'b0;
         end
         if (free_second) begin
-          head <= (head_next == 2'd2) ? 2'd0 : head_next + 2'd1;
+          head <= head + 2'd2;
         end else if (free_head) begin
           head <= head_next;
         end

@@ -116,5 +116,4 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Integration notes: the tables of `doc/integration.rst` give the clean build's layout figures (the RTL before `baf2f3a`); this build's flat timing, IR drop and sign-off figures stand in `runs/credit_rebuild.rst` and above.
 - Release 1.0 is of the RTL before `baf2f3a`. The current RTL has no release: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed), and was not run on its top.
 - Sequencer size: the 12-entry quad queue takes it from 28,560 to 42,008 cells in synthesis and from 11.1 to 16.4 mW, most of it in 2,600 more flops with their enable muxes and the 12-way read ports. Clock gates per entry, or a shorter entry lifetime with fewer credits, would cut it; neither is built (`runs/reset_window_quad_rate.rst`).
-- `PROBES` = 3: a 16:1 quad along u takes 28 cycles, not `ceil(64 / 3)` = 22; the value of record is 2 (`runs/reset_window_quad_rate.rst`).
 - Reset-window test: it takes the synchronized release at two edges after `rst_n` rises and covers one stale miss on bank 0 at one reset timing. The lock-conflict test depends on the measured queue depths and on the mutant draw's line (`runs/reset_window_quad_rate.rst`).
