@@ -418,13 +418,36 @@ proc speed_up_late {ports means} {
 # CLOCK LEAVES
 # As in the slew ECO: a driver below BUFx12 moves one step up its family, and
 # a larger one is split, its copy taking the half of the sinks on the far side
-# of the leaf's longer axis.
+# of the leaf's longer axis. A driver off the ladder (a BUFx10 that repair
+# chose) counts by its drive strength.
 set ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set split_sinks 6
-# Before detailed routing a leaf over target is split whatever its size, since
+# Before detailed routing a leaf over target is split whatever its cell, since
 # an upsized leaf still drove 65.9 ps at TT on the estimate.
-set split_from [expr {$pre_route ? 0 : [lsearch $ladder BUFx12_ASAP7_75t_SL]}]
+set split_from [expr {$pre_route ? 0 : 12}]
 set resized {}
+
+proc drive_strength {master_name} {
+  if {![regexp {^BUFx(\d+)} $master_name -> drive]} {
+    return -1
+  }
+  return $drive
+}
+
+proc next_on_ladder {master_name} {
+  global ladder
+  set drive [drive_strength $master_name]
+  if {$drive < 0} {
+    return ""
+  }
+  foreach cell $ladder {
+    if {[drive_strength $cell] > $drive} {
+      return $cell
+    }
+  }
+  return ""
+}
+
 proc fix_clock_leaves {} {
   global block clock_slew_target ladder split_sinks split_from resized eco_nets
   dict for {name slew} [clock_leaf_slews typical] {
@@ -446,7 +469,7 @@ proc fix_clock_leaves {} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] >= $split_sinks && [lsearch $ladder [$master getName]] >= $split_from} {
+    if {[llength $sinks] >= $split_sinks && [drive_strength [$master getName]] >= $split_from} {
       set xs [lmap sink $sinks {lindex $sink 1}]
       set ys [lmap sink $sinks {lindex $sink 2}]
       set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
@@ -484,12 +507,11 @@ proc fix_clock_leaves {} {
       lappend resized $name
       continue
     }
-    set step [lsearch $ladder [$master getName]]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
+    set new [next_on_ladder [$master getName]]
+    if {$new eq ""} {
       puts "Touch-up ECO: $name drives [format %.1f $slew] ps as a [$master getName], not resized"
       continue
     }
-    set new [lindex $ladder [expr {$step + 1}]]
     puts [format "Touch-up ECO: %s drives %.1f ps, %s -> %s" $name $slew [$master getName] $new]
     $driver swapMaster [[ord::get_db] findMaster $new]
     lappend resized $name
@@ -1025,8 +1047,80 @@ proc straighten_detours {} {
   return $moved
 }
 
+# PARTITION OUTPUTS
+# A partition's output drivers are sized for the load of its own SDC, and the
+# estimate can miss the detailed route's detours on such a net: on the credit
+# build u_bank1/miss_data[20] drove 101 um of global route (M5 and M6) to
+# place5436/A at 152.6 ps estimated, and 135 um, 45 um of it on M2 to M4, at
+# 322.5 ps extracted at SS. Loads of a partition output that read over
+# block_split_slew at SS and lie block_split_min or more from the pin move to
+# a buffer halfway, which legalization then places.
+set block_split_slew [expr {[info exists touch_grt_block_split_slew] ? $touch_grt_block_split_slew : 145.0}]
+set block_split_min 80.0
+set block_split_buffer BUFx12f_ASAP7_75t_R
+proc split_block_outputs {} {
+  global block block_split_slew block_split_min block_split_buffer
+  set split 0
+  sta::worst_slack_cmd max
+  set master [[ord::get_db] findMaster $block_split_buffer]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $driver]
+      if {[llength $net] != 1} {
+        continue
+      }
+      set source [$inst findITerm [get_property $driver lib_pin_name]]
+      set db_net [$source getNet]
+      if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lassign [$source getAvgXY] found source_x source_y
+      set far {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_inst [sta::sta_to_db_inst [$load instance]]
+        if {[[$load_inst getMaster] isBlock] || [slew_at $load slow] <= $block_split_slew} {
+          continue
+        }
+        set iterm [$load_inst findITerm [get_property $load lib_pin_name]]
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {(abs($load_x - $source_x) + abs($load_y - $source_y)) / 1000.0 < $block_split_min} {
+          continue
+        }
+        lappend far $iterm
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      if {![llength $far]} {
+        continue
+      }
+      set name blocksplit_[incr split]
+      set buffer [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm A] connect $db_net
+      [$buffer findITerm Y] connect $new_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      set x [expr {int(($source_x + $sum_x / [llength $far]) / 2)}]
+      set y [expr {int(($source_y + $sum_y / [llength $far]) / 2)}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "Touch-up before detailed routing: %s has %d loads over %.0f ps, %.0f um or more away, moved to %s at (%.1f, %.1f)" \
+        [get_full_name $driver] [llength $far] $block_split_slew $block_split_min $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  return $split
+}
+
 # BEFORE DETAILED ROUTING, FIRST SESSION: legalize and write the edits.
 if {$pre_route} {
+  puts "Touch-up before detailed routing: [split_block_outputs] partition output nets split"
   puts "Touch-up before detailed routing: [straighten_detours] buffers moved off detours"
   detailed_placement
   check_placement -verbose
