@@ -221,7 +221,7 @@ At 45 degrees successive probes step to new rows, so a line needs a second row p
 Along v each probe needs its own row pair in most lines, so a group holds one or two probes.
 The bench measures ``aniso16_cycles``, ``aniso16d_cycles`` and ``aniso16v_cycles`` at 0, 45 and 90 degrees.
 A 1:1 quad gives one group when its four footprints share lines and row pairs per bank, and up to four otherwise.
-Away from the u axis, and for a quad alone, the sequencer may take more cycles than the quad has groups. Only the figures above are bound.
+In a back-to-back stream of all-hit quads the sequencer issues one group a cycle, so each of these figures equals the quads' issue groups per quad.
 
 Clocks and resets
 -----------------

@@ -37,7 +37,7 @@ The README's figures come from one build by make in an empty folder, on the RTL 
 | coverage | 90% of lines and branches | 100% of 1,009 lines and 407 branches | `signoff run` (top; in CI) |
 | `aniso16_cycles` x `probes_per_cycle` | at most 64 | 32 x 2 = 64 | bench `test=workload` |
 | `hit_latency_cycles` | at most 28 | 28 | bench `test=workload` |
-| 16:1 at 45 degrees and along v | recorded | 42.05 and 48.00 cycles | bench `test=workload` |
+| 16:1 at 45 degrees and along v | recorded | 36.94 and 48.00 cycles | bench `test=workload` |
 | 1:1 stream | recorded | 2.00 cycles a quad | bench `test=workload` |
 | quad port rate | one quad a cycle | 1.00 cycles a quad for one-group and for mask-0 quads at `PROBES` = 2, 3 and 4 | bench `test=quad_rate`, `make bench-probes` |
 | window after reset | 256 cycles that take and discard fills | `fill_ready` 1 in all 256; a beat 1 at the 256th counted cycle is discarded | bench `test=reset_window`, `make bench-probes` |
