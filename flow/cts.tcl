@@ -525,6 +525,9 @@ if {[info exists scan_reorder] && $scan_reorder} {
     }
 
     # Buffers left without loads
+    # They are removed through the resizer. Destroyed in the database, they
+    # made the next repair_design crash in findFlatDbNet on the sequencer with
+    # the four-batch probe ring, also with the network marked changed.
     set pending $old_nets
     while {[llength $pending]} {
       set pending [lassign $pending old]
@@ -542,10 +545,12 @@ if {[info exists scan_reorder] && $scan_reorder} {
         continue
       }
       set buffer [$driver getInst]
-      set input [[$buffer findITerm A] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old
-      lappend pending $input
+      set input_name [[[$buffer findITerm A] getNet] getName]
+      remove_buffers [sta::find_instance [$buffer getName]]
+      set input [$block findNet $input_name]
+      if {$input ne "NULL"} {
+        lappend pending $input
+      }
     }
     set total_before [expr {$total_before + $before}]
     set total_after [expr {$total_after + $after}]
