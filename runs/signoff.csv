@@ -1,6 +1,6 @@
 name,figure,value
 tps_bank,bench_aniso16_cycles,32
-tps_bank,bench_aniso16d_cycles,42.05
+tps_bank,bench_aniso16d_cycles,36.94
 tps_bank,bench_aniso16v_cycles,48
 tps_bank,bench_hit_latency_cycles,28
 tps_bank,bench_one11_cycles,2
@@ -12,32 +12,32 @@ tps_bank,excepted_endpoints,0
 tps_bank,exceptions,1
 tps_bank,hold_slack_ns,0.003516
 tps_bank,period_ns,1
-tps_bank,power_mw,40.1574
+tps_bank,power_mw,40.2141
 tps_bank,setup_slack_ns,0.013187
 tps_bank,synth_cells,39662
 tps_bank,timed_endpoints,20028
 tps_bank,wire_length_um,237948
 tps_seq,bench_aniso16_cycles,32
-tps_seq,bench_aniso16d_cycles,42.05
+tps_seq,bench_aniso16d_cycles,36.94
 tps_seq,bench_aniso16v_cycles,48
 tps_seq,bench_hit_latency_cycles,28
 tps_seq,bench_one11_cycles,2
 tps_seq,bench_probes_per_cycle,2
-tps_seq,cell_area_um2,6096.87
-tps_seq,core_area_um2,10040.4
-tps_seq,die_area_um2,10508.1
+tps_seq,cell_area_um2,6483.97
+tps_seq,core_area_um2,10081.2
+tps_seq,die_area_um2,10548.9
 tps_seq,excepted_endpoints,0
 tps_seq,exceptions,1
-tps_seq,hold_slack_ns,0.003681
+tps_seq,hold_slack_ns,0.005524
 tps_seq,period_ns,1
-tps_seq,power_mw,16.4263
-tps_seq,setup_slack_ns,0.010175
-tps_seq,synth_cells,42008
-tps_seq,timed_endpoints,28548
-tps_seq,wire_length_um,216965
+tps_seq,power_mw,17.3732
+tps_seq,setup_slack_ns,-0.127997
+tps_seq,synth_cells,42313
+tps_seq,timed_endpoints,29180
+tps_seq,wire_length_um,224818
 tps_top,aniso16_probe_cycles,64
 tps_top,bench_aniso16_cycles,32
-tps_top,bench_aniso16d_cycles,42.05
+tps_top,bench_aniso16d_cycles,36.94
 tps_top,bench_aniso16v_cycles,48
 tps_top,bench_empty_quad_interval_cycles,1
 tps_top,bench_hit_latency_cycles,28

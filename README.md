@@ -8,7 +8,9 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The top on the current RTL, drawn from its GDS (`make layout-picture`; build of commit `8f33fd8`, `runs/credit_rebuild.rst`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-**The design is not signed off.** Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
+**The design is not signed off, and the current RTL has no top layout.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL, at commit `4e51175`, the bank's layout is unchanged and its `--record` sign-off says SIGNOFF PASS (27 passed), the rebuilt sequencer's sign-off says SIGNOFF FAIL on setup (-128 ps at SS inside `u_front`, a path this change does not touch), and the top's clock tree stage stops on `EST-0104` (`runs/probe_ring.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
+
+The credit build: Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
 
 - `tps_bank`: **SIGNOFF PASS**, 28 passed in `signoff run --release`, its record item 20 of 20 against `runs/signoff.csv`: setup +13.2 ps at SS, hold +3.5 ps at FF, clock-pin slew 52.0 ps at TT, port-register skew 16.2 ps, IR drop 0.83% (VDD) and 0.82% (VSS), mutants 30 of 30 and 20 of 20.
 - `tps_seq`: **SIGNOFF PASS**, 27 passed in `signoff run --release`, its record item 20 of 20: setup +10.2 ps at SS, hold +3.7 ps at FF, clock-pin slew 16.7 ps, port-register skew 11.5 ps, IR drop 0.26% and 0.30%, mutants 29 of 30 (the survivor is the one that `make front-equiv` proves to change no output) and 20 of 20; 43,210 placed cells, 71.28 x 147.42 um.
@@ -99,6 +101,8 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss that has a row, with its figure and cause. Open, by class:
 
+- Current RTL (four-batch probe ring, `runs/probe_ring.rst`): the sequencer misses setup by 128 ps at SS on `quad_derivs[13]_reg` to `u_front.len_x2[23]_reg` (79 endpoints), a 37-cell path through `length()` in `rtl/tps_seq_front.sv` that met by +10.2 ps in the credit build; the top's clock tree stage fails on `EST-0104` after the scan reorder's `remove_buffers` (`flow/cts.tcl`, commit `4e51175`), which replaced `odb::dbInst_destroy` because that crashed `repair_design` on the sequencer. The top is not laid out on this RTL, so `fd953e5`'s touch-up changes (clock leaves off the ladder, partition outputs split halfway) are untried through a route, and flat timing, IR, scan and reset simulations, views and target figures were not run on it. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves.
+- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (the sequencer's with its failing setup slack); the top's bench rows are this RTL's and its layout rows are the credit build's.
 - Top clock-pin slew (`tps_top:clocks`, failed, no row): `g_request[0].u_request.req_data[86]_reg/CLK` reads 60.98 ps at TT against 60. Its leaf driver `wire7464`, a BUFx10_ASAP7_75t_SL with 13 port registers over 57 um, was estimated at 70.9 ps before detailed routing, but the touch-up stage's clock-leaf repair (`flow/touch_eco.tcl`, CLOCK LEAVES) only splits or steps up drivers on its ladder of BUFx4, BUFx8, BUFx12, BUFx16f and BUFx24, so it left this one as it was. The driver is already SLVT; splitting its sinks needs routing.
 - Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. It is the only pin over 320 ps, and the next partition-driven pin reads 279.3 ps (`scripts/slew_census_probe.tcl`). A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
 - Both pins need the top routed again: either the touch-up stage mended (leaves off the ladder split, partition outputs on long nets buffered at the pin) and the top rebuilt from that stage (about 40 minutes, then a detailed route of about 2 h 50 min and its sign-off of about 1 h 30 min), or an ECO on the routed top, whose router took 33 to 37 minutes an iteration in the channel trial. Neither has run.
