@@ -416,6 +416,7 @@ proc nearest_first {items position} {
   return $order
 }
 
+set scan_unloaded {}
 if {[info exists scan_reorder] && $scan_reorder} {
   set total_before 0
   set total_after 0
@@ -524,33 +525,8 @@ if {[info exists scan_reorder] && $scan_reorder} {
       }
     }
 
-    # Buffers left without loads
-    # They are removed through the resizer. Destroyed in the database, they
-    # made the next repair_design crash in findFlatDbNet on the sequencer with
-    # the four-batch probe ring, also with the network marked changed.
-    set pending $old_nets
-    while {[llength $pending]} {
-      set pending [lassign $pending old]
-      if {[llength [$old getBTerms]]} {
-        continue
-      }
-      set used 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          set used 1
-        }
-      }
-      set driver [$old getFirstOutput]
-      if {$used || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set buffer [$driver getInst]
-      set input_name [[[$buffer findITerm A] getNet] getName]
-      remove_buffers [sta::find_instance [$buffer getName]]
-      set input [$block findNet $input_name]
-      if {$input ne "NULL"} {
-        lappend pending $input
-      }
+    foreach old $old_nets {
+      lappend scan_unloaded [$old getName]
     }
     set total_before [expr {$total_before + $before}]
     set total_after [expr {$total_after + $after}]
@@ -573,6 +549,37 @@ if {[info exists block_input_max_slew]} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 estimate_parasitics -placement
+
+# BUFFERS THAT THE SCAN ORDER LEFT WITHOUT LOADS
+# They are removed through the resizer once the parasitics are estimated again,
+# since at the top the latency stages' estimate no longer matches the rewired
+# chains (EST-0104). Destroyed in the database instead, they made the next
+# repair_design crash in findFlatDbNet on the sequencer.
+set removed 0
+set pending $scan_unloaded
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  set old [$block findNet $name]
+  if {$old eq "NULL" || [llength [$old getBTerms]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      set used 1
+    }
+  }
+  set driver [$old getFirstOutput]
+  if {$used || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_name [[[$buffer findITerm A] getNet] getName]
+  remove_buffers [sta::find_instance [$buffer getName]]
+  incr removed
+  lappend pending $input_name
+}
+puts "Buffers without loads removed after the scan order: $removed"
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
