@@ -71,11 +71,20 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 synth-%: $(BUILD)/%/synth.v
 	@cat $(BUILD)/$*/synth_cells.txt
 
+# ABC's script for each level. With abc_speed, the sequencer of the four-batch
+# probe ring missed the clock by 140 ps at synthesis (ideal clocks, SS) on paths
+# whose RTL had met it before, and -D 900 or 950 gave the same netlist, since its
+# mappers take no delay target. abc_area maps to the target with 'map': the same
+# RTL met it at synthesis, for 8% more cell area.
+ABC_SCRIPT_tps_bank := abc_speed
+ABC_SCRIPT_tps_seq := abc_area
+ABC_SCRIPT_tps_top := abc_speed
+
 $(BUILD)/%/synth.stamp: FORCE
-	$(call stamp,$(RTL_$*) designs/$*.json flow/synth.tcl flow/cell_report.py,$(RTL_$*) $(HARDENED_$*) $(shell yosys -V))
+	$(call stamp,$(RTL_$*) designs/$*.json flow/synth.tcl flow/cell_report.py,$(RTL_$*) $(HARDENED_$*) $(ABC_SCRIPT_$*) $(shell yosys -V))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp $(LIBERTY_DIR)/ss.done
-	LEVEL=$* OUT_DIR=$(@D) LIBERTY_DIR=$(LIBERTY_DIR) RTL_FILES="$(RTL_$*)" HARDENED="$(HARDENED_$*)" CLOCK_PERIOD_PS=1000 \
+	LEVEL=$* OUT_DIR=$(@D) LIBERTY_DIR=$(LIBERTY_DIR) RTL_FILES="$(RTL_$*)" HARDENED="$(HARDENED_$*)" CLOCK_PERIOD_PS=1000 ABC_SCRIPT=$(ABC_SCRIPT_$*) \
 	  $(PIN) yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	python3 flow/cell_report.py $(@D)/synth_stat.json $* > $(@D)/synth_cells.txt
 

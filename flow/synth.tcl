@@ -78,7 +78,9 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $period -constr $abc_constraints \
+# ABC_SCRIPT names the flow's script for the level (Makefile, ABC_SCRIPT_<level>).
+# abc_speed's mappers ignore the delay target; abc_area maps with 'map' to it.
+abc -script $::env(FLOW_HOME)/scripts/$::env(ABC_SCRIPT).script -D $period -constr $abc_constraints \
   {*}$liberty_args {*}$dont_use_args
 
 # CLEAN UP
