@@ -82,19 +82,106 @@ On the four-batch ring the top's ``signoff run --only lock,design,bench,coverage
 Layouts on the four-batch ring
 ------------------------------
 
-The levels were built by make in the build folder of ``runs/credit_rebuild.rst`` at commit ``4e51175``, 28 December.
+First build, commit ``4e51175``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The levels were built by make in the build folder of ``runs/credit_rebuild.rst``, 28 December.
 
 - Bank: its RTL does not change, and ``make final-tps_bank`` ran the clock tree stage again for the change to ``flow/cts.tcl`` and wrote the same clock-tree database, so no later stage ran and its layout is the credit build's. ``signoff run -j 7 --record signoff/tps_bank.toml`` said ``SIGNOFF PASS tps_bank: 27 passed`` and renewed its figures in ``runs/signoff.csv`` (``bench_aniso16d_cycles`` 36.94, ``power_mw`` 40.21).
-- Sequencer: synthesis 42,313 cells, die 71.82 x 146.88 um, detailed route 0 markers after 8 iterations (13,629 after the first), 52 minutes on 8 threads, GDS and views at 09:58. ``signoff run -j 4 --record signoff/tps_seq.toml`` said ``SIGNOFF FAIL tps_seq (not signed off): 25 passed; failed: slack``.
+- Sequencer: synthesis 42,313 cells, die 71.82 x 146.88 um, detailed route 0 markers after 8 iterations (13,629 after the first), 52 minutes on 8 threads. ``signoff run -j 4 --record signoff/tps_seq.toml`` said ``SIGNOFF FAIL tps_seq (not signed off): 25 passed; failed: slack``.
 
 .. code-block:: text
 
    fail setup/func/SS: -0.128 ns (at least 0), quad_derivs[13]_reg/QN to u_front.len_x2[23]_reg/D; 79 of 14220 endpoints miss, by 2.796 ns in all
 
-The failing path is 37 cells deep, inside ``rtl/tps_seq_front.sv`` (the FP16 magnitude, the code compare, the select and the three-term add of ``length()``), whose RTL this change does not touch; the clock tree stage's estimate already read -141.1 ps before repair.
-The credit build's sequencer met setup by +10.2 ps with the same front, so the depth comes from synthesis (ABC maps the flattened sequencer as a whole against ``-D 1000``). A comparison of the two netlists' synthesis timing was started and stopped unfinished.
+- Top: ``make build/tps_top/5_1_touch.odb THREADS=14`` stopped in the clock tree stage on ``EST-0104 inconsistent parasitics state`` (``flow/cts.tcl`` line 562), where the scan reorder removed unloaded buffers through ``remove_buffers`` after the partition branches' latency stages had estimated parasitics.
 
-- Top: ``make build/tps_top/5_1_touch.odb THREADS=14`` stopped in the clock tree stage on ``EST-0104 inconsistent parasitics state`` (``flow/cts.tcl`` line 562), after the scan reorder had removed unloaded buffers through ``remove_buffers``. The change of ``4e51175`` that avoids the sequencer's crash thus breaks the top's clock tree stage. The top was not laid out on this RTL, and the touch-up changes of ``fd953e5`` did not run on it.
+The sequencer's miss
+~~~~~~~~~~~~~~~~~~~~
 
-Not run: the top's layout and sign-off, flat timing, flat IR drop, the scan and reset simulations, the views and the target figures on this RTL.
-On the three-batch ring's probe of the credit build's touch-up database, the partition-output rule of ``fd953e5`` split 116 nets and took ``place5436/A`` from 152.6 to 30.2 ps on the placement estimate; that is the only trial of it.
+The failing endpoints lay in four places, three of them in RTL that this change does not touch (OpenROAD's timer on the first build's final database and SPEF, SS): ``u_front.len_x2`` -128.0 ps (the FP16 magnitude, the code compare, the select and the three-term add of ``length()`` in ``rtl/tps_seq_front.sv``), ``pos_pu`` -77.7 ps and ``pos_pv`` -50.2 ps (the lanes' position adders), ``grp_req`` -68.1 ps (the group's request build) and ``u_quad_queue.wrap_v`` -20.5 ps. The placement stage started from -305.8 ps and ended at -127.4 ps.
+
+Synthesis timing at SS with ideal clocks (``make synth-timing-tps_seq``) on the netlists of the two RTLs, both with ``abc_speed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ABC's own delay
+     - worst setup slack
+     - cells
+     - SLVT
+   * - three-batch ring (commit ``8fa5ff4``)
+     - 1,152.8 ps
+     - met (0 failing endpoints)
+     - 42,008
+     - 17.4%
+   * - four-batch ring
+     - 1,716.9 ps
+     - -139.9 ps (TNS -15.0 ns)
+     - 42,313
+     - 9.8%
+
+So the miss was made in synthesis: ABC maps the flattened sequencer as one network, and a change of 15 lines in one module moved its result from meeting the clock to 140 ps short on paths elsewhere.
+Trial syntheses of the four-batch RTL (a copy of ``flow/synth.tcl`` outside the tree, each judged by ``flow/synth_timing.tcl``; the three ``abc_speed`` trials wrote byte-identical netlists, and so did the two ``abc_area`` ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - worst setup slack
+     - cells
+     - cell area
+   * - ``abc_speed``, ``-D 900``
+     - -139.9 ps, the same netlist
+     - 42,313
+     - 5,322.1 um2
+   * - ``abc_speed``, ``-D 950``
+     - -139.9 ps, the same netlist
+     - 42,313
+     - 5,322.1 um2
+   * - ``abc_speed``, ``synth`` without ``-flatten`` (the reader had already given one module, so ABC saw the same network)
+     - -139.9 ps, the same netlist
+     - 42,313
+     - 5,322.1 um2
+   * - ``abc_area`` (``map`` to ``-D 1000``), with and without ``-flatten``
+     - met; worst path +84.8 ps (``in_valid`` into the quad queue)
+     - 48,083
+     - 5,735.8 um2
+
+``abc_speed``'s mappers (``&nf``, ``&if``) take no delay target, which is why ``-D`` changed nothing. Commit ``dfbf30c`` chooses ABC's script per level in the ``Makefile`` and gives the sequencer ``abc_area``; the bank's and the top's netlists stay byte for byte the same.
+
+The clock-tree stage
+~~~~~~~~~~~~~~~~~~~~
+
+Commit ``d55db42`` collects the nets that the scan reorder leaves without loads by name, and removes their buffers through the resizer after the ``estimate_parasitics -placement`` that precedes repair. On the top's placement (first build's, in a scratch folder, 6 threads) the stage ran to its end in 6 minutes: 108 buffers removed, setup +7.9 ps and hold +13.2 ps at slow on the placement estimate. The bank's clock-tree database came out byte for byte the same, so its layout stays the credit build's.
+
+Second build, commit ``dfbf30c``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final-tps_seq THREADS=8 CPUS=0-7`` from 15:37 to 17:21, 28 December, in the same build folder:
+
+- Synthesis 48,083 cells (5,735.8 um2, 17.4% SLVT). Floorplan: die 73.98 x 152.82 um (was 71.82 x 146.88), since the larger cell area now sets the core width over the pins.
+- Placement: -132.8 ps before repair, +21.6 ps after (``3_place.log``). Clock tree: 0 unloaded buffers after the scan order, +6.1 ps setup and +24.5 ps hold at slow. Global route: no overflow, -49.2 ps before repair and -1.1 ps after.
+- Detailed route: 0 markers after 5 iterations (12,858, 1,439, 955, 21, 0), 40 minutes on 8 threads. Slew ECO: 46 cells added, 92 nets routed again. Setup ECO: -10.8 ps before, 7 endpoints under 5 ps, 24 cells moved to SLVT, +12.5 ps after on the flow's extraction. 49,404 cells, 14.3% SLVT.
+
+``signoff run -j 6 --record signoff/tps_seq.toml`` (17:33 to 17:55):
+
+.. code-block:: text
+
+   SIGNOFF PASS tps_seq: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   slack setup/func/SS 0.012919 ns (at least 0), in_valid to u_quad_queue.coords[5][103]_reg/D
+   slack hold/func/FF 0.004899 ns (at least 0), in_data[226] to quad_derivs[34]_reg/D
+   clocks slew/func/TT 18.019 ps (at most 60), u_quad_queue.wrap_v[4][9]_reg/CLK; 0 of 7110 pins over
+   clocks port_skew/func/SS/clk 0.0091094 ns (at most 0.05); 0 of 3218 port registers over
+   ir drop/VDD 0.21657 % (at most 1.5); ir drop/VSS 0.22929 %
+   mutants all 96.667 % (at least 85), 29 of 30 caught; mutants control 100 %, 20 of 20 caught
+   power total 17.23 mW on the run test=workload, mode func, corner TT
+   size cells 44343 cells (at most 60000), buffers and ties aside; 40000 planned
+
+The survivor is number 29, the constant bit in ``rtl/tps_seq_front.sv`` that ``make front-equiv`` proves to change no output. ``runs/signoff.csv`` holds this run's figures for the sequencer.
+
+Top
+~~~
+
+The sequencer's abstract changed with its outline, so the top starts again from its floorplan: channels 9.54 um between the partitions (9.99 um before). A trial of the top's clock tree, global route and touch-up stages with the first build's partition views (scratch folder, 7 threads) ran clean: global route without overflow, +3.1 ps setup after repair; the touch-up split 136 partition output nets halfway and ended at +8.1 ps setup and +10.7 ps on ``hclk`` at slow, port-register skew 28.4 to 30.1 ps, with three pins over 320 ps of slew on its estimate (``u_bank3/scan_in[1]`` 369.3 ps, ``wire7938/A`` 364.4 ps, ``place5759/A`` 333.7 ps, each at the end of a 110 to 130 um net from a top cell), which the slew ECO after detailed routing is to mend.

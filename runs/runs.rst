@@ -706,3 +706,53 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0
      -
      - ``credit_rebuild.rst``
+   * - four-batch probe ring (commit ``4e51175``), ``make final-tps_seq`` and ``signoff run --record``
+     - sequencer
+     - SIGNOFF FAIL (25 passed; failed: slack)
+     - -128.0 (sign-off)
+     -
+     - +5.5 ps at FF
+     - 0
+     - 0
+     - 6,484
+     - ``probe_ring.rst``
+   * - the same build, ``make build/tps_top/5_1_touch.odb``
+     - top
+     - stopped in the clock tree stage on ``EST-0104``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``probe_ring.rst``
+   * - synthesis trials of the four-batch sequencer: ``abc_speed`` at ``-D`` 900, 950 and 1000, ``abc_area``
+     - sequencer
+     - synthesis timing, ideal clocks: ``abc_speed`` -139.9 ps in every trial, ``abc_area`` met
+     - -139.9; met (synthesis)
+     - -15.0; 0.0
+     -
+     -
+     -
+     - 5,322; 5,736
+     - ``probe_ring.rst``
+   * - unloaded scan buffers removed after the estimate (commit ``d55db42``), top clock tree stage on the first build's placement, then global route and touch-up with the first build's views (scratch folder)
+     - top
+     - touch-up before detailed routing; 108 buffers removed, 136 partition output nets split
+     - +8.1 (estimate); ``hclk`` +10.7
+     -
+     -
+     - 0
+     - 3 pins over 320 ps of slew on the estimate
+     -
+     - ``probe_ring.rst``
+   * - ``abc_area`` for the sequencer (commit ``dfbf30c``), ``make final-tps_seq`` and ``signoff run --record``
+     - sequencer
+     - SIGNOFF PASS (26 passed)
+     - +12.9 (sign-off)
+     - 0.0
+     - +4.9 ps at FF
+     - 0
+     - 0 router markers after 5 iterations
+     - 6,563
+     - ``probe_ring.rst``

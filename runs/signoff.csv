@@ -23,18 +23,18 @@ tps_seq,bench_aniso16v_cycles,48
 tps_seq,bench_hit_latency_cycles,28
 tps_seq,bench_one11_cycles,2
 tps_seq,bench_probes_per_cycle,2
-tps_seq,cell_area_um2,6483.97
-tps_seq,core_area_um2,10081.2
-tps_seq,die_area_um2,10548.9
+tps_seq,cell_area_um2,6562.5
+tps_seq,core_area_um2,10820.4
+tps_seq,die_area_um2,11305.6
 tps_seq,excepted_endpoints,0
 tps_seq,exceptions,1
-tps_seq,hold_slack_ns,0.005524
+tps_seq,hold_slack_ns,0.004899
 tps_seq,period_ns,1
-tps_seq,power_mw,17.3732
-tps_seq,setup_slack_ns,-0.127997
-tps_seq,synth_cells,42313
+tps_seq,power_mw,17.2309
+tps_seq,setup_slack_ns,0.012919
+tps_seq,synth_cells,48083
 tps_seq,timed_endpoints,29180
-tps_seq,wire_length_um,224818
+tps_seq,wire_length_um,238469
 tps_top,aniso16_probe_cycles,64
 tps_top,bench_aniso16_cycles,32
 tps_top,bench_aniso16d_cycles,36.94
