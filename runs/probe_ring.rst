@@ -184,4 +184,13 @@ The survivor is number 29, the constant bit in ``rtl/tps_seq_front.sv`` that ``m
 Top
 ~~~
 
-The sequencer's abstract changed with its outline, so the top starts again from its floorplan: channels 9.54 um between the partitions (9.99 um before). A trial of the top's clock tree, global route and touch-up stages with the first build's partition views (scratch folder, 7 threads) ran clean: global route without overflow, +3.1 ps setup after repair; the touch-up split 136 partition output nets halfway and ended at +8.1 ps setup and +10.7 ps on ``hclk`` at slow, port-register skew 28.4 to 30.1 ps, with three pins over 320 ps of slew on its estimate (``u_bank3/scan_in[1]`` 369.3 ps, ``wire7938/A`` 364.4 ps, ``place5759/A`` 333.7 ps, each at the end of a 110 to 130 um net from a top cell), which the slew ECO after detailed routing is to mend.
+A trial first ran the top's clock tree, global route and touch-up stages with the first build's partition views, in a scratch folder on 7 threads: global route without overflow, +3.1 ps setup after repair; the touch-up split 136 partition output nets halfway and ended at +8.1 ps setup and +10.7 ps on ``hclk`` at slow, port-register skew 28.4 to 30.1 ps, with three pins over 320 ps of slew on its estimate (``u_bank3/scan_in[1]`` 369.3 ps, ``wire7938/A`` 364.4 ps, ``place5759/A`` 333.7 ps, each at the end of a 110 to 130 um net from a top cell).
+
+The sequencer's abstract changed with its outline, so ``make build/tps_top/5_1_touch.odb THREADS=14 CPUS=6-14`` (17:33 to 18:44) started the top again from its floorplan, with the new sequencer views:
+
+- Floorplan: channels 9.54 um between the partitions (9.99 um before). Placement: +0.6 ps on its estimate.
+- Clock tree: 164 buffers without loads removed after the scan order, 2,235 hold buffers, +2.3 ps setup (``hclk`` +4.6 ps) at slow and +0.8 ps hold at fast on the placement estimate.
+- Global route: no overflow (12.08% of the resources used), +4.6 ps setup and ``hclk`` -1.9 ps at slow after repair.
+- Touch-up (``5_1_touch.log``): 145 partition output nets split halfway, 2,249 cells added in repair, 37 guide boxes of 36 channel nets moved up, port-register skew 27.0 to 33.1 ps. After its first repair and legalization the estimate read +0.8 ps setup on ``clk`` and +12.3 ps on ``hclk``; after the second round (slew repair, hold repair, four clock leaves split) and a new global route it ends at **-38.4 ps** setup on ``clk`` and -17.1 ps on ``hclk`` at slow, -2.0 ps of hold on ``hclk`` at fast, and five pins over 320 ps of slew (``place5112/A`` 391.4 ps, ``wire7836/A`` 359.3 ps, ``u_bank1/fill_data[247]`` 357.4 ps, ``wire7899/A`` 336.9 ps, ``wire7844/A`` 332.7 ps).
+
+A probe of ``build/tps_top/5_1_touch.odb`` (a script outside the tree: read the database, global route with the flow's settings, estimate at slow, ``report_checks``) gives the worst path as ``fill_valid`` into ``bank_fill_valid[2]_reg`` at -49.1 ps: the data runs through two hold buffers of the touch-up's hold repair (``hold12894``, a BUFx2 driving 14.7 fF, takes 123.7 ps at 121.2 ps of slew), and the capture register hangs on ``clkbuf_leaf_22_clk_regs_split2_split2``, a leaf that the second round split a second time, behind a BUFx6f at 67.6 ps of slew, so its clock arrives 39.4 ps before the launch reference. Next come ``u_accumulator.lane_sum`` endpoints at -29.5 ps and better, which the first repair had mended. The second round of the touch-up thus repairs hold and splits leaves with no setup repair after them. The detailed route was not started: the touch-up stage needs that repair first.

@@ -8,7 +8,7 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 The top on the current RTL, drawn from its GDS (`make layout-picture`; build of commit `8f33fd8`, `runs/credit_rebuild.rst`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-**The design is not signed off, and the current RTL has no top layout.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL, at commit `4e51175`, the bank's layout is unchanged and its `--record` sign-off says SIGNOFF PASS (27 passed), the rebuilt sequencer's sign-off says SIGNOFF FAIL on setup (-128 ps at SS inside `u_front`, a path this change does not touch), and the top's clock tree stage stops on `EST-0104` (`runs/probe_ring.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
+**The design is not signed off, and the current RTL has no routed top.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL the bank's layout is the credit build's and its `--record` sign-off says SIGNOFF PASS (27 passed, at commit `4e51175`). The sequencer, synthesized with ABC's `abc_area` script since commit `dfbf30c` (with `abc_speed` it missed setup by 128 ps), was rebuilt at `dfbf30c` and its `--record` sign-off says **SIGNOFF PASS**, 26 passed: setup +12.9 ps at SS, hold +4.9 ps at FF, clock-pin slew 18.0 ps at TT, port-register skew 9.1 ps, IR drop 0.217% and 0.229%, mutants 29 of 30 (the survivor that `make front-equiv` proves to change no output) and 20 of 20, 17.23 mW, 48,083 synthesized cells, 73.98 x 152.82 um. The top was built again from its floorplan with the new sequencer up to its touch-up stage before detailed routing, with no global-route overflow, and it is not routed: that stage's estimate ends at -38.4 ps of setup at SS after its second round of slew and hold repair, which no setup repair follows (`runs/probe_ring.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
 
 The credit build: Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
 
@@ -21,7 +21,7 @@ The credit build: Both partitions say SIGNOFF PASS. The top is routed with no ro
 **Release 1.0** is the clean build of commit `11ead53`, views included (`runs/clean_build.rst`), on the RTL before `baf2f3a`; it does not hold the RTL mends of `baf2f3a`. The current RTL has no release, since its top is not signed off: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed) and was not run on its top, where the failed clock item, the electrical row and the IR `tool:` row would each fail it. Its best routed databases and views are those of the build named below.
 
 RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`; the one RTL change since is `baf2f3a`.
-The README's figures come from one build by make in an empty folder, on the RTL and flow of commit `bd3640e` (`runs/credit_rebuild.rst`): the partitions were built and signed off on `bd3640e` (the sequencer's plain sign-off ran at `4653b30`), and the top was routed and signed off at `8f33fd8`, whose RTL and flow are those of `bd3640e`. Figures marked *clean build* come from `make signoff` on commit `11ead53` (the RTL before `baf2f3a`, `runs/clean_build.rst`).
+The status paragraph's figures for the current RTL come from the bank's sign-off at commit `4e51175` and the sequencer's build and sign-off at commit `dfbf30c` (`runs/probe_ring.rst`). The other figures come from one build by make in an empty folder, on the RTL and flow of commit `bd3640e` (`runs/credit_rebuild.rst`): the partitions were built and signed off on `bd3640e` (the sequencer's plain sign-off ran at `4653b30`), and the top was routed and signed off at `8f33fd8`, whose RTL and flow are those of `bd3640e`. Figures marked *clean build* come from `make signoff` on commit `11ead53` (the RTL before `baf2f3a`, `runs/clean_build.rst`).
 
 ## Targets and results
 
@@ -101,11 +101,11 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss that has a row, with its figure and cause. Open, by class:
 
-- Current RTL (four-batch probe ring, `runs/probe_ring.rst`): the sequencer misses setup by 128 ps at SS on `quad_derivs[13]_reg` to `u_front.len_x2[23]_reg` (79 endpoints), a 37-cell path through `length()` in `rtl/tps_seq_front.sv` that met by +10.2 ps in the credit build; the top's clock tree stage fails on `EST-0104` after the scan reorder's `remove_buffers` (`flow/cts.tcl`, commit `4e51175`), which replaced `odb::dbInst_destroy` because that crashed `repair_design` on the sequencer. The top is not laid out on this RTL, so `fd953e5`'s touch-up changes (clock leaves off the ladder, partition outputs split halfway) are untried through a route, and flat timing, IR, scan and reset simulations, views and target figures were not run on it. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves.
-- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (the sequencer's with its failing setup slack); the top's bench rows are this RTL's and its layout rows are the credit build's.
+- Current RTL (four-batch probe ring, `runs/probe_ring.rst`): the top is not routed on it. Its build stands at the touch-up stage before detailed routing (`build/tps_top/5_1_touch.odb`, built by the flow of commit `dfbf30c`). That stage's second round (slew repair, hold repair, clock leaves split) has no setup repair after it, and took the estimate at SS from +0.8 ps to -38.4 ps on `clk` and -17.1 ps on `hclk`, with -2.0 ps of hold on `hclk` at FF and five pins over 320 ps of slew; the worst path, `fill_valid` into `bank_fill_valid[2]_reg`, runs through two of its hold buffers into a clock leaf that it split twice. Next: a setup repair after that round in `flow/touch_eco.tcl`, the top again from its touch-up stage (about 30 minutes), its detailed route (about 2 h 50 min), sign-off (about 1 h 30 min) and the checks across the levels. The partition-output split of `fd953e5` ran (145 nets) but has not been through a route. Not run on this RTL: the top's detailed route and sign-off, flat timing, flat IR drop, the scan and reset simulations, the views and the target figures. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves (no level has met the gap).
+- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (the sequencer's from its build at `dfbf30c`); the top's bench rows are this RTL's and its layout rows are the credit build's.
 - Top clock-pin slew (`tps_top:clocks`, failed, no row): `g_request[0].u_request.req_data[86]_reg/CLK` reads 60.98 ps at TT against 60. Its leaf driver `wire7464`, a BUFx10_ASAP7_75t_SL with 13 port registers over 57 um, was estimated at 70.9 ps before detailed routing, but the touch-up stage's clock-leaf repair (`flow/touch_eco.tcl`, CLOCK LEAVES) only splits or steps up drivers on its ladder of BUFx4, BUFx8, BUFx12, BUFx16f and BUFx24, so it left this one as it was. The driver is already SLVT; splitting its sinks needs routing.
 - Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. It is the only pin over 320 ps, and the next partition-driven pin reads 279.3 ps (`scripts/slew_census_probe.tcl`). A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
-- Both pins need the top routed again: either the touch-up stage mended (leaves off the ladder split, partition outputs on long nets buffered at the pin) and the top rebuilt from that stage (about 40 minutes, then a detailed route of about 2 h 50 min and its sign-off of about 1 h 30 min), or an ECO on the routed top, whose router took 33 to 37 minutes an iteration in the channel trial. Neither has run.
+- Both pins need the top routed again. The touch-up stage now splits or steps up clock leaves off the ladder and buffers long loads of partition outputs halfway (`fd953e5`); it has run on the current RTL's top (first item) but no top has been routed with it.
 - Top hold: +0.1 ps at FF in the sign-off and in flat timing, on a scan path inside the accumulator's receive buffer; it meets, with no margin.
 - Top output slew: the AHB output buffers are BUFx2 cells in the south strip, 106 to 169 um of wire from their west-edge pins; the clean build's extraction read up to 359.4 ps at `ahb_hrdata[5]` into the SDC's 5 fF. The sign-off sets no slew limit on ports, but a receiving cell at the chip level would see it (`runs/channel_slew.rst`). Not measured on this build.
 - Top channels: the channels between the partitions and beside the west edge hold no rows, so a repeater that repair places there is moved into a strip (`runs/closure_layouts.rst`). Rows in the channels need the top built again from its floorplan.
@@ -119,5 +119,5 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Process: a whole `make signoff` from an empty folder is longer than a working session. This build ran over two sessions, resumed from its stamps: the partitions took 2 h 25 min and 2 h to GDS side by side, the top 1 h 20 min to its touch-up stage, 3 h 5 min from there to GDS and 1 h 28 min for its sign-off; the checks across the levels ran beside the sign-off. `make views` ran the top's final stage a second time for a reason not found, with the same database as the result (`runs/credit_rebuild.rst`).
 - Integration notes: the tables of `doc/integration.rst` give the clean build's layout figures (the RTL before `baf2f3a`); this build's flat timing, IR drop and sign-off figures stand in `runs/credit_rebuild.rst` and above.
 - Release 1.0 is of the RTL before `baf2f3a`. The current RTL has no release: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed), and was not run on its top.
-- Sequencer size: the 12-entry quad queue takes it from 28,560 to 42,008 cells in synthesis and from 11.1 to 16.4 mW, most of it in 2,600 more flops with their enable muxes and the 12-way read ports. Clock gates per entry, or a shorter entry lifetime with fewer credits, would cut it; neither is built (`runs/reset_window_quad_rate.rst`).
+- Sequencer size: the 12-entry quad queue takes it from 28,560 to 42,008 cells in synthesis and from 11.1 to 16.4 mW, most of it in 2,600 more flops with their enable muxes and the 12-way read ports. Clock gates per entry, or a shorter entry lifetime with fewer credits, would cut it; neither is built (`runs/reset_window_quad_rate.rst`). With the four-batch ring and `abc_area` it synthesizes to 48,083 cells (44,343 without buffers and ties, against the sign-off's bar of 60,000) and places at 49,404 (`runs/probe_ring.rst`).
 - Reset-window test: it takes the synchronized release at two edges after `rst_n` rises and covers one stale miss on bank 0 at one reset timing. The lock-conflict test depends on the measured queue depths and on the mutant draw's line (`runs/reset_window_quad_rate.rst`).
