@@ -42,7 +42,7 @@ source flow/settings/$level.tcl
 # margin on port paths (touch_grt_port_hold_margin), and the nets are routed
 # again globally in full (an incremental global route after the edits ended
 # with GRT-0116). The repairs run twice, the second time for what
-# legalization moved.
+# legalization moved, and setup and hold are repaired once more after that.
 # The stage runs in two sessions. The first (STAGE=estimate) makes the skew
 # and clock-leaf edits and legalizes them (5_1_touch_edits.odb). The second
 # (STAGE=estimate_repair) routes globally, estimates and repairs slew, setup
@@ -703,6 +703,21 @@ if {$repair_session} {
   split_long_hops
   repair_hold_modes
   fix_clock_leaves
+  global_connect
+  legalize_and_route
+  # SETUP AFTER THE SECOND ROUND
+  # The second round's hold buffers and leaf splits are timed for setup only
+  # here. On the top of the four-batch probe ring they took the estimate from
+  # +0.8 to -38.4 ps at SS: fill_valid into bank_fill_valid[2]_reg ran through
+  # two of its hold buffers, and the capture register's leaf, split twice,
+  # arrived 39.4 ps before the port reference (runs/probe_ring.rst). Setup is
+  # repaired once more, then hold, which leaves setup as it finds it.
+  report_state "After the second round and legalization (routed estimate)"
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin 5 -max_utilization [expr {100 * $utilization_placed_max}]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_hold_modes
   global_connect
   legalize_and_route
   lassign [port_arrivals $clock] means ports
