@@ -193,4 +193,31 @@ The sequencer's abstract changed with its outline, so ``make build/tps_top/5_1_t
 - Global route: no overflow (12.08% of the resources used), +4.6 ps setup and ``hclk`` -1.9 ps at slow after repair.
 - Touch-up (``5_1_touch.log``): 145 partition output nets split halfway, 2,249 cells added in repair, 37 guide boxes of 36 channel nets moved up, port-register skew 27.0 to 33.1 ps. After its first repair and legalization the estimate read +0.8 ps setup on ``clk`` and +12.3 ps on ``hclk``; after the second round (slew repair, hold repair, four clock leaves split) and a new global route it ends at **-38.4 ps** setup on ``clk`` and -17.1 ps on ``hclk`` at slow, -2.0 ps of hold on ``hclk`` at fast, and five pins over 320 ps of slew (``place5112/A`` 391.4 ps, ``wire7836/A`` 359.3 ps, ``u_bank1/fill_data[247]`` 357.4 ps, ``wire7899/A`` 336.9 ps, ``wire7844/A`` 332.7 ps).
 
-A probe of ``build/tps_top/5_1_touch.odb`` (a script outside the tree: read the database, global route with the flow's settings, estimate at slow, ``report_checks``) gives the worst path as ``fill_valid`` into ``bank_fill_valid[2]_reg`` at -49.1 ps: the data runs through two hold buffers of the touch-up's hold repair (``hold12894``, a BUFx2 driving 14.7 fF, takes 123.7 ps at 121.2 ps of slew), and the capture register hangs on ``clkbuf_leaf_22_clk_regs_split2_split2``, a leaf that the second round split a second time, behind a BUFx6f at 67.6 ps of slew, so its clock arrives 39.4 ps before the launch reference. Next come ``u_accumulator.lane_sum`` endpoints at -29.5 ps and better, which the first repair had mended. The second round of the touch-up thus repairs hold and splits leaves with no setup repair after them. The detailed route was not started: the touch-up stage needs that repair first.
+A probe of ``build/tps_top/5_1_touch.odb`` (a script outside the tree: read the database, global route with the flow's settings, estimate at slow, ``report_checks``) gives the worst path as ``fill_valid`` into ``bank_fill_valid[2]_reg`` at -49.1 ps: the data runs through two hold buffers of the touch-up's hold repair (``hold12894``, a BUFx2 driving 14.7 fF, takes 123.7 ps at 121.2 ps of slew), and the capture register hangs on ``clkbuf_leaf_22_clk_regs_split2_split2``, a leaf that the second round split a second time, behind a BUFx6f at 67.6 ps of slew, so its clock arrives 39.4 ps before the launch reference. Next come ``u_accumulator.lane_sum`` endpoints at -29.5 ps and better, which the first repair had mended. The second round of the touch-up thus repaired hold and split leaves with no setup repair after them.
+
+Commit ``3d543ec`` repairs setup, then hold, and legalizes once more after that round. The stage ran again with it on the same global route (``STAGE=estimate`` and ``STAGE=estimate_repair`` in a scratch folder, 14 threads, 18:54 to 19:34); the state after the second round read the same -38.4 ps, so the run repeats the one above up to the new repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed estimate
+     - setup SS ``clk`` / ``hclk``
+     - hold FF func ``clk`` / ``hclk``
+     - hold FF shift ``clk`` / ``hclk``
+     - pins over 320 ps at SS
+     - port-register skew (SS / TT / FF)
+   * - after the second round
+     - -38.4 / -17.1 ps
+     - +8.1 / -2.0 ps
+     - 
+     - 5
+     - 
+   * - after the new repair (``3d543ec``)
+     - +5.2 / +5.0 ps
+     - +7.4 / +8.2 ps
+     - +8.1 / +13.2 ps
+     - 0
+     - 34.5 / 28.4 / 26.5 ps, 0 of 1,235 over 50 ps
+
+The repair mended 10 setup endpoints (4 buffers removed, 18 cells resized) and 15 hold endpoints (13 buffers); 2,258 cells were added in the stage in all. To bring the build folder to the committed flow, ``make build/tps_top/5_1_touch.odb.stamp THREADS=14`` ran the partitions' touch-up stages again (the bank's and the sequencer's databases came out the same, and nothing after them ran) and wrote the top's stamp; the scratch folder's ``5_1_touch.odb`` and logs were then copied into ``build/tps_top``. The detailed route was not started: with about 2 h 50 min of routing and 1 h 30 min of sign-off ahead, it could not end within the session.
+

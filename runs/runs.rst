@@ -756,3 +756,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - 0 router markers after 5 iterations
      - 6,563
      - ``probe_ring.rst``
+   * - the top from its floorplan with the new sequencer (``make build/tps_top/5_1_touch.odb THREADS=14``)
+     - top
+     - touch-up before detailed routing; 164 unloaded buffers removed, 145 partition output nets split; the second round left -38.4 ps
+     - -38.4 (estimate); ``hclk`` -17.1
+     -
+     - ``hclk`` -2.0 ps at FF (estimate)
+     - 0
+     - 5 pins over 320 ps of slew on the estimate
+     -
+     - ``probe_ring.rst``
+   * - setup and hold repaired after the touch-up's second round (commit ``3d543ec``), the top's touch-up stage again (scratch folder, 14 threads)
+     - top
+     - touch-up before detailed routing
+     - +5.2 (estimate); ``hclk`` +5.0
+     -
+     - +7.4 ps at FF (estimate)
+     - 0
+     - no pin over 320 ps; port-register skew 34.5 ps at most
+     -
+     - ``probe_ring.rst``
