@@ -76,7 +76,7 @@
       "+test=reset_main",
       "+test=reset_ahb",
       "+test=reset_both",
-      "+test=ahb",
+      "+test=ahb,reset_hold",
       "+test=invalidate",
       "+test=ready_toggle",
       "+test=quad_rate,reset_window,lock_conflict"

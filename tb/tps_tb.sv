@@ -1416,6 +1416,117 @@ module tps_tb;
     read_back_all();
   endtask
 
+  // AHB-LITE SIDE UNDER A HELD rst_n
+  // rst_n is held low while the AHB-Lite master works. A clk reset changes no AHB-Lite
+  // register, so with no command in progress STATUS reads 0 and descriptor writes take no
+  // wait state. A COMMIT written under the reset stays in progress (STATUS 1) until the
+  // reset ends, and is carried out after it: quads accepted once STATUS reads 0 again
+  // return results under the new descriptors.
+  localparam int HOLD_SETTLE = 16;    // clk cycles of rst_n low before the first transfer
+  localparam int HOLD_LIMIT  = 400;   // hclk cycles that the transfers under rst_n may take
+  localparam int HOLD_READS  = 20;    // STATUS reads under rst_n after the COMMIT
+
+  // Wait for a transfer for at most HOLD_LIMIT hclk cycles; 0 if it is still open.
+  task automatic hold_wait(input int id, input string what, output bit done);
+    longint start;
+    start = hcycle;
+    while (!tr_done[id] && hcycle - start < HOLD_LIMIT) @(posedge hclk);
+    done = tr_done[id];
+    if (!done) report_error($sformatf("%s not done in %0d hclk cycles with rst_n low", what, HOLD_LIMIT));
+  endtask
+
+  task automatic release_main();
+    @(posedge clk);
+    #(clk_period * (0.05 + 0.9 * real'(random_word() % 1000) / 1000.0));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_hold();
+    int stream;
+    int other;
+    int target;
+    int reads;
+    int first;
+    int last;
+    int commit_id;
+    bit done;
+    logic [31:0] status;
+    load_case("stream", stream);
+    load_case("stream_alt", other);
+    set_traffic(85, 80, 10, 5, 96, 250);
+    step = "stream";
+    use_case(stream);
+    feed_case = stream;
+    for (int round = 0; round < 2; round++) begin
+      step = $sformatf("rst_n held %0d", round);
+      clk_cycles(random_range(200, 400));
+      target = live_case == stream ? other : stream;
+      @(posedge clk);
+      #(clk_period * (0.05 + 0.9 * real'(random_word() % 1000) / 1000.0));
+      rst_n = 1'b0;
+      clk_cycles(HOLD_SETTLE);
+
+      // No command in progress: STATUS reads 0 and descriptor writes complete at once.
+      ahb_read(ADDR_STATUS, status);
+      if (status !== 32'd0)
+        report_error($sformatf("STATUS reads %08h with rst_n low and no command in progress", status));
+      for (int k = 0; k < 2 * DESCS; k++) begin
+        logic [DESC_W-1:0] desc;
+        int id;
+        desc = case_desc[target * DESCS + k / 2];
+        ahb_push(KIND_OURS, 1'b1, 12'(4 * k), k % 2 == 0 ? desc[31:0] : desc[63:32], 3'd2, id);
+        if (k == 0) first = id;
+        last = id;
+      end
+      hold_wait(last, "descriptor writes", done);
+
+      // A COMMIT under the reset is in progress until the reset ends.
+      // A transfer still open after HOLD_LIMIT ends the checks under the reset.
+      if (done) begin
+        for (int k = 0; k < 2 * DESCS; k++)
+          if (tr_waits[(first + k) % TR_SLOTS] != 0)
+            report_error($sformatf("descriptor write of %03h took %0d wait states with rst_n low and no command in progress",
+                                   tr_addr[(first + k) % TR_SLOTS], tr_waits[(first + k) % TR_SLOTS]));
+        ahb_read(ADDR_STATUS, status);
+        if (status !== 32'd0)
+          report_error($sformatf("STATUS reads %08h after descriptor writes with rst_n low", status));
+        next_case = target;
+        commit_open = 1'b1;
+        ahb_push(KIND_OURS, 1'b1, ADDR_COMMIT, 32'd1, 3'd2, commit_id);
+        hold_wait(commit_id, "COMMIT write", done);
+      end
+      if (done)
+        for (int r = 0; r < HOLD_READS; r++) begin
+          ahb_read(ADDR_STATUS, status);
+          if (status !== 32'd1) begin
+            report_error($sformatf("STATUS reads %08h with rst_n low while a COMMIT waits for the clk side", status));
+            break;
+          end
+        end
+      if (rst_n !== 1'b0) report_error("bench: rst_n rose before the transfers under it ended");
+      release_main();
+
+      // The COMMIT is carried out after the reset: results follow the new descriptors.
+      ahb_wait(last);
+      if (!commit_open) begin
+        next_case = target;
+        commit_open = 1'b1;
+        ahb_write(ADDR_COMMIT, 32'd1);
+      end
+      ahb_wait_idle(4000, reads);
+      live_case = target;
+      commit_open = 1'b0;
+      feed_case = live_case;
+      wait_results(64, 20000);
+    end
+
+    step = "drain";
+    clk_cycles(500);
+    feed_stop();
+    wait_drain(100000);
+    read_back_all();
+  endtask
+
   // REGISTER RUN
   task automatic run_ahb();
     int id;
@@ -1998,6 +2109,7 @@ module tps_tb;
       "reset_main":   run_reset_main();
       "reset_ahb":    run_reset_ahb();
       "reset_both":   run_reset_both();
+      "reset_hold":   run_reset_hold();
       "ahb":          run_ahb();
       "invalidate":   run_invalidate();
       "ready_toggle": run_ready_toggle();
