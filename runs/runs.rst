@@ -776,3 +776,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - no pin over 320 ps; port-register skew 34.5 ps at most
      -
      - ``probe_ring.rst``
+   * - bench test ``reset_hold`` (commit ``46eb17d``) against the fault that resets ``cmd_ack`` to 1 (``rtl/tps_top_command.sv`` line 40), ``make function`` and ``signoff run --only lock,design,bench`` on a copy with the fault
+     - top bench
+     - RTL: bench 16 of 16, mutants 30 of 30 and 20 of 20; fault: bench 15 of 16, ``ahb,reset_hold`` fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``reset_hold.rst``

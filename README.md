@@ -52,7 +52,7 @@ The status paragraph's figures for the current RTL come from the bank's sign-off
 | power at the workload | recorded | bank 40.2 mW (29.3 mW SRAM), sequencer 16.4 mW, top 190.1 mW in all (177.1 mW in the partitions, 13.1 mW in the top's own cells) | `signoff run`, `make ir-levels` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
 | bench | every run passes | top 16 of 16; partitions 14 of 14 and gatesim 22 of 22 each; top gatesim 24 of 24 on the flat routed netlist | `signoff run` |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, with `test=lock_conflict`; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output | `signoff run`, `make front-equiv`, `runs/reset_window_quad_rate.rst`, `runs/partition_mutants.rst` |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, with `test=lock_conflict`; bank 30 of 30 and 20 of 20; sequencer 29 of 30 and 20 of 20, its survivor proved to change no output; outside the draw, `cmd_ack` reset to 1 (`rtl/tps_top_command.sv` line 40) fails `test=reset_hold`, which passes on the RTL (commit `46eb17d`) | `signoff run`, `make front-equiv`, `make function`, `runs/reset_window_quad_rate.rst`, `runs/partition_mutants.rst`, `runs/reset_hold.rst` |
 | scan shift and reset simulations | pass | 23 chains, 34,349 flops, 143,016 `scan_out` bits compared over 7,723 cycles with one capture; 24 control outputs known after reset (final netlists) | `make scan-sim reset-sim` |
 | flat timing | met | met in every session: setup +7.1 ps at SS (the top's own logic; banks +13.2, sequencer +11.0), hold +0.1 ps at FF (the top's own logic; banks +3.5, sequencer +8.1), every boundary +7.5 ps of hold or more (`u_bank2` to the top at FF); 0 unannotated drivers; clock balance of every copy within 50 ps (worst +20.4 ps, `u_bank3` at FF); skew over all levels 125.2 ps, insertion 493.4 ps at SS | `make flat-timing target-figures`, `runs/credit_rebuild.rst` |
 
@@ -115,7 +115,7 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 - Hold buffers at the top: 4,390. With the clock nets above the leaves on M4 to M7, global route adds few; the leaf nets stay on M2 and M3 whatever the clock layer range, and most buffers before detailed routing serve the leaves that the skew delay stages make later (`runs/hold_buffers.rst`).
 - Clock insertion: the sequencer's branch carries delay stages that only add on-chip variation (specification, Clock trees).
 - Hold: SRAM clock pins one tree level up and a measured minimum on the top's own inputs are not taken (`runs/hold_buffers.rst`).
-- Bench: the sequencer's one surviving mutant (number 29 of the draw) is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only.
+- Bench: the sequencer's one surviving mutant (number 29 of the draw) is proved by `make front-equiv` to change no output; the sign-off command still counts it. The `lock` segment that catches bank mutant 19 covers one line of bank 0 and its mirror only. `test=reset_hold` checks the AHB-Lite side under a held `rst_n` with a `COMMIT` only, not with an `INVALIDATE`; on the `cmd_ack` fault it fails at the `STATUS` read and the held descriptor writes, and the loss of a `COMMIT` written under the reset is not reached (`runs/reset_hold.rst`).
 - Process: a whole `make signoff` from an empty folder is longer than a working session. This build ran over two sessions, resumed from its stamps: the partitions took 2 h 25 min and 2 h to GDS side by side, the top 1 h 20 min to its touch-up stage, 3 h 5 min from there to GDS and 1 h 28 min for its sign-off; the checks across the levels ran beside the sign-off. `make views` ran the top's final stage a second time for a reason not found, with the same database as the result (`runs/credit_rebuild.rst`).
 - Integration notes: the tables of `doc/integration.rst` give the clean build's layout figures (the RTL before `baf2f3a`); this build's flat timing, IR drop and sign-off figures stand in `runs/credit_rebuild.rst` and above.
 - Release 1.0 is of the RTL before `baf2f3a`. The current RTL has no release: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed), and was not run on its top.
