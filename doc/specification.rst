@@ -328,7 +328,7 @@ All four wide interfaces enter from the south, so the requests rise from the str
      - 81.54 x 171.18
      - cells at 54% of the core less the macros and their 2 um halos, core about 2.15 times as tall as wide
    * - ``tps_seq``
-     - 71.28 x 147.42
+     - 73.98 x 152.82
      - cells at 58% of the core, about 2.1 times as tall as wide
    * - ``tps_top``
      - 461.7 x 245.7
@@ -387,6 +387,7 @@ RTL freeze
 The RTL is frozen at commit ``e3ed7e3``. Every later RTL change names the report, review finding or failing test that needs it:
 
 - commit ``baf2f3a``: ``fill_ready`` is the synchronized reset, so the window after reset holds 256 cycles that can take a fill (``test=reset_window``), and ``SEQ_QUAD_CREDITS`` is 12, the length of the quad credit loop, so one-group quads are taken one a cycle (``test=quad_rate``).
+- commit ``c3418e2``: the sequencer's probe ring holds four batches, so that a window across two batches no longer stops the stepper and a 16:1 quad along u takes ``ceil(64 / PROBES)`` cycles at every allowed ``PROBES`` (``test=aniso_rate``, 28 cycles at ``PROBES`` = 3 on the ring of three batches).
 
 The die is fixed with the freeze, in ``flow/settings/tps_top.tcl``, and the floorplan check holds it there:
 
