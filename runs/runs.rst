@@ -786,3 +786,23 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      -
      -
      - ``reset_hold.rst``
+   * - both partitions from an empty folder on commit ``3b35e05`` (``make final-<level> THREADS=8``), then ``signoff run -j 8``
+     - sequencer, bank
+     - GDS and views; SIGNOFF PASS, 27 and 28 passed, record 20 of 20 each
+     - +12.9 (sequencer), +13.2 (bank), sign-off
+     -
+     - +4.9 and +3.5 ps at FF, sign-off
+     - 0
+     - 0 router markers; DRC and LVS pass
+     -
+     - ``top_four_batch.rst``
+   * - the top in the same folder (``make build/tps_top/5_1_touch.odb THREADS=14``)
+     - top
+     - touch-up before detailed routing; 2,258 cells added in repair
+     - +5.2 (estimate); ``hclk`` +5.0
+     -
+     - +7.4 ps at FF (estimate)
+     - 0
+     - no pin over 320 ps; port-register skew 34.5 ps at most
+     -
+     - ``top_four_batch.rst``

@@ -6,9 +6,9 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top on the current RTL, drawn from its GDS (`make layout-picture`; build of commit `8f33fd8`, `runs/credit_rebuild.rst`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top of the credit build, on the RTL of the three-batch probe ring before `c3418e2`, drawn from its GDS (`make layout-picture`; build of commit `8f33fd8`, `runs/credit_rebuild.rst`); the current RTL has no routed top to draw: the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-**The design is not signed off, and the current RTL has no routed top.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL the bank's layout is the credit build's and its `--record` sign-off says SIGNOFF PASS (27 passed, at commit `4e51175`). The sequencer, synthesized with ABC's `abc_area` script since commit `dfbf30c` (with `abc_speed` it missed setup by 128 ps), was rebuilt at `dfbf30c` and its `--record` sign-off says **SIGNOFF PASS**, 26 passed: setup +12.9 ps at SS, hold +4.9 ps at FF, clock-pin slew 18.0 ps at TT, port-register skew 9.1 ps, IR drop 0.217% and 0.229%, mutants 29 of 30 (the survivor that `make front-equiv` proves to change no output) and 20 of 20, 17.23 mW, 48,083 synthesized cells, 73.98 x 152.82 um. The top was built again from its floorplan with the new sequencer up to its touch-up stage before detailed routing, with no global-route overflow, and it is not routed: its touch-up stage, with a setup repair after its second round since commit `3d543ec`, ends at +5.2 ps of setup at SS and +7.4 ps of hold at FF on its estimate, with no pin over the slew limit (`runs/probe_ring.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
+**The design is not signed off, and the current RTL has no routed top.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL both partitions were built by make from an empty folder at commit `3b35e05` and say **SIGNOFF PASS** in `signoff run`, each with its record item 20 of 20 against `runs/signoff.csv` (`runs/top_four_batch.rst`): the bank 28 passed, with the figures of the credit build's bank; the sequencer, synthesized with ABC's `abc_area` script since commit `dfbf30c` (with `abc_speed` it missed setup by 128 ps), 27 passed: setup +12.9 ps at SS, hold +4.9 ps at FF, clock-pin slew 18.0 ps at TT, port-register skew 9.1 ps, IR drop 0.217% and 0.229%, mutants 29 of 30 (the survivor that `make front-equiv` proves to change no output) and 20 of 20, 17.23 mW, 48,083 synthesized cells, 73.98 x 152.82 um. The top was built by make in the same folder up to its touch-up stage before detailed routing, with no global-route overflow, and it is not routed: the touch-up stage ends at +5.2 ps of setup at SS and +7.4 ps of hold at FF on its estimate, with no pin over the slew limit (`runs/top_four_batch.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
 
 The credit build: Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
 
@@ -20,8 +20,8 @@ The credit build: Both partitions say SIGNOFF PASS. The top is routed with no ro
 
 **Release 1.0** is the clean build of commit `11ead53`, views included (`runs/clean_build.rst`), on the RTL before `baf2f3a`; it does not hold the RTL mends of `baf2f3a`. The current RTL has no release, since its top is not signed off: `signoff run --release` passes on this build's bank (28 passed) and sequencer (27 passed) and was not run on its top, where the failed clock item, the electrical row and the IR `tool:` row would each fail it. Its best routed databases and views are those of the build named below.
 
-RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`; the one RTL change since is `baf2f3a`.
-The status paragraph's figures for the current RTL come from the bank's sign-off at commit `4e51175` and the sequencer's build and sign-off at commit `dfbf30c` (`runs/probe_ring.rst`). The other figures come from one build by make in an empty folder, on the RTL and flow of commit `bd3640e` (`runs/credit_rebuild.rst`): the partitions were built and signed off on `bd3640e` (the sequencer's plain sign-off ran at `4653b30`), and the top was routed and signed off at `8f33fd8`, whose RTL and flow are those of `bd3640e`. Figures marked *clean build* come from `make signoff` on commit `11ead53` (the RTL before `baf2f3a`, `runs/clean_build.rst`).
+RTL freeze is declared at commit `e3ed7e3`, with the die at 461.7 x 245.7 um (113,440 um2, 1.88 to 1), in `doc/specification.rst`; the RTL changes since are `baf2f3a` and `c3418e2`.
+The status paragraph's figures for the current RTL come from the build by make in an empty folder on commit `3b35e05` (`runs/top_four_batch.rst`). The other figures come from one build by make in an empty folder, on the RTL and flow of commit `bd3640e` (`runs/credit_rebuild.rst`): the partitions were built and signed off on `bd3640e` (the sequencer's plain sign-off ran at `4653b30`), and the top was routed and signed off at `8f33fd8`, whose RTL and flow are those of `bd3640e`. Figures marked *clean build* come from `make signoff` on commit `11ead53` (the RTL before `baf2f3a`, `runs/clean_build.rst`).
 
 ## Targets and results
 
@@ -101,8 +101,8 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss that has a row, with its figure and cause. Open, by class:
 
-- Current RTL (four-batch probe ring, `runs/probe_ring.rst`): the top is not routed on it. Its build stands at the touch-up stage before detailed routing (`build/tps_top/5_1_touch.odb`, the flow of commit `3d543ec`): +5.2 ps of setup on `clk` and +5.0 ps on `hclk` at SS, +7.4 ps of hold at FF, no pin over 320 ps and port-register skew of 34.5 ps at most on its estimate. Before `3d543ec` the stage's second round (slew repair, hold repair, clock leaves split) had no setup repair after it and ended at -38.4 ps. Next: the top's detailed route (about 2 h 50 min), sign-off (about 1 h 30 min) and the checks across the levels. The partition-output split of `fd953e5` ran (145 nets) but has not been through a route. Not run on this RTL: the top's detailed route and sign-off, flat timing, flat IR drop, the scan and reset simulations, the views and the target figures. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves (no level has met the gap).
-- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (the sequencer's from its build at `dfbf30c`); the top's bench rows are this RTL's and its layout rows are the credit build's.
+- Current RTL (four-batch probe ring, `runs/probe_ring.rst`, `runs/top_four_batch.rst`): the top is not routed on it. Its build by make from an empty folder at commit `3b35e05` stands at the touch-up stage before detailed routing (`build/tps_top/5_1_touch.odb`): +5.2 ps of setup on `clk` and +5.0 ps on `hclk` at SS, +7.4 ps of hold at FF, no pin over 320 ps and port-register skew of 34.5 ps at most on its estimate. Before `3d543ec` the stage's second round (slew repair, hold repair, clock leaves split) had no setup repair after it and ended at -38.4 ps. Next: the top's detailed route (about 2 h 50 min), sign-off (about 1 h 30 min) and the checks across the levels. The partition-output split of `fd953e5` ran (145 nets) but has not been through a route. Not run on this RTL: the top's detailed route and sign-off, flat timing, flat IR drop, the scan and reset simulations, the views and the target figures. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves (no level has met the gap).
+- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (written by the sequencer's build at `dfbf30c` and the bank's at `4e51175`, and matched by the build at `3b35e05`); the top's bench rows are this RTL's and its layout rows are the credit build's.
 - Top clock-pin slew (`tps_top:clocks`, failed, no row): `g_request[0].u_request.req_data[86]_reg/CLK` reads 60.98 ps at TT against 60. Its leaf driver `wire7464`, a BUFx10_ASAP7_75t_SL with 13 port registers over 57 um, was estimated at 70.9 ps before detailed routing, but the touch-up stage's clock-leaf repair (`flow/touch_eco.tcl`, CLOCK LEAVES) only splits or steps up drivers on its ladder of BUFx4, BUFx8, BUFx12, BUFx16f and BUFx24, so it left this one as it was. The driver is already SLVT; splitting its sinks needs routing.
 - Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. It is the only pin over 320 ps, and the next partition-driven pin reads 279.3 ps (`scripts/slew_census_probe.tcl`). A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
 - Both pins need the top routed again. The touch-up stage now splits or steps up clock leaves off the ladder and buffers long loads of partition outputs halfway (`fd953e5`); it has run on the current RTL's top (first item) but no top has been routed with it.
