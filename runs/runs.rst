@@ -806,3 +806,13 @@ Each row is one run that decided something. Slack is at SS with the flow's estim
      - no pin over 320 ps; port-register skew 34.5 ps at most
      -
      - ``top_four_batch.rst``
+   * - the top's detailed route to GDS in the same folder (``make final-tps_top THREADS=14``), then ``signoff run -j 12``
+     - top
+     - GDS; SIGNOFF OPEN, 28 passed; open: ir, electrical (one scan-enable pin at 366.9 ps of slew at SS)
+     - +7.85, sign-off
+     -
+     - +3.2 ps at FF, sign-off
+     -
+     - 0 router markers after 9 iterations (1 h 39 min); DRC and LVS pass
+     - 6,680
+     - ``top_four_batch.rst``

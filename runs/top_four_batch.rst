@@ -68,3 +68,82 @@ Top to its touch-up stage
    partition balance at fast against the top's mean of 337.3 ps: u_bank0 +7.1, u_bank1 +0.2, u_bank2 -2.1, u_bank3 +19.5, u_seq -7.6
 
 These are the figures of the scratch run of ``runs/probe_ring.rst`` on the same flow, step for step: the same 164 buffers removed, 2,235 hold buffers, 2,258 cells added in the touch-up's repair.
+
+Top: detailed route to GDS
+--------------------------
+
+``make final-tps_top THREADS=14 CPUS=0-14`` in the same folder, 18:43 to 20:31, ran from the touch-up database with nothing before it made again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - detailed route, 14 threads
+     - 18:45 to 20:24 (1 h 39 min)
+     - 0 markers after 9 iterations: 19,305, 2,674, 1,929, 69, 7, 4, 3, 3, 0; peak memory 25.3 GB
+   * - slew stage, second touch-up round, fill
+     - to 20:25
+     - the top's slew ECO and second touch-up round are not enabled in its settings and pass the database on
+   * - setup ECO (``flow/eco.tcl``), on the flow's extraction
+     - to 20:29
+     - -21.7 ps on ``clk`` at slow before; 22 endpoints under 5 ps and 80 cells to SLVT in round 1, 3 endpoints and 13 cells in round 2, none in round 3; 95 cells moved to another flavour in all
+   * - final database, netlist, SPEF, GDS
+     - to 20:31
+     - 40,996 cells, 13.6% SLVT, 67% utilization
+
+On the flow's extraction after the ECO: setup +7.8 ps on ``clk`` (``u_accumulator.lane_sum[1][63]_reg/D``) and +59.8 ps on ``hclk`` at slow; hold in func +3.2 ps on ``clk`` (``u_accumulator.g_pixel[1].g_channel[3].sum[15]_reg/SI``) and +6.6 ps on ``hclk`` at fast; hold in shift +7.1 and +12.5 ps at fast.
+
+The layout picture ``runs/tps_top_layout.png`` was drawn by ``make layout-picture`` from ``build/tps_top/final.gds`` at 20:40 (1600 x 858 pixels, 5 partitions, 20 macros, 91.6% drawn).
+
+Checks on the final databases
+-----------------------------
+
+Beside the top's sign-off, on cores of their own:
+
+- ``make scan-sim reset-sim CPUS=12-14`` (20:37 to 20:43), on the final netlists of all three levels:
+
+  .. code-block:: text
+
+     SCAN-SIM PASS: 23 chains, 34507 flops, 142858 scan_out bits compared over 7723 cycles with one capture
+     RESET-SIM PASS: 24 control outputs known in 300 samples over 300 clk cycles after reset
+
+- ``make views CPUS=12-14 THREADS=3`` (20:49 to 21:12): 15 passed, 0 failed. The top's lines:
+
+  .. code-block:: text
+
+     PASS tps_top gds: top cell tps_top, 461.700 x 245.700 um, 265 cells
+     PASS tps_top lef: 461.700 x 245.700 um, 993 signal pins as in the Liberty, VDD (power) on M9:12, VSS (ground) on M9:12
+     PASS tps_top sdc: func: clocks clk 1000 ps hclk 2000 ps, propagated, check_setup clean, worst slack at ss setup 7.8 ps hold 20.7 ps; shift: ... setup 661.3 ps hold 9.7 ps
+
+  As in the credit build, ``make views`` ran the top's final stage again (20:57 to 21:01) although its stamp was unchanged (the reason was not found). Its DEF kept its content: the GDS, whose stamp hashes the DEF, was not written again.
+
+Top sign-off
+------------
+
+``taskset -c 0-11 signoff run -j 12 signoff/tps_top.toml``, 20:37 to 21:20, beside the checks above:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tps_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults
+   slack setup/func/SS 0.00785 ns (at least 0), u_accumulator.head_mask[3]_reg/QN to u_accumulator.lane_sum[1][63]_reg/D
+   slack hold/func/FF 0.003165 ns (at least 0), u_result_port.skid_data[113]_reg/QN to u_accumulator.g_pixel[1].g_channel[3].sum[15]_reg/SI
+   clocks slew/func/TT 44.373 ps (at most 60), descriptors[583]_reg/CLK; 0 of 8639 pins over
+   clocks port_skew/func/SS/clk 0.038488 ns (at most 0.05); 0 of 1234 port registers over
+   clocks port_skew/func/SS/hclk 0.041896 ns (at most 0.1); 0 of 1043 port registers over
+   electrical slew/func/SS 1 pins over; worst g_request[0].u_request.u_gate.u_icg/SE 0.3669 ns (at most 0.32)
+   electrical slew/func/TT 1 pins over; worst g_request[0].u_request.u_gate.u_icg/SE 0.3681 ns (at most 0.32)
+   electrical slew/func/FF 1 pins over; worst g_request[0].u_request.u_gate.u_icg/SE 0.3754 ns (at most 0.32)
+   ir drop/VDD 2.0173 % (at most 1.5), 14.1 mV at u_bank3 (409.218, 137.718)
+   ir drop/VSS 1.6273 % (at most 1.5), 11.4 mV at u_bank0 (52.194, 137.714)
+   mutants all 100 %, 30 of 30 caught; mutants control 100 %, 20 of 20 caught
+   power total 191.4 mW on the run test=workload, mode func, corner TT
+   PASS  lvs          7 of 7 items passed, 1437 s
+   PASS  drc          3 of 3 items passed, 2549 s
+   PASS  record       25 of 25 items passed, 0 s
+
+The shift mode gives the same slew miss on the same pin. Both open items have rows in ``signoff/pending``:
+
+- The slew miss is the scan-enable input of the clock gate of request port 0. In the final database (an ad hoc OpenROAD session reading ``build/tps_top/final.odb``) the pin is on ``net7274``, a branch of the scan-enable tree driven by ``load_slew7280`` (BUFx24, SLVT) at x = 172.6 um in the south strip; the branch's other 49 loads (two BUFx24 and accumulator receive-buffer flops) lie at x = 158 to 173 um, and the clock gate at x = 93.6 um, about 79 um west. The touch-up stage's estimate before detailed routing had listed the same clock gate's ``ENA`` pin at 330.2 ps before its slew repair, and no pin over 320 ps after it. The mend, a buffer beside the clock gate placed and routed on the routed top, has not run.
+- The IR item is the ``tool:`` row: signoff 1.6d still draws each partition's current at one node (2.0173% and 1.6273% here, 2.0163% and 1.616% in the credit build).

@@ -6,9 +6,9 @@ The top level holds one sequencer partition (`tps_seq`), four copies of one bank
 
 ![layout of the routed top](runs/tps_top_layout.png)
 
-The top of the credit build, on the RTL of the three-batch probe ring before `c3418e2`, drawn from its GDS (`make layout-picture`; build of commit `8f33fd8`, `runs/credit_rebuild.rst`); the current RTL has no routed top to draw: the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
+The top on the current RTL, drawn from its GDS (`make layout-picture`; build of commit `3b35e05`, `runs/top_four_batch.rst`): the four banks and the sequencer (white outlines) with their SRAMs (dark boxes), the standard cells by their active area, and the wiring on M2 to M9. The dense band in the south strip is the top's own logic and its buses into the partitions.
 
-**The design is not signed off, and the current RTL has no routed top.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). On this RTL both partitions were built by make from an empty folder at commit `3b35e05` and say **SIGNOFF PASS** in `signoff run`, each with its record item 20 of 20 against `runs/signoff.csv` (`runs/top_four_batch.rst`): the bank 28 passed, with the figures of the credit build's bank; the sequencer, synthesized with ABC's `abc_area` script since commit `dfbf30c` (with `abc_speed` it missed setup by 128 ps), 27 passed: setup +12.9 ps at SS, hold +4.9 ps at FF, clock-pin slew 18.0 ps at TT, port-register skew 9.1 ps, IR drop 0.217% and 0.229%, mutants 29 of 30 (the survivor that `make front-equiv` proves to change no output) and 20 of 20, 17.23 mW, 48,083 synthesized cells, 73.98 x 152.82 um. The top was built by make in the same folder up to its touch-up stage before detailed routing, with no global-route overflow, and it is not routed: the touch-up stage ends at +5.2 ps of setup at SS and +7.4 ps of hold at FF on its estimate, with no pin over the slew limit (`runs/top_four_batch.rst`). Everything below that names the credit build describes the layouts of the three-batch ring.
+**The design is not signed off.** Commit `c3418e2` gives the sequencer a probe ring of four batches, so that a 16:1 quad along u takes `ceil(64 / PROBES)` cycles at every allowed `PROBES` (22 at 3). Every level of this RTL was built by make from an empty folder at commit `3b35e05` (`runs/top_four_batch.rst`). Both partitions say **SIGNOFF PASS** in `signoff run`, each with its record item 20 of 20 against `runs/signoff.csv`: the bank 28 passed, with the figures of the credit build's bank; the sequencer, synthesized with ABC's `abc_area` script since commit `dfbf30c` (with `abc_speed` it missed setup by 128 ps), 27 passed: setup +12.9 ps at SS, hold +4.9 ps at FF, clock-pin slew 18.0 ps at TT, port-register skew 9.1 ps, IR drop 0.217% and 0.229%, mutants 29 of 30 (the survivor that `make front-equiv` proves to change no output) and 20 of 20, 17.23 mW, 48,083 synthesized cells, 73.98 x 152.82 um. The top is routed with no router marker (one detailed route of 1 h 39 min on 14 threads) and its `signoff run` says **SIGNOFF OPEN** (not signed off): 28 passed; open: ir, electrical. Setup +7.85 ps at SS, hold +3.2 ps at FF, clock-pin slew 44.4 ps at TT with no pin over, port-register skew 38.5 ps on `clk` and 41.9 ps on `hclk`, DRC and LVS pass, bench 16 of 16, mutants 30 of 30 and 20 of 20, record 25 of 25. Open: one pin over the slew limit in both modes at every corner, `g_request[0].u_request.u_gate.u_icg/SE` at 366.9 ps at SS against 320, a clock gate's scan-enable input 79 um west of the other loads of its branch, which needs an ECO on the routed top; and the IR item's `tool:` row (one node a partition: 2.0173% and 1.6273%). The scan shift and reset simulations on the final netlists pass, and `make views` passes (15 passed). Everything below that names the credit build describes the layouts of the three-batch ring.
 
 The credit build: Both partitions say SIGNOFF PASS. The top is routed with no router marker and passes DRC, LVS, setup and hold at every corner, and flat timing, but its sign-off says FAIL on two pins, each a little over its limit: one clock pin at 60.98 ps of slew at TT against 60, and one data pin at 322.5 ps at SS against 320; its IR item stays a `tool:` row. Both pins need the top routed again (Open items).
 
@@ -101,12 +101,10 @@ The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus 
 
 `signoff/pending` lists every sign-off miss that has a row, with its figure and cause. Open, by class:
 
-- Current RTL (four-batch probe ring, `runs/probe_ring.rst`, `runs/top_four_batch.rst`): the top is not routed on it. Its build by make from an empty folder at commit `3b35e05` stands at the touch-up stage before detailed routing (`build/tps_top/5_1_touch.odb`): +5.2 ps of setup on `clk` and +5.0 ps on `hclk` at SS, +7.4 ps of hold at FF, no pin over 320 ps and port-register skew of 34.5 ps at most on its estimate. Before `3d543ec` the stage's second round (slew repair, hold repair, clock leaves split) had no setup repair after it and ended at -38.4 ps. Next: the top's detailed route (about 2 h 50 min), sign-off (about 1 h 30 min) and the checks across the levels. The partition-output split of `fd953e5` ran (145 nets) but has not been through a route. Not run on this RTL: the top's detailed route and sign-off, flat timing, flat IR drop, the scan and reset simulations, the views and the target figures. The sequencer's `flow/slew_eco.tcl` keeps the old ladder rule for clock leaves (no level has met the gap).
-- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (written by the sequencer's build at `dfbf30c` and the bank's at `4e51175`, and matched by the build at `3b35e05`); the top's bench rows are this RTL's and its layout rows are the credit build's.
-- Top clock-pin slew (`tps_top:clocks`, failed, no row): `g_request[0].u_request.req_data[86]_reg/CLK` reads 60.98 ps at TT against 60. Its leaf driver `wire7464`, a BUFx10_ASAP7_75t_SL with 13 port registers over 57 um, was estimated at 70.9 ps before detailed routing, but the touch-up stage's clock-leaf repair (`flow/touch_eco.tcl`, CLOCK LEAVES) only splits or steps up drivers on its ladder of BUFx4, BUFx8, BUFx12, BUFx16f and BUFx24, so it left this one as it was. The driver is already SLVT; splitting its sinks needs routing.
-- Top data slew (`tps_top:electrical`, pending row): `place5436/A` reads 322.5 ps at SS against 320, at the end of a 135.5 um net (65.5 um of it on M6) from `u_bank1/miss_data[20]`; the bank's output drivers are sized for the 5 fF output load of its SDC, and the touch-up stage's repair, on its estimate with a 25% margin, left the net. It is the only pin over 320 ps, and the next partition-driven pin reads 279.3 ps (`scripts/slew_census_probe.tcl`). A buffer next to the partition pin needs routing. The two west-channel pins of the clean build (347.3 and 329.6 ps) are gone: the touch-up stage moved the channels' long M2 and M3 runs up in the guides (`flow/channel_guides.tcl`). Two earlier attempts on those pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
-- Both pins need the top routed again. The touch-up stage now splits or steps up clock leaves off the ladder and buffers long loads of partition outputs halfway (`fd953e5`); it has run on the current RTL's top (first item) but no top has been routed with it.
-- Top hold: +0.1 ps at FF in the sign-off and in flat timing, on a scan path inside the accumulator's receive buffer; it meets, with no margin.
+- Current RTL (four-batch probe ring, `runs/top_four_batch.rst`): the top is routed and its sign-off says SIGNOFF OPEN. Its one slew miss, `g_request[0].u_request.u_gate.u_icg/SE` (366.9 ps at SS, 368.1 ps at TT, 375.4 ps at FF, against 320), is the only load near x = 93.6 um of the scan-enable branch `net7274`, whose driver and 49 other loads sit 79 um east of it in the south strip; the mend is a buffer beside the clock gate, placed and routed by an ECO on the routed top, which has not run (`signoff/pending`). The target figures and the Size table of `doc/specification.rst` are not yet taken from this build, nor the tables of `doc/integration.rst`.
+- `runs/signoff.csv`: the bank's and the sequencer's rows are this RTL's (written by the sequencer's build at `dfbf30c` and the bank's at `4e51175`, and matched by the build at `3b35e05`); the top's bench rows are this RTL's and its layout rows are the credit build's, which the top of `3b35e05` matched within the sign-off's tolerances (record 25 of 25).
+- The credit build's two pin misses, a clock pin at 60.98 ps of slew at TT and a data pin (`place5436/A`, driven from `u_bank1/miss_data[20]`) at 322.5 ps at SS, are not in the top of `3b35e05`: its clock pins read 44.4 ps at most at TT, and its one slew miss is the scan-enable pin of the first item. Two earlier attempts on the clean build's west-channel pins are kept outside the flow: `scripts/channel_eco_trial.tcl` (added at commit `dd4ee43`), which runs on the clean build's routed top (commit `11ead53`), and the channels closed to M2 and M3 in the touch-up stage's global route, which runs in the flow of commit `dd4ee43` and was taken out at `1401218` (`runs/channel_slew.rst`).
+- Top hold: +3.2 ps at FF in the sign-off of `3b35e05`, on a scan path into the accumulator (+0.1 ps in the credit build); it meets, with little margin.
 - Top output slew: the AHB output buffers are BUFx2 cells in the south strip, 106 to 169 um of wire from their west-edge pins; the clean build's extraction read up to 359.4 ps at `ahb_hrdata[5]` into the SDC's 5 fF. The sign-off sets no slew limit on ports, but a receiving cell at the chip level would see it (`runs/channel_slew.rst`). Not measured on this build.
 - Top channels: the channels between the partitions and beside the west edge hold no rows, so a repeater that repair places there is moved into a strip (`runs/closure_layouts.rst`). Rows in the channels need the top built again from its floorplan.
 - Power: the top's sign-off draws each partition's whole current at one node, also in signoff 1.6d (2.0163% and 1.616% on this build), so `tps_top:ir` is a `tool:` row and `make ir-levels` stands in and passes (`runs/ir_levels.rst`). Under the release bars that row fails the top's release run.
