@@ -347,7 +347,7 @@ Size
 ----
 
 The first estimate was about 120,000 placed cells: 22,000 a bank, 20,000 for the sequencer and 12,000 for the top's own logic.
-Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the final databases of the current RTL hold 254,581 cells, taps and fill aside (``runs/credit_rebuild.rst``), and the design is neither padded nor cut to meet the first figure.
+Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the allowed value nearest the estimate, the final databases of the current RTL hold 261,084 cells, taps and fill aside (``runs/top_four_batch.rst``), and the design is neither padded nor cut to meet the first figure.
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +364,22 @@ Trial synthesis corrected it (``runs/synth_probes.rst``). At ``PROBES`` = 2, the
      - 1,778
    * - ``tps_seq``
      - 20,000
-     - 42,008
-     - 43,210
-     - 304
+     - 48,083
+     - 49,404
+     - 316
    * - ``tps_top``, own logic
      - 12,000
      - 31,427
-     - 40,687
-     - 4,390
+     - 40,996
+     - 4,548
    * - all levels
      - 120,000
-     - 232,083
-     - 254,581
-     - 11,806
+     - 238,158
+     - 261,084
+     - 11,976
 
-Synthesis gives 1.9 times the estimate. The bank's blend holds 16 lane products a lane, and the top's port queues and descriptor registers are flops. Placement adds the clock trees, repair buffers and the hold buffers, which are the largest share at the top.
-Both columns are those of the current RTL, with the sequencer's 12-entry quad queue.
+Synthesis gives 2.0 times the estimate. The bank's blend holds 16 lane products a lane, and the top's port queues and descriptor registers are flops. Placement adds the clock trees, repair buffers and the hold buffers, which are the largest share at the top.
+The columns are those of the current RTL, with the sequencer's 12-entry quad queue and its probe ring of four batches; hold buffers are the cells that hold repair named ``hold<n>`` in each final database.
 
 RTL freeze
 ----------

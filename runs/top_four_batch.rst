@@ -147,3 +147,35 @@ The shift mode gives the same slew miss on the same pin. Both open items have ro
 
 - The slew miss is the scan-enable input of the clock gate of request port 0. In the final database (an ad hoc OpenROAD session reading ``build/tps_top/final.odb``) the pin is on ``net7274``, a branch of the scan-enable tree driven by ``load_slew7280`` (BUFx24, SLVT) at x = 172.6 um in the south strip; the branch's other 49 loads (two BUFx24 and accumulator receive-buffer flops) lie at x = 158 to 173 um, and the clock gate at x = 93.6 um, about 79 um west. The touch-up stage's estimate before detailed routing had listed the same clock gate's ``ENA`` pin at 330.2 ps before its slew repair, and no pin over 320 ps after it. The mend, a buffer beside the clock gate placed and routed on the routed top, has not run.
 - The IR item is the ``tool:`` row: signoff 1.6d still draws each partition's current at one node (2.0173% and 1.6273% here, 2.0163% and 1.616% in the credit build).
+
+Flat IR drop
+------------
+
+``make ir-levels CPUS=10-14 THREADS=4`` (21:17 to 21:26), from the three final databases and the sign-off folders, 191.36 mW at 0.7 V:
+
+.. code-block:: text
+
+   VDD worst 1.721% (12.05 mV) at 143.548 86.736 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VDD top part 0.899%: partition pins up to 0.899% (u_bank1), top cells up to 0.842%, within the top's 1.5%
+   VSS worst 1.805% (12.63 mV) at 143.548 85.968 um in u_bank1 (tps_bank), cell u_bank1/u_fifo.u_fifo_ram.u_ram: PASS against 3%
+   VSS top part 0.961%: partition pins up to 0.961% (u_bank1), top cells up to 0.858%, within the top's 1.5%
+
+Flat timing and target figures
+------------------------------
+
+``make flat-timing CPUS=12-14 THREADS=3`` (21:06 to 21:35), one session a mode and corner, with the three levels' sign-off netlists and SPEF; every check passed:
+
+.. code-block:: text
+
+   PASS  setup func/SS WNS: 7.8 ps (at least 0)
+   PASS  hold func/SS WNS: 20.7 ps (at least 0)
+   PASS  setup func/FF WNS: 196.3 ps (at least 0)
+   PASS  hold func/FF WNS: 3.2 ps (at least 0)
+   PASS  setup shift/SS WNS: 661.3 ps (at least 0)
+   PASS  hold shift/SS WNS: 20.7 ps (at least 0)
+   PASS  setup shift/FF WNS: 829.9 ps (at least 0)
+   PASS  hold shift/FF WNS: 3.2 ps (at least 0)
+
+0 unannotated and 0 partial drivers in every session. At SS the banks read +13.2 ps of setup and the sequencer +21.9 ps; at FF the banks +3.5 ps of hold and the sequencer +8.0 ps. The closest boundary for hold is ``u_bank2`` to the top at FF, +12.05 ps.
+
+``make target-figures`` (21:40): every judged figure passed. Clock balance at SS from -23.3 ps (``u_bank0``) to +5.0 ps (``u_bank3``) and at FF from -4.0 to +14.1 ps, against 50 ps; skew over all levels 114 ps and mean insertion 493.1 ps on ``clk`` at SS; routed SLVT shares 15.13%, 14.27% and 13.65% of the bank's, the sequencer's and the top's cells; 42,671, 49,404 and 40,996 standard cells in the final databases. Hold buffers (cells named ``hold<n>`` in each final DEF): bank 1,778, sequencer 316, top 4,548.
