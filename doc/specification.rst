@@ -336,7 +336,7 @@ All four wide interfaces enter from the south, so the requests rise from the str
 
 The partition outlines follow from their starting utilizations, and the die is fixed (RTL freeze below).
 The row of four banks and the sequencer fills the die's width with equal channels of at most 12 um, and the bank height with the two strips fills its height.
-With the sequencer's 12-entry quad queue the channels are about 10 um wide. The floorplan check fails if a partition leaves the core or overlaps another.
+With the sequencer's 12-entry quad queue and its probe ring of four batches the channels are 9.54 um wide. The floorplan check fails if a partition leaves the core or overlaps another.
 
 - In the bank, the two data macros stand against the west and east edges in the north half, the west one mirrored so that both face the centre. The tag macros and the FIFO sit near the south edge, where requests enter, with room for the input queue between them and the pins.
 - Partition pins are on the south edge on M3 and M5, identical in all four bank copies. Fill and return pins sit under the data macro that holds their rows, and request and miss pins in the middle.

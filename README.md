@@ -47,7 +47,7 @@ The status paragraph's figures, and the table's rows that name `runs/top_four_ba
 | placed cells | recorded (first estimate about 120,000) | 261,084: bank 42,671 x 4, sequencer 49,404, top 40,996; the specification's Size section gives the split | `make target-figures`, `runs/top_four_batch.rst` |
 | synthesized cells | bank 66,000, sequencer 60,000, top 36,000 (1.5 x planned) | 39,662, 48,083, 31,427 | `make synth` |
 | utilization at start of placement | bank 54%, sequencer 58% | 54.8%, 57.9% | floorplan check |
-| channels between partitions | at most 12 um | 9.99 um in the frozen die | top floorplan |
+| channels between partitions | at most 12 um | 9.54 um in the frozen die with the sequencer of the four-batch probe ring | top floorplan (`runs/probe_ring.rst`) |
 | SLVT cells | at most 35% per level | 19.3%, 17.4%, 14.7% (synthesis); routed: bank 15.1%, sequencer 13.4%, top 13.6% | `make synth`, `make target-figures` |
 | power at the workload | recorded | bank 40.2 mW, sequencer 17.2 mW, top 191.4 mW in all | `signoff run`, `runs/top_four_batch.rst` |
 | global-route overflow | none | bank 0, sequencer 0, top 0 | global route |
